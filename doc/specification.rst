@@ -1,0 +1,213 @@
+==================================
+Barathea-CFM specification
+==================================
+
+Barathea-CFM is an Ethernet OAM/CFM maintenance-point interceptor for 4,096
+maintenance endpoints (MEPs) in a carrier switch ASIC. It is built on ASAP7
+for a core clock of 1.125 GHz (0.889 ns) at SS, 0.63 V, 100 C. Four lanes
+deliver descriptors, each of which is classified against the lane's MA table,
+updates one endpoint's counters and session state in one of eight banks, and
+is answered on its own lane a fixed number of cycles after its bank slot.
+The ports, fields and registers are given in the Barathea-CFM interface
+document. This document gives the clocking, resets, pipeline, scheduling
+rules, floorplan and budgets.
+
+1. Organisation
+===============
+
+The top level ``cfm_top`` holds the spine and eight instances of the bank
+partition ``cfm_bank`` (``u_bank_0`` to ``u_bank_7``). The spine contains the
+four lane fronts with their MA tables, the scheduler, the request fan-out,
+the response crossbar, the AXI4-Lite slave, the indirect access engine, the
+defect interrupt logic and the reset synchronizers. Each bank holds 512
+endpoints in two macro pairs. Each pair is one 256x128 counter macro and one
+256x64 session macro at the same address.
+
+The 36 macros are listed below.
+
+================  =====  ===============================  ======================
+Macro             Count  Instance                         Contents
+================  =====  ===============================  ======================
+fakeram_256x128   4      ``u_ma_table_N/u_sram/u_macro``  MA table of lane N
+fakeram_256x128   16     ``u_bank_B/u_cnt_sram_P/...``    Counters of pair P
+fakeram_256x64    16     ``u_bank_B/u_ses_sram_P/...``    Sessions of pair P
+================  =====  ===============================  ======================
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The clocks are listed below. ``aclk`` is divided from ``clk`` outside the
+block and rises at every second rising edge of ``clk``. The two clocks are
+synchronous, so every path between them is timed.
+
+=======  =========  ================================================
+Clock    Period     Domain
+=======  =========  ================================================
+clk      0.889 ns   Everything except the AXI4-Lite slave
+aclk     1.778 ns   ``cfm_axi_regs`` and the AXI side of ``cfm_defect_irq``
+=======  =========  ================================================
+
+2.2 Reset structure
+-------------------
+
+``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
+passes through its own ``cfm_reset_sync``: two registers with asynchronous
+clear, then two plain registers. The asynchronous output falls with the reset
+pin and is used only to force ``laneN_req_ready`` and the AXI4-Lite ready
+outputs low. Every other register resets synchronously from the plain
+registers' output, so neither edge of the synchronous reset is ever
+asynchronous to the registers that sample it. In test mode both outputs
+follow the reset pin.
+
+The synchronous core reset reaches the scheduler's tick counter and each
+bank's internal reset register through three register stages (one at the
+spine centre, one at the bank's row, one inside the bank). All banks and the
+scheduler therefore leave reset on the same edge, and their tick counters are
+equal in every cycle.
+
+Each domain passes its reset state to the other as a registered level. The
+``aclk`` side sees ``core_reset`` and the ``clk`` side sees ``axi_reset``.
+
+2.3 Reset lengths and behaviour
+-------------------------------
+
+The minimum reset lengths are given below. Both clocks must run during a
+reset.
+
+=========  ===============================  =================================================
+Reset      Minimum length                   What must clear
+=========  ===============================  =================================================
+rst_n      16 ``clk`` cycles (8 ``aclk``)   Synchronizer (2), retiming (2), distribution (3),
+                                            the bank input registers (1) and the ``aclk``
+                                            side's view of ``core_reset`` (2 ``aclk``)
+aresetn    8 ``aclk`` cycles (16 ``clk``)   Synchronizer (2), retiming (2), the ``clk`` side's
+                                            view of ``axi_reset`` (2 ``clk``)
+=========  ===============================  =================================================
+
+``rst_n`` alone clears every ``clk`` register, and after release a clear walk
+writes zero to every row of all 36 macros (256 cycles). Lane ``ready`` is
+low from the edge at which ``rst_n`` falls until the walk ends, which is
+tick 260 after release. An indirect command in progress ends with SLVERR, and
+new commands get SLVERR until STATUS.ready is 1. The AXI registers, pending
+bits and the interrupt enable keep their values.
+
+``aresetn`` alone clears the AXI4-Lite slave, IRQ_PENDING, IRQ_ENABLE and
+DEFECT_FIRST, and holds ``irq`` low. The AXI ready outputs are low from the
+edge at which ``aresetn`` falls until the slave has left reset. Lane traffic
+continues. An indirect command that has reached ``cfm_indirect`` completes in
+the ``clk`` domain, but its result is dropped, and the slave accepts a new
+command only once ``cfm_indirect`` reports idle. Results carry a sequence
+number, and the slave ignores one that does not match its command.
+
+3. Pipeline
+===========
+
+3.1 Ticks and slots
+-------------------
+
+The scheduler and every bank count a tick, modulo 128, from the edge that
+releases their reset. A slot is named by the tick of the cycle that ends at
+its macro read edge. A bank operation at slot ``s`` reads the macro pair at
+``s`` and writes it at ``s + 2``. A slot is carried modulo 32 on the request.
+
+The edges of an uncontended descriptor are listed below. E0 is the edge at
+which the lane accepts it.
+
+=====  =========================================  =======================
+Edge   Stage                                      Unit
+=====  =========================================  =======================
+E0     Lane input register                        ``cfm_lane_front``
+E1     MA table read                              ``cfm_ma_table``
+E2     Classified request register                ``cfm_lane_front``
+E3     Reservation register                       ``cfm_scheduler``
+E4     Fan-out register at the bank's row         ``cfm_request_fanout``
+E5     Bank input register                        ``cfm_bank_queue``
+E6     Macro read at slot ``s``                   ``cfm_bank_issue``
+E7     Read data register                         ``cfm_rmw``
+E8     Macro write, bank response register        ``cfm_rmw``
+E9     Spine return register at the bank's row    ``cfm_response_crossbar``
+E10    Lane output register                       ``cfm_response_crossbar``
+=====  =========================================  =======================
+
+The latency is counted from E0 to E10, 10 cycles when the earliest slot
+``s = E3 + 3`` is free. A testbench that samples the ports at the rising edge
+sees the acceptance at edge ``a`` and the response at edge ``a + L + 1`` for a
+latency ``L``. The same stages serve every bank.
+
+3.2 Lane front
+--------------
+
+The lane front never stalls between E0 and E2, and captures the MA entry at
+E2 in every cycle that carries a descriptor. The classified request enters an
+elastic buffer of eight entries, which is bypassed when empty. ``ready`` is a
+register. It is 1 at an edge only if the buffer can take every descriptor in
+E0 to E2 plus the one accepted at that edge. ``ready`` is also 0 while the
+asynchronous reset is asserted, before the clear walk ends, and while the
+indirect engine holds the lane for an MA access.
+
+3.3 Scheduler
+-------------
+
+The scheduler keeps, for each bank, a map of its macro port over ticks
+``now`` to ``now + 20``, and for each lane a map of the slots at which the lane
+expects a response. Each cycle it takes the head of each lane's elastic
+buffer, and:
+
+* gives each bank at most one new reservation, an indirect request first and
+  then the lanes by a rotating priority;
+* chooses for a bank request the earliest slot ``s`` from ``now + 3`` to
+  ``now + 18`` at which the bank's port is free at ``s`` and ``s + 2`` and
+  the lane has no response at ``s``;
+* chooses for a lane-only request the earliest such slot that is free in the
+  lane's map alone;
+* leaves a head in the buffer when no slot is free or when its lane already
+  has ``QUEUE_DEPTH`` requests waiting at that bank, or four lane-only
+  responses waiting.
+
+A later search never takes a slot that an earlier search of the same lane
+passed over, so two requests of one lane to one bank get increasing slots.
+The port is busy at ticks ``64`` and ``66`` modulo 128 in every bank, the
+sweeper's read and write, and the scheduler never reserves them. A lane never
+has two responses in one slot, so the crossbar never meets two responses for
+one lane.
+
+3.4 Bank
+--------
+
+The bank input register (E5) holds at most one new request per cycle. Each
+lane's request waits in that lane's queue of ``QUEUE_DEPTH`` entries until
+the tick equals its slot. The queue head whose slot is the current tick is
+issued. A head whose slot has passed (``slot - tick`` modulo 32 from 17 to
+31) is discarded and sets the bank's sticky ``bank_error`` flag.
+
+The update is one cycle from the read data register to the macro write port.
+Two operations at ``s`` and ``s + 1`` on one entry would make the second read
+the old value, because the first writes at ``s + 2``. The update logic
+therefore takes the first operation's registered write data in place of the
+read data. No other spacing needs forwarding, because ``s + 2`` is never a
+read slot after ``s``. The sweeper and indirect accesses use the same pipeline
+and forwarding.
+
+3.5 Sweeper
+-----------
+
+The sweeper owns slot 64 of every 128 ticks in every bank, and visits entry
+``k`` (0 to 511) in turn, so one sweep takes 65,536 cycles (58.254 us). It is
+idle until the clear walk ends.
+
+3.6 Indirect access and clear walk
+----------------------------------
+
+``cfm_indirect`` serves one command at a time. A counter, session or
+threshold command is reserved as a bank slot ahead of the lanes and sent on
+the bank's ``cfg`` port, and its answer returns on ``rsp_data`` with
+``rsp_cfg``. An MA command holds the lane's ``ready`` low until E0 to E2 are
+empty, then reads the row, merges the 32-bit entry and writes the row back
+(two macro cycles). The other lanes do not stall.
+
+After the core reset the spine and every bank run a clear walk that writes
+zero to rows 0 to 255 of every macro, at ticks 0 to 255. The spine releases
+the lanes and the indirect engine at tick 260.

@@ -1,0 +1,29 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x128.v
+// Simulation model of the 256x128 macro
+// -----------------------------------------------------------------------------
+// Writes replace the word. Read data is defined only in the cycle after a
+// read; after a write or an idle cycle it is unknown.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= 128'bx;
+    end else if (ce_in) begin
+      rd_out       <= mem[addr_in];
+    end else begin
+      rd_out       <= 128'bx;
+    end
+  end
+
+endmodule
