@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------------------
+# cfm_top.toml
+# Sign-off configuration of the top level
+# ------------------------------------------------------------------------------
+include  = "signoff/cfm_top.limits.toml"
+design   = "design.json"
+patience = 4
+
+# clk and aclk share edges, aclk being clk divided by two
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/cfm_top/results/asap7/cfm_top/base/1_2_yosys.v"
+odb   = "build/cfm_top/results/asap7/cfm_top/base/6_final.odb"
+gds   = "build/cfm_top/results/asap7/cfm_top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Macros and the hardened bank
+# ------------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name   = "cfm_bank"
+lef    = "build/cfm_bank/results/asap7/cfm_bank/base/cfm_bank.lef"
+gds    = "build/cfm_bank/results/asap7/cfm_bank/base/6_final.gds"
+lib    = { slow = "build/cfm_bank/views/cfm_bank_slow.lib", typical = "build/cfm_bank/views/cfm_bank_typical.lib", fast = "build/cfm_bank/views/cfm_bank_fast.lib" }
+report = "build/signoff/cfm_bank/report.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/cfm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/cfm_top_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Clocks and crossings
+# ------------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "aresetn"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added after synthesis"
