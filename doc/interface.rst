@@ -140,9 +140,9 @@ Bits       Field       Meaning
 =================
 
 The classifier decides the operation and the action from the descriptor and
-the MA entry. The MEP's receive side is ``dir`` XOR ``up``, so a down MEP
-receives frames from the wire and an up MEP receives frames sent towards the
-wire. The first matching row of the table below applies. A lane-only
+the MA entry. A descriptor is on the MEP's receive side when ``dir`` equals
+``up`` (``mep_rx = dir XNOR up``), so a down MEP receives frames from the wire
+and an up MEP receives frames sent towards the wire. The first matching row of the table below applies. A lane-only
 outcome uses no bank, and its counter fields are 0.
 
 ==  =================================================  ============  ==========  ======================
@@ -166,8 +166,9 @@ outcome uses no bank, and its counter fields are 0.
 ==  =================================================  ============  ==========  ======================
 
 In row 1 the descriptor reports its MEP index and mep_rx if the entry names a
-MEP, and no_mep otherwise. Rows 4 to 7 report the session flags loc,
-error_ccm and rdi after the update.
+MEP, and no_mep otherwise. Rows 4, 6 and 7 report the session flags loc,
+error_ccm and rdi after the update. Lane-only outcomes read no session, so
+their loc, error_ccm and rdi flags are 0.
 
 6. Endpoint state
 =================
@@ -210,8 +211,12 @@ Any of ``loc``, ``error_ccm`` or ``rdi`` that changes from 0 to 1 clears
 ``ack``.
 
 The sweeper visits each endpoint once every 65,536 cycles. On an enabled
-session it increments ``timer``, and sets ``loc`` when ``timer`` reaches the
-threshold for the session's interval. After the update, if any of the three
+session it increments ``timer``, and sets ``loc`` when ``timer`` after the
+increment is at or above the threshold for the session's interval. A
+disabled session is left unchanged and sends no event. ``seq_error`` is
+computed for every received CCM, on a disabled session too. An indirect
+session write stores the entry as given, and does not apply the rule that
+clears ``ack``. After the update, if any of the three
 defects is set and ``ack`` is 0, the bank sends a defect event for the
 endpoint. A defect therefore repeats its event at every visit until software
 acknowledges it.
@@ -284,7 +289,10 @@ is acknowledge on a kind other than session or is 3. A read returns the
 entry's value as it stands at the command's slot. A write replaces the whole
 entry. Acknowledge sets the session's ``ack`` bit and changes nothing else.
 The slave accepts one write at a time, so a command cannot be issued while
-another is in progress.
+another is in progress. A read fills only the data words of its kind, and a
+write or acknowledge leaves the data words unchanged. IND_CMD ignores
+``s_axi_wstrb``. A write to a read-only register is ignored and answered with
+OKAY.
 
 A defect event from bank ``b`` sets IRQ_PENDING[b]. If that bit was 0, the
 event's endpoint and flags are stored in DEFECT_FIRST\ ``b``. ``irq`` is 1
@@ -292,7 +300,10 @@ while any bit of IRQ_PENDING AND IRQ_ENABLE is 1. Software reads
 DEFECT_FIRST, acknowledges the endpoint (kind 2, op 2) and then clears the
 pending bit. A later unacknowledged defect in the bank raises the bit again
 at its next sweep. An event in the same cycle as the clear leaves the bit set
-with the event's endpoint stored.
+with the event's endpoint stored. A clear needs the byte 0 strobe.
+DEFECT_FIRST keeps its fields after a clear and reads with bit 31 at 0.
+Events that arrive while ``aresetn`` is asserted are dropped, and the defect
+is reported again at its next visit.
 
 8. Where requests meet
 ======================
@@ -308,7 +319,8 @@ Case                                                Outcome
 Two lanes on one endpoint in one cycle              One reservation per bank per cycle; the lane with
                                                     rotating priority goes first, the other in a later
                                                     cycle. The order between lanes is free.
-One lane back to back on one endpoint               Answered in descriptor order, updates in order
+One lane back to back on one endpoint               Answered in descriptor order, updates in order,
+                                                    lane-only outcomes of that endpoint included
 Lane operation and sweeper visit on one entry       Ordered by slot; both take effect
 Indirect access and lane operation on one entry     Ordered by slot; an indirect request is reserved
                                                     ahead of lanes in the same cycle

@@ -162,13 +162,17 @@ buffer, and:
   ``now + 18`` at which the bank's port is free at ``s`` and ``s + 2`` and
   the lane has no response at ``s``;
 * chooses for a lane-only request the earliest such slot that is free in the
-  lane's map alone;
+  lane's map alone and, when its entry names a MEP, later than every slot
+  that the lane holds at that MEP's bank, so that one lane's descriptors to
+  one endpoint are answered in order;
 * leaves a head in the buffer when no slot is free or when its lane already
   has ``QUEUE_DEPTH`` requests waiting at that bank, or four lane-only
   responses waiting.
 
-A later search never takes a slot that an earlier search of the same lane
-passed over, so two requests of one lane to one bank get increasing slots.
+A request counts as waiting at its bank from its reservation until its slot.
+A threshold write takes effect at ``s + 2`` like an entry write, and the
+sweeper reads the table in its update cycle. A later search never takes a
+slot that an earlier search of the same lane passed over at that bank, so two requests of one lane to one bank get increasing slots.
 The port is busy at ticks ``64`` and ``66`` modulo 128 in every bank, the
 sweeper's read and write, and the scheduler never reserves them. A lane never
 has two responses in one slot, so the crossbar never meets two responses for
