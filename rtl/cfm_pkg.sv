@@ -155,4 +155,47 @@ package cfm_pkg;
     28'd600815, 28'd3604889, 28'd36048890
   };
 
+  // ---------------------------------------------------------------------------
+  // Classified request, 86 bits, head of the lane elastic buffer
+  // ---------------------------------------------------------------------------
+  // Bits [75:4] are the bank request bits [76:5], one position lower.
+  localparam int HEAD_W      = 86;
+  localparam int H_LANE_ONLY = 0;   // [0]
+  localparam int H_BANK      = 1;   // [3:1]
+  localparam int H_ENTRY     = 4;   // [12:4], start of the request fields
+  localparam int H_OP        = 13;  // [15:13]
+  localparam int H_TAG       = 16;  // [23:16]
+  localparam int H_ACTION    = 24;  // [25:24]
+  localparam int H_MEP_RX    = 26;  // [26]
+  localparam int H_SEQ       = 27;  // [58:27]
+  localparam int H_RMEP      = 59;  // [71:59]
+  localparam int H_INTERVAL  = 72;  // [74:72]
+  localparam int H_RDI       = 75;  // [75]
+  localparam int H_FLAGS     = 76;  // [85:76]
+
+  // ---------------------------------------------------------------------------
+  // Lane-only response, 32 bits, scheduler to crossbar
+  // ---------------------------------------------------------------------------
+  localparam int LO_W            = 32;
+  localparam int L_TAG           = 0;   // [7:0]
+  localparam int L_ACTION        = 8;   // [9:8]
+  localparam int L_MEP           = 10;  // [21:10]
+  localparam int L_FLAGS         = 22;  // [31:22]
+  localparam int LANE_ONLY_DEPTH = 4;   // lane-only responses waiting per lane
+
+  // crossbar sources
+  localparam logic [3:0] SOURCE_LANE_ONLY = 4'd8;
+
+  // ---------------------------------------------------------------------------
+  // Indirect commands, register file to indirect engine
+  // ---------------------------------------------------------------------------
+  localparam int         IND_SEQ_W      = 2;
+  localparam logic [2:0] KIND_MA        = 3'd0;
+  localparam logic [2:0] KIND_COUNTER   = 3'd1;
+  localparam logic [2:0] KIND_SESSION   = 3'd2;
+  localparam logic [2:0] KIND_THRESHOLD = 3'd3;
+  localparam logic [1:0] IND_READ       = 2'd0;
+  localparam logic [1:0] IND_WRITE      = 2'd1;
+  localparam logic [1:0] IND_ACK        = 2'd2;
+
 endpackage
