@@ -150,10 +150,18 @@ package cfm_pkg;
   localparam int DEFECT_W    = 12;
 
   // loss-of-continuity thresholds in sweeps, ceil(3.5 x interval / 58.254 us)
-  localparam logic [TIMER_W-1:0] THRESHOLD_RESET [8] = '{
-    28'd0, 28'd201, 28'd601, 28'd6009, 28'd60082,
-    28'd600815, 28'd3604889, 28'd36048890
-  };
+  function automatic logic [TIMER_W-1:0] threshold_reset(input logic [2:0] code);
+    case (code)
+      3'd1:    threshold_reset = 28'd201;
+      3'd2:    threshold_reset = 28'd601;
+      3'd3:    threshold_reset = 28'd6009;
+      3'd4:    threshold_reset = 28'd60082;
+      3'd5:    threshold_reset = 28'd600815;
+      3'd6:    threshold_reset = 28'd3604889;
+      3'd7:    threshold_reset = 28'd36048890;
+      default: threshold_reset = 28'd0;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Classified request, 86 bits, head of the lane elastic buffer

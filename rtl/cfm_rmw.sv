@@ -174,7 +174,7 @@ module cfm_rmw
 
     always_ff @(posedge threshold_clk) begin
       if (!rst_n) begin
-        threshold_q <= THRESHOLD_RESET[i];
+        threshold_q <= threshold_reset(3'(i));
       end else begin
         threshold_q <= cfg_payload[TIMER_W-1:0];
       end
