@@ -1,0 +1,113 @@
+# ==============================================================================
+# cfm_top_common.sdc
+# Clocks, derates, port budgets and resets of the top
+# ==============================================================================
+# Times are in ps and capacitances in fF, as in the kit's Liberty. The flow
+# reads this file alone, with scan_en and test_mode free, so that both modes
+# are repaired. The mode files add case analysis for sign-off.
+source /opt/signoff/sdc.tcl
+
+set clk_period  889
+set aclk_period 1778
+
+# ==============================================================================
+# Clocks clk and aclk
+# ==============================================================================
+# aclk is divided from clk outside the block and rises with every second clk
+# edge, so both start with a rising edge at 0 and every path between them is
+# timed.
+create_clock -name clk  -period $clk_period  [get_ports clk]
+create_clock -name aclk -period $aclk_period [get_ports aclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk aclk}]
+set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
+
+if { [info exists ::clock_tree_built] && $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}
+
+# ==============================================================================
+# On-chip variation
+# ==============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The MA table macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# A reset reaches the ready outputs through the asynchronous clear of its
+# synchronizer. Timing through clear arcs is enabled, so that this path is
+# traced and held to the bound at the end of this file.
+set ::sta_preset_clear_arcs_enabled 1
+
+# ==============================================================================
+# Port drivers and loads
+# ==============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ==============================================================================
+# Port budgets, clk
+# ==============================================================================
+set core_outside [at_mean_arrival clk]
+
+# Descriptor lanes
+set lane_inputs  [get_ports {lane*_req_valid lane*_req_data[*]}]
+set lane_outputs [get_ports {lane*_req_ready lane*_rsp_valid lane*_rsp_data[*]}]
+
+set_input_delay  {*}$core_outside -max 356 $lane_inputs
+set_input_delay  {*}$core_outside -min 0   $lane_inputs
+set_output_delay {*}$core_outside -max 400 $lane_outputs
+set_output_delay {*}$core_outside -min 0   $lane_outputs
+
+# Scan and test, with the lanes' budgets
+set_input_delay  {*}$core_outside -max 356 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+
+# ==============================================================================
+# Port budgets, aclk
+# ==============================================================================
+set axi_outside [at_mean_arrival aclk]
+set axi_budget  [expr { 0.55 * $aclk_period }]
+set irq_budget  [expr { 0.50 * $aclk_period }]
+
+# AXI4-Lite slave
+set axi_inputs [get_ports {
+  s_axi_awaddr[*] s_axi_awvalid
+  s_axi_wdata[*]  s_axi_wstrb[*] s_axi_wvalid
+  s_axi_bready
+  s_axi_araddr[*] s_axi_arvalid
+  s_axi_rready
+}]
+set axi_outputs [get_ports {
+  s_axi_awready
+  s_axi_wready
+  s_axi_bresp[*]  s_axi_bvalid
+  s_axi_arready
+  s_axi_rdata[*]  s_axi_rresp[*] s_axi_rvalid
+}]
+
+set_input_delay  {*}$axi_outside -max $axi_budget $axi_inputs
+set_input_delay  {*}$axi_outside -min 0           $axi_inputs
+set_output_delay {*}$axi_outside -max $axi_budget $axi_outputs
+set_output_delay {*}$axi_outside -min 0           $axi_outputs
+
+# Interrupt
+set_output_delay {*}$axi_outside -max $irq_budget [get_ports irq]
+set_output_delay {*}$axi_outside -min 0           [get_ports irq]
+
+# ==============================================================================
+# Asynchronous resets
+# ==============================================================================
+# rst_n and aresetn assert at any time. They reach the synchronizers' clear
+# pins, and through the asynchronous output the lane and AXI ready outputs.
+# Having no clock, each is bounded from its port by the part of its domain's
+# period that the neighbor leaves to the block (the period less the output
+# budget), and its hold and removal checks are cut.
+set_max_delay [expr { $clk_period - 400 }] -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr { $aclk_period - $axi_budget }] -ignore_clock_latency -from [get_ports aresetn]
+set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -1,0 +1,96 @@
+# ==============================================================================
+# outline.tcl
+# Bank outline from the synthesized area
+# ==============================================================================
+# Utilization counts standard cells, taps and macros over the core, on the
+# placed database before the clock tree. The netlist lacks scan, taps and
+# placement buffering, so each is added here before the core is sized.
+
+set block      [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
+set site       [$tap_master getSite]
+set site_width [ord::dbu_to_microns [$site getWidth]]
+set row_height [ord::dbu_to_microns [$site getHeight]]
+
+proc master_area { master } {
+  return [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+}
+
+# ==============================================================================
+# Areas in the netlist
+# ==============================================================================
+set cell_area  0.0
+set macro_area 0.0
+set scan_area  0.0
+set flops      0
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + [master_area $master] }]
+    continue
+  }
+  set cell_area [expr { $cell_area + [master_area $master] }]
+
+  # each plain flop becomes the scan flop of the same drive
+  if { [regexp {^DFFHQNx([0-9])_ASAP7_75t_(.*)$} [$master getName] -> drive vt] } {
+    set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set scan_area [expr { $scan_area + [master_area $scan_master] - [master_area $master] }]
+    incr flops
+  }
+}
+
+set repair_area [expr { $cell_area * $::env(CFM_REPAIR_GROWTH) }]
+
+# The two counter macros stand in one column, which sets the least height.
+set column_height 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match u_cnt_sram_* [$inst getName]] } {
+    set column_height [expr { $column_height + [ord::dbu_to_microns [[$inst getMaster] getHeight]] }]
+  }
+}
+
+# ==============================================================================
+# Core size
+# ==============================================================================
+# Taps depend on the outline, so the core is sized twice.
+set tap_area    [master_area $tap_master]
+set utilization $::env(CFM_UTILIZATION)
+set aspect      $::env(CFM_ASPECT)
+set taps        0
+
+for { set pass 0 } { $pass < 2 } { incr pass } {
+  set placed_area [expr { $cell_area + $scan_area + $repair_area + $taps * $tap_area + $macro_area }]
+  set core_area   [expr { $placed_area / $utilization }]
+  set core_height [expr { max(sqrt($core_area * $aspect), $column_height) }]
+  set core_width  [expr { $core_area / $core_height }]
+
+  # Two end caps in each row, and a tap every 50 um of row, since the taps
+  # of neighbouring rows are staggered by the kit's distance of 25 um.
+  set rows [expr { int($core_height / $row_height) }]
+  set taps [expr { $rows * (2 + int($core_width / 50.0)) }]
+}
+
+# Whole sites across and an even number of rows up, so that the followpins
+# end on the same rail at both edges.
+set sites       [expr { int(ceil($core_width / $site_width)) }]
+set row_pairs   [expr { int(ceil($core_height / (2 * $row_height))) }]
+set core_width  [expr { $sites * $site_width }]
+set core_height [expr { 2 * $row_pairs * $row_height }]
+set margin      $::env(CFM_CORE_MARGIN)
+
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
+  [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
+  [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
+
+# ==============================================================================
+# Record
+# ==============================================================================
+puts [format "Outline: %-26s %9.1f um2" "standard cells"            $cell_area]
+puts [format "Outline: %-26s %9.1f um2" "scan flops ($flops)"        $scan_area]
+puts [format "Outline: %-26s %9.1f um2" "placement repair"          $repair_area]
+puts [format "Outline: %-26s %9.1f um2" "taps ($taps)"              [expr { $taps * $tap_area }]]
+puts [format "Outline: %-26s %9.1f um2" "macros"                    $macro_area]
+puts [format "Outline: %-26s %9.1f um2" "core at $utilization"      [expr { $core_width * $core_height }]]
+puts [format "Outline: core %.3f x %.3f um, die %s" $core_width $core_height $::env(DIE_AREA)]

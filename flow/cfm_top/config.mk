@@ -1,0 +1,101 @@
+# ==============================================================================
+# config.mk
+# Flow settings of the top level
+# ==============================================================================
+
+# ==============================================================================
+# Design and libraries
+# ==============================================================================
+export PLATFORM        = asap7
+export DESIGN_NAME     = cfm_top
+export DESIGN_NICKNAME = cfm_top
+
+# flow/top.mk gives the sources (sign-off's list) and the bank's abstract.
+ifeq ($(CFM_BANK_LEF),)
+  $(error the top is built through flow/top.mk, which names its inputs)
+endif
+
+# The flow times both modes with scan_en and test_mode free, so shift paths
+# get hold repair too. The mode files add case analysis for sign-off.
+export SDC_FILE     = constraints/cfm_top_common.sdc
+export CFM_SDC_FILE = $(abspath $(SDC_FILE))
+
+# The first threshold voltage gives the flops and the clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# The bank is a hardened block with a view at each corner. The MA table
+# macros have a typical view only, which both corners share.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CFM_BANK_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CFM_BANK_SLOW)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CFM_BANK_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(CFM_BANK_FAST)
+
+# M8 and M9 carry power only.
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+export LAYER_PARASITICS_FILE = flow/top_rc.tcl
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+# The bank's synthesis script serves the top: hierarchy kept, the clock gate
+# wrapper on the ICG cell, and gates inferred for enable registers. The bank
+# instances are black boxes of the bank's Liberty view.
+export CORNER                  = WC
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = flow/synth.tcl
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export CFM_CLOCK_GATE_MAP      = flow/cfm_clock_gate_icg.v
+export CFM_GATE_MIN_FLOPS      = 4
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+export PRE_FLOORPLAN_TCL = flow/top_die.tcl
+export FOOTPRINT_TCL     = flow/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export POST_FLOORPLAN_TCL = flow/scan_insert.tcl
+export CFM_SCAN_ENABLE    = scan_en
+export CFM_TEST_MODE      = test_mode
+
+# Scan insertion replaces every flop, so the placement guides follow it.
+export PRE_MACRO_PLACE_TCL = flow/top_guides.tcl
+
+export PDN_TCL      = flow/top_pdn.tcl
+export POST_PDN_TCL = flow/top_bumps.tcl
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+# The placer's congestion estimate spreads each net over its bounding box,
+# and most boxes cross banks, whose area offers the top M7 alone. It saw 38%
+# of all tiles overflowed and inflated the spine's cells until placement
+# diverged, so routability is judged by global routing instead.
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL   = flow/top_scan_hold.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/top_scan_stitch.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 20
+
+# ==============================================================================
+# Routing and finishing
+# ==============================================================================
+export SKIP_REPORT_METRICS = 1

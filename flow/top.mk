@@ -1,0 +1,130 @@
+# ==============================================================================
+# top.mk
+# Physical flow of the top level by stage
+# ==============================================================================
+# Included by the project Makefile and run from the project's root.
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON    ?= python3
+
+TOP_WORK    := build/cfm_top
+TOP_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/base
+TOP_KEYS    := $(TOP_WORK)/keys
+TOP_CONFIG  := flow/cfm_top/config.mk
+
+# Sign-off's source list less the bank's own units: the bank's Liberty view
+# gives the black box its ports. The package, the clock gate wrapper and the
+# 256x128 wrapper serve the spine too.
+TOP_RTL ?= $(shell $(PYTHON) -c 'import json; \
+  top = json.load(open("design.json"))["files"]; \
+  bank = set(json.load(open("designs/cfm_bank.json"))["files"]); \
+  shared = {"rtl/cfm_pkg.sv", "rtl/cfm_clock_gate.sv", "rtl/cfm_sram_256x128.sv"}; \
+  print(" ".join(name for name in top if name not in bank - shared))')
+TOP_SDC := constraints/cfm_top_common.sdc constraints/cfm_top_func.sdc constraints/cfm_top_shift.sdc
+
+# The bank's abstract from its own run
+TOP_BANK_RESULTS ?= build/cfm_bank/results/asap7/cfm_bank/base
+TOP_BANK_LEF     ?= $(TOP_BANK_RESULTS)/cfm_bank.lef
+TOP_BANK_SLOW    ?= $(TOP_BANK_RESULTS)/cfm_bank_slow.lib
+TOP_BANK_FAST    ?= $(TOP_BANK_RESULTS)/cfm_bank_fast.lib
+
+# The platform sets DONT_USE_CELLS itself, so the whole list is given here.
+# DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
+TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+
+# Six threads on every run, so that placement repeats exactly.
+TOP_SETTINGS = NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' VERILOG_FILES='$(TOP_RTL)' \
+               CFM_BANK_LEF=$(TOP_BANK_LEF) CFM_BANK_SLOW=$(TOP_BANK_SLOW) CFM_BANK_FAST=$(TOP_BANK_FAST)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(TOP_SETTINGS)
+
+# ==============================================================================
+# Content keys
+# ==============================================================================
+# A stage runs again only when the hash of its inputs changes: its files, its
+# section of config.mk and the settings above. A key file is rewritten only
+# when its content differs, so make's dates follow content.
+top_section = awk -v want='$(1)' '/^\# =+$$/ && previous ~ /^\# [A-Z]/ && before ~ /^\# =+$$/ {title = substr(previous, 3)} title == want {print} {before = previous; previous = $$0}' $(TOP_CONFIG)
+
+define top_key
+	@mkdir -p $(TOP_KEYS)
+	@{ cat $(2); $(call top_section,Design and libraries); $(call top_section,$(3)); echo "$(TOP_SETTINGS)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+TOP_SYNTH_FILES     := flow/synth.tcl flow/cfm_clock_gate_icg.v $(TOP_BANK_SLOW)
+TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl flow/top_floorplan.tcl \
+                       flow/top_guides.tcl flow/scan_insert.tcl flow/top_pdn.tcl flow/top_bumps.tcl \
+                       $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
+TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_scan_stitch.tcl
+TOP_CTS_FILES       := flow/post_cts.tcl
+
+$(TOP_KEYS)/synth.key: FORCE
+	$(call top_key,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_FILES),Synthesis)
+
+$(TOP_KEYS)/floorplan.key: $(TOP_RESULTS)/1_synth.odb FORCE
+	$(call top_key,$@,$(TOP_RESULTS)/1_2_yosys.v $(TOP_SDC) $(TOP_FLOORPLAN_FILES),Floorplan)
+
+$(TOP_KEYS)/place.key: $(TOP_RESULTS)/2_floorplan.odb FORCE
+	$(call top_key,$@,$(TOP_KEYS)/floorplan.key $(TOP_PLACE_FILES),Placement)
+
+$(TOP_KEYS)/cts.key: $(TOP_RESULTS)/3_place.odb FORCE
+	$(call top_key,$@,$(TOP_KEYS)/place.key $(TOP_CTS_FILES),Clock tree)
+
+$(TOP_KEYS)/route.key: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call top_key,$@,$(TOP_KEYS)/cts.key,Routing and finishing)
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+
+top-synth:     $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place:     $(TOP_RESULTS)/3_place.odb
+top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-route:     $(TOP_RESULTS)/5_route.odb
+top-final:     $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key
+	$(TOP_ORFS) do-floorplan
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_KEYS)/place.key
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key
+	$(TOP_ORFS) do-cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key
+	$(TOP_ORFS) do-route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-finish do-gds
+
+# ==============================================================================
+# Checks and records
+# ==============================================================================
+.PHONY: top-check top-image top-timing
+
+# Run an OpenROAD script in the flow's environment on one database.
+top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
+
+top-check: $(TOP_RESULTS)/3_place.odb
+	$(call top_run,flow/check_placed.tcl,check_placed_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc
+	$(call top_run,flow/check_placed.tcl,check_placed_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc
+
+top-image: $(TOP_RESULTS)/3_place.odb
+	$(call top_run,flow/save_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=240
+
+top-timing: $(TOP_RESULTS)/3_place.odb
+	$(call top_run,flow/report_timing.tcl,report_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc
+	$(call top_run,flow/report_timing.tcl,report_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc

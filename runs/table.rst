@@ -1,0 +1,24 @@
+==============
+Bank run table
+==============
+
+Each run of the bank partition that decided something is listed below,
+with its record. Setup is at the slow corner in ``func`` mode and hold at
+the fast corner. All timing rests on the macros' typical view and is an
+estimate. A dash marks a figure that the stage does not produce.
+
+===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
+Run  Stage reached       Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area                             Record
+===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
+1    synthesis           9,832        --         --        --        --        --     1,358 um2 cells, 4 macros        bank_synth_1.rst
+2    global placement    --           --         --        --        --        --     --                               bank_ci_1.rst
+3    placement           10,241       +52.6      0.0       -9.6      0.10      --     11,325 um2 core, 51.7%           bank_place_1.rst
+4    clock tree          16,267       +7.7       0.0       -7.3      --        --     2,150 um2 cells                  bank_cts_1.rst
+5    synthesis, 2 to 8   7,704 to     --         --        --        --        --     1,058 to 2,060 um2 cells         bank_queue_depth.rst
+                         14,240
+6    plan check          --           --         --        --        --        --     --                               bank_plan_check.rst
+===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
+
+Cells count standard cells without taps, and the macros at synthesis. The
+overflow of run 3 is the global placer's final overflow, since no routing
+has been run.
