@@ -21,26 +21,81 @@
     "rtl/cfm_defect_irq.sv",
     "rtl/cfm_top.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "aclk", "period_ns": 1.778, "target_ns": 1.778}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cfm_tb",
-    "files": ["models/fakeram_256x128.v", "models/fakeram_256x64.v", "tb/cfm_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "models/fakeram_256x128.v",
+      "models/fakeram_256x64.v",
+      "tb/cfm_tb_pkg.sv",
+      "tb/cfm_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=hot_bank",
+      "+test=latency",
+      "+test=hits",
+      "+test=indirect",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=handover",
+      "+test=review",
+      "+test=endpoints",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfm_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "cfm_bank"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "cfm_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cfm_top/config.mk", "sdc": ["constraints/cfm_top_func.sdc"]},
-  "goal": {"figure": "desc_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cfm_top/config.mk",
+    "sdc": [
+      "constraints/cfm_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "desc_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

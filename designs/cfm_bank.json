@@ -11,9 +11,21 @@
     "rtl/cfm_sweeper.sv",
     "rtl/cfm_bank.sv"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "cfm_tb",
     "files": [
@@ -29,19 +41,50 @@
       "rtl/cfm_top.sv",
       "models/fakeram_256x128.v",
       "models/fakeram_256x64.v",
+      "tb/cfm_tb_pkg.sv",
       "tb/cfm_tb.sv"
     ],
-    "inc": ["rtl", "tb"],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "instance": "dut.u_bank_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hot_bank",
+      "+test=latency",
+      "+test=hits",
+      "+test=indirect",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=handover",
+      "+test=review",
+      "+test=endpoints",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cfm_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/cfm_bank/config.mk", "sdc": ["constraints/cfm_bank_func.sdc"]},
-  "goal": {"figure": "hot_bank_desc_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/cfm_bank/config.mk",
+    "sdc": [
+      "constraints/cfm_bank_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "hot_bank_desc_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1263 @@
+// -----------------------------------------------------------------------------
+// cfm_tb_tests.svh
+// Test sequences of the top-level testbench
+// -----------------------------------------------------------------------------
+
+  // ---------------------------------------------------------------------------
+  // Common tasks
+  // ---------------------------------------------------------------------------
+  // Returns just after the sample point, so a push is offered in window cycle + 1
+  task automatic after_sample();
+    @(negedge clk);
+    #(quarter_ns * 1.5);
+  endtask
+
+  task automatic wait_window(longint window);
+    while (cycle < window)
+      after_sample();
+  endtask
+
+  // Keeps the chosen lanes offering, one descriptor a cycle unless gaps are asked for
+  task automatic keep_fed(int lane_mask, int handle_base, int handles, int windows,
+                          logic bank_only, int gap_percent = 0);
+    repeat (windows) begin
+      @(negedge clk);
+      for (int l = 0; l < LANES; l++) begin
+        if (!lane_mask[l])
+          continue;
+        while (lane_queue[l].size() < 4) begin
+          if (gap_percent > 0 && below(100) < gap_percent)
+            push_gap(l, 1 + below(6));
+          push(l, make_descriptor(l, handle_base + below(handles), bank_only ? bank_kind() : any_kind()));
+        end
+      end
+    end
+  endtask
+
+  function automatic longint visit_of(int mep);
+    return walk_window + (FIRST_VISIT_TICK - WALK_END_TICK) + SWEEP_SKEW + longint'(TICKS) * (mep % BANK_ENTRIES);
+  endfunction
+
+  // First entry whose first visit is at or after window
+  function automatic int entry_visited_after(longint window);
+    longint base;
+    base = visit_of(0);
+    if (window <= base)
+      return 0;
+    return int'((window - base + TICKS - 1) / TICKS);
+  endfunction
+
+  // Pending bits and first defects against the model, for the banks that are settled
+  task automatic check_irq(string where);
+    logic [31:0] pending;
+    logic [31:0] first;
+    logic [7:0]  unsure;
+    unsure = irq_settle();
+    reg_read(REG_IRQ_PENDING, pending);
+    unsure = unsure | irq_settle();
+    $display("irq %s: IRQ_PENDING %02h, model %02h, %0d banks settled, irq %0d", where, pending[7:0],
+             irq_pending_model, BANKS - $countones(unsure), irq);
+    for (int b = 0; b < BANKS; b++) begin
+      if (unsure[b])
+        continue;
+      if (pending[b] != irq_pending_model[b])
+        fail($sformatf("%s: IRQ_PENDING[%0d] is %0d, expected %0d", where, b, pending[b], irq_pending_model[b]));
+      if (irq_pending_model[b]) begin
+        reg_read(REG_DEFECT_FIRST + 12'(4 * b), first);
+        if (first[31] != 1'b1 || first[14:0] != irq_first_model[b][14:0])
+          fail($sformatf("%s: DEFECT_FIRST%0d is %08h, expected %08h", where, b, first,
+                         {1'b1, 16'd0, irq_first_model[b][14:0]}));
+      end
+    end
+  endtask
+
+  task automatic clear_pending(int bank);
+    reg_write(REG_IRQ_PENDING, 32'(1 << bank));
+  endtask
+
+  function automatic logic [127:0] random_counter();
+    return {rand32(), rand32(), rand32(), rand32()};
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // test=workload
+  // ---------------------------------------------------------------------------
+  task automatic test_workload();
+    int     used [int];
+    int     entry;
+    int     mep;
+    longint count_start;
+    longint window_start;
+    longint rate;
+
+    watchdog_cycles = 80000;
+    start_up(24);
+
+    // Two endpoints per bank on every lane
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < 16; h++) begin
+        do
+          entry = below(BANK_ENTRIES);
+        while (used.exists(mep_of(h % BANKS, entry)));
+        mep = mep_of(h % BANKS, entry);
+        used[mep] = 1;
+        route(l, h, mep, below(8), below(2) == 1, 8'(rand32()));
+      end
+    end
+    for (int b = 0; b < BANKS; b++)
+      indirect_write(KIND_SESSION, routes[b].mep, {64'd0, session_of(routes[b].mep, 1 + b % 3)});
+
+    // Offered load and measurement over whole sweep periods
+    fork
+      keep_fed(4'hF, 0, 16, 256 + 4096 + 64, 1'b1);
+      begin
+        wait_cycles(256);
+        count_start  = accepted_total;
+        window_start = cycle;
+        wait_cycles(4096);
+        rate = (accepted_total - count_start) * 1000 / (cycle - window_start);
+        $display("FIGURE desc_per_kcycle %0d", rate);
+        $display("workload: %0d descriptors in %0d cycles", accepted_total - count_start, cycle - window_start);
+      end
+    join
+    drain("workload");
+
+    // Three endpoints of every bank, the first with a session
+    for (int b = 0; b < BANKS; b++) begin
+      readback(routes[b].mep);
+      readback(routes[((b + 1) % LANES) * 16 + b].mep);
+      readback(routes[((b + 2) % LANES) * 16 + b + 8].mep);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=hot_bank
+  // ---------------------------------------------------------------------------
+  task automatic test_hot_bank();
+    int     hot;
+    longint count_start;
+    longint window_start;
+    longint rate;
+
+    watchdog_cycles = 40000;
+    start_up(24);
+    hot = 5;
+    for (int l = 0; l < LANES; l++)
+      for (int h = 0; h < 4; h++)
+        route(l, h, mep_of(hot, 256 * (h % 2) + 16 * l + 3 * h + 40), 2 + h, l % 2 == 1);
+    indirect_write(KIND_SESSION, routes[0].mep, {64'd0, session_of(routes[0].mep, 2)});
+    indirect_write(KIND_SESSION, routes[5].mep, {64'd0, session_of(routes[5].mep, 3)});
+    stall_longest = 0;
+
+    fork
+      keep_fed(4'hF, 0, 4, 256 + 16 * TICKS + 32, 1'b1);
+      begin
+        wait_cycles(256);
+        count_start  = accepted_total;
+        window_start = cycle;
+        wait_cycles(16 * TICKS);
+        rate = (accepted_total - count_start) * 1000 / (cycle - window_start);
+        $display("FIGURE hot_bank_desc_per_kcycle %0d", rate);
+        $display("hot bank %0d: %0d descriptors in %0d cycles, longest stall %0d cycles",
+                 hot, accepted_total - count_start, cycle - window_start, stall_longest);
+      end
+    join
+
+    // Stalls with gaps in the offered load
+    keep_fed(4'hF, 0, 4, 768, 1'b1, 20);
+    drain("hot bank");
+    if (stall_longest < 8)
+      fail($sformatf("hot-bank traffic stalled a lane for at most %0d cycles", stall_longest));
+    readback_routes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=latency
+  // ---------------------------------------------------------------------------
+  localparam int LAT_TARGETS = BANKS + 3;
+
+  function automatic descriptor_t latency_descriptor(int lane, int target);
+    descriptor_t descriptor;
+    if (target < BANKS)
+      return make_descriptor(lane, 16 + target, K_DATA_RX);
+    case (target - BANKS)
+      0: descriptor = make_descriptor(lane, 40, K_DATA_RX);
+      1: begin
+        descriptor       = make_descriptor(lane, 41, K_LBM);
+        descriptor.level = 3'd3;
+      end
+      default: descriptor = make_descriptor(lane, 16 + (lane + 3) % BANKS, K_BELOW);
+    endcase
+    return descriptor;
+  endfunction
+
+  int sweeper_first;
+
+  // Three phases p, p + 2 and p + 4 modulo the tick period
+  function automatic logic sweeper_pattern(int phases [$]);
+    logic hit [TICKS];
+    if (phases.size() != 3)
+      return 1'b0;
+    foreach (hit[p])
+      hit[p] = 1'b0;
+    foreach (phases[i])
+      hit[phases[i]] = 1'b1;
+    for (int p = 0; p < TICKS; p++)
+      if (hit[p] && hit[(p + 2) % TICKS] && hit[(p + 4) % TICKS]) begin
+        sweeper_first = p;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  task automatic test_latency();
+    longint window;
+    int     lane;
+    int     missing;
+    int     value;
+    int     count_base;
+    int     slow_first;
+    int     worst;
+    int     spread;
+    int     low;
+    int     high;
+    int     tick_at_ready;
+    int     slow [$];
+    string  line;
+
+    watchdog_cycles = 60000;
+    start_up(24);
+    for (int l = 0; l < LANES; l++)
+      for (int b = 0; b < BANKS; b++)
+        route(l, 16 + b, mep_of(b, b * 61 + l * 17 + 5), 3, 1'b0);
+    for (int l = 0; l < LANES; l++)
+      ma_write(l, 41, mip_entry(8'h08));
+    drain("latency set-up");
+
+    // One descriptor in flight, stepping 15 cycles so each target meets every phase
+    record_latency = 1'b1;
+    window = cycle + 4;
+    for (int j = 0; j < TICKS; j++) begin
+      for (int t = 0; t < LAT_TARGETS; t++) begin
+        lane = (j + t) % LANES;
+        wait_window(window - 1);
+        current_target = t;
+        push(lane, latency_descriptor(lane, t));
+        window += 15;
+      end
+    end
+
+    // Phases missed because ready was low
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      for (int t = 0; t < LAT_TARGETS; t++) begin
+        for (int p = 0; p < TICKS; p++) begin
+          value = t < BANKS ? bank_latency[t][p] : lane_latency[t - BANKS][p];
+          if (value >= 0)
+            continue;
+          window = cycle + 16;
+          while ((window - release_window) % TICKS != p)
+            window++;
+          wait_window(window - 1);
+          current_target = t;
+          push(p % LANES, latency_descriptor(p % LANES, t));
+        end
+      end
+    end
+    wait_cycles(32);
+    record_latency = 1'b0;
+    current_target = -1;
+
+    // Per-bank profile
+    worst      = 0;
+    spread     = 0;
+    slow_first = -1;
+    for (int b = 0; b < BANKS; b++) begin
+      count_base = 0;
+      missing    = 0;
+      slow.delete();
+      for (int p = 0; p < TICKS; p++) begin
+        value = bank_latency[b][p];
+        if (value < 0) missing++;
+        if (value > worst) worst = value;
+        if (value == LATENCY_UNCONTENDED) count_base++;
+        else if (value >= 0) slow.push_back(p);
+      end
+      line = "";
+      foreach (slow[i])
+        line = {line, $sformatf(" %0d=%0d", slow[i], bank_latency[b][slow[i]])};
+      $display("latency bank %0d: %0d at %0d phases, other latencies at phase%s", b, LATENCY_UNCONTENDED,
+               count_base, line);
+      if (missing > 0)
+        fail($sformatf("latency of bank %0d was not measured at %0d phases", b, missing));
+      if (!sweeper_pattern(slow))
+        fail($sformatf("bank %0d is slower than %0d cycles at %0d phases, expected three phases two apart",
+                       b, LATENCY_UNCONTENDED, slow.size()));
+      foreach (slow[i])
+        if (bank_latency[b][slow[i]] != LATENCY_UNCONTENDED + 1)
+          fail($sformatf("bank %0d latency is %0d at phase %0d", b, bank_latency[b][slow[i]], slow[i]));
+      if (b == 0 && sweeper_pattern(slow))
+        slow_first = sweeper_first;
+    end
+    for (int p = 0; p < TICKS; p++) begin
+      low  = 1000;
+      high = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_latency[b][p] < 0) continue;
+        if (bank_latency[b][p] < low)  low  = bank_latency[b][p];
+        if (bank_latency[b][p] > high) high = bank_latency[b][p];
+      end
+      if (high >= low && high - low > spread)
+        spread = high - low;
+    end
+    $display("FIGURE latency_uncontended_max %0d", worst);
+    $display("FIGURE latency_bank_spread %0d", spread);
+
+    // Lane-only answers do not meet the sweeper
+    for (int t = 0; t < 3; t++) begin
+      count_base = 0;
+      for (int p = 0; p < TICKS; p++)
+        if (lane_latency[t][p] == LATENCY_UNCONTENDED)
+          count_base++;
+        else if (lane_latency[t][p] >= 0)
+          fail($sformatf("lane-only descriptor type %0d answered after %0d cycles at phase %0d",
+                         t, lane_latency[t][p], p));
+      $display("latency lane-only type %0d: %0d at %0d phases", t, LATENCY_UNCONTENDED, count_base);
+    end
+
+    // The sweeper slot that the latency shows, against the bench's visit timing.
+    // The first slow phase is the one whose slot would write in the sweeper's read slot.
+    if (slow_first >= 0) begin
+      tick_at_ready = int'((SWEEP_SLOT - 2 + walk_window - release_window - slow_first
+                            - (LATENCY_UNCONTENDED - SLOT_TO_PORT + 1)) % TICKS);
+      if (tick_at_ready < 0)
+        tick_at_ready += TICKS;
+      $display("latency: ready rose at tick %0d modulo %0d by the sweeper slot", tick_at_ready, TICKS);
+      value = tick_at_ready - ((WALK_END_TICK - SWEEP_SKEW) % TICKS);
+      if (value > TICKS / 2) value -= TICKS;
+      if (value < -TICKS / 2) value += TICKS;
+      if (value > VISIT_TOL - 2 || value < -(VISIT_TOL - 2))
+        fail($sformatf("the sweeper slot is %0d cycles away from tick %0d as counted from the ready rise",
+                       value, SWEEP_SLOT));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=hits
+  // ---------------------------------------------------------------------------
+  task automatic indirect_mix(int mep, int count, int spacing);
+    session_t session;
+    for (int i = 0; i < count; i++) begin
+      case (i % 4)
+        0: indirect_write(KIND_COUNTER, mep, random_counter());
+        1: begin
+          session       = session_of(mep, 1 + mep % 2, i % 8 == 1);
+          session.spare = 16'(rand32());
+          indirect_write(KIND_SESSION, mep, {64'd0, session});
+        end
+        2: indirect_ack(mep);
+        default: readback(mep);
+      endcase
+      wait_cycles(spacing);
+    end
+  endtask
+
+  task automatic test_hits();
+    int     hot;
+    int     all_lanes_mep;
+    int     one_lane_mep;
+    int     other_bank_mep;
+    int     k;
+    longint plan;
+
+    watchdog_cycles = 30000;
+    start_up(24);
+    // Both hot endpoints are chosen so that their visits fall in the traffic below
+    hot            = 2;
+    plan           = cycle + 1600;
+    k              = entry_visited_after(plan + 150);
+    all_lanes_mep  = mep_of(hot, k);
+    one_lane_mep   = mep_of(hot, k + 4);
+    other_bank_mep = mep_of(6, 77);
+    $display("hits: MEP %03h visited near cycle %0d, MEP %03h near cycle %0d",
+             all_lanes_mep, visit_of(all_lanes_mep), one_lane_mep, visit_of(one_lane_mep));
+
+    for (int l = 0; l < LANES; l++) begin
+      route(l, 7, all_lanes_mep, 2, 1'b0);
+      route(l, 8, one_lane_mep, 2, 1'b1);
+    end
+    route(0, 9, other_bank_mep, 4, 1'b0);
+    indirect_write(KIND_THRESHOLD, (hot << 3) | 1, 128'd1);
+    indirect_write(KIND_THRESHOLD, (hot << 3) | 2, 128'd1);
+    indirect_write(KIND_SESSION, all_lanes_mep, {64'd0, session_of(all_lanes_mep, 1)});
+    indirect_write(KIND_SESSION, one_lane_mep, {64'd0, session_of(one_lane_mep, 2)});
+    indirect_write(KIND_SESSION, other_bank_mep, {64'd0, session_of(other_bank_mep, 3)});
+    if (cycle > plan - 8)
+      fail($sformatf("hits set-up ran to cycle %0d, past its plan of %0d", cycle, plan));
+    wait_window(plan);
+
+    // All lanes back to back on one endpoint across its sweeper visit
+    fork
+      keep_fed(4'hF, 7, 1, 360, 1'b1);
+      begin
+        wait_cycles(20);
+        indirect_mix(all_lanes_mep, 8, 4);
+      end
+    join
+
+    // One lane back to back on one endpoint across its sweeper visit
+    fork
+      keep_fed(4'h2, 8, 1, 420, 1'b1);
+      begin
+        wait_cycles(30);
+        indirect_mix(one_lane_mep, 8, 6);
+      end
+    join
+
+    // Both endpoints from all lanes, with the other bank alongside
+    fork
+      keep_fed(4'hF, 7, 2, 300, 1'b1);
+      keep_fed(4'h1, 9, 1, 300, 1'b1);
+      begin
+        wait_cycles(16);
+        indirect_mix(all_lanes_mep, 4, 2);
+        indirect_mix(one_lane_mep, 4, 2);
+      end
+    join
+    drain("hits");
+    readback(all_lanes_mep);
+    readback(one_lane_mep);
+    readback(other_bank_mep);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=indirect
+  // ---------------------------------------------------------------------------
+  // STATUS read while a command is held, when the slave serves the read first
+  task automatic busy_during_command();
+    logic aw_open;
+    logic w_open;
+    logic ar_open;
+    logic ar_started;
+    logic r_seen;
+    logic b_seen;
+    int   waited;
+    reg_write(REG_IND_ADDR, {17'd0, 3'(KIND_MA), 12'(3 * HANDLES + 1000)});
+    aw_open    = 1'b1;
+    w_open     = 1'b1;
+    ar_open    = 1'b0;
+    ar_started = 1'b0;
+    r_seen     = 1'b0;
+    b_seen     = 1'b0;
+    waited     = 0;
+    axi_step();
+    s_axi_awaddr = REG_IND_CMD;
+    s_axi_wdata  = 32'(CMD_READ);
+    s_axi_wstrb  = 4'hF;
+    while (!b_seen && waited < 400) begin
+      s_axi_awvalid = aw_open;
+      s_axi_wvalid  = w_open;
+      s_axi_arvalid = ar_open;
+      #(quarter_ns);
+      if (s_axi_bvalid) begin
+        b_seen = 1'b1;
+        if (s_axi_bresp != RESP_OKAY)
+          fail($sformatf("MA read command answered %0d", s_axi_bresp));
+      end
+      if (s_axi_rvalid && ar_started && !r_seen) begin
+        r_seen = 1'b1;
+        if (!b_seen && !s_axi_rdata[ST_BUSY])
+          fail($sformatf("STATUS reads %08h while a command is in progress", s_axi_rdata));
+        if (!b_seen)
+          $display("indirect: STATUS reads %08h while a command is in progress", s_axi_rdata);
+      end
+      if (s_axi_awvalid && s_axi_awready) aw_open = 1'b0;
+      if (s_axi_wvalid && s_axi_wready)   w_open  = 1'b0;
+      if (s_axi_arvalid && s_axi_arready) ar_open = 1'b0;
+      if (!aw_open && !w_open && !ar_started) begin
+        s_axi_araddr = REG_STATUS;
+        ar_open      = 1'b1;
+        ar_started   = 1'b1;
+      end
+      axi_step();
+      waited++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    while (ar_open || (ar_started && !r_seen)) begin
+      s_axi_arvalid = ar_open;
+      #(quarter_ns);
+      if (s_axi_rvalid) r_seen = 1'b1;
+      if (s_axi_arvalid && s_axi_arready) ar_open = 1'b0;
+      axi_step();
+      waited++;
+      if (waited > 800) break;
+    end
+    s_axi_arvalid = 1'b0;
+    if (!b_seen || !r_seen)
+      fail("the command or the STATUS read alongside it was not answered");
+    reg_expect(REG_STATUS, 32'h4, 32'hF);
+  endtask
+
+  task automatic register_checks();
+    logic [31:0]  data;
+    logic [127:0] result;
+
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, 32'h4, 32'hF);
+
+    // Read-write registers and byte strobes
+    reg_write(REG_IND_ADDR, 32'h0000_5A5A);
+    reg_expect(REG_IND_ADDR, 32'h0000_5A5A, 32'h7FFF);
+    for (int w = 0; w < 4; w++) begin
+      reg_write(REG_IND_DATA0 + 12'(4 * w), 32'hFFFF_FFFF);
+      reg_write(REG_IND_DATA0 + 12'(4 * w), 32'h1234_5600 + 32'(w), RESP_OKAY, 4'b0101);
+      reg_expect(REG_IND_DATA0 + 12'(4 * w), 32'hFF34_FF00 + 32'(w));
+      reg_write(REG_IND_DATA0 + 12'(4 * w), 32'h0000_0000, RESP_OKAY, 4'b1000);
+      reg_expect(REG_IND_DATA0 + 12'(4 * w), 32'h0034_FF00 + 32'(w));
+    end
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00A5);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_00A5, 32'hFF);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0000);
+    reg_expect(REG_IRQ_ENABLE, 32'h0000_0000, 32'hFF);
+
+    // Addresses that decode to nothing, and the write-only command
+    reg_read(12'h028, data, RESP_SLVERR);
+    reg_read(12'h03C, data, RESP_SLVERR);
+    reg_read(12'h060, data, RESP_SLVERR);
+    reg_read(12'hFFC, data, RESP_SLVERR);
+    reg_read(REG_IND_CMD, data, RESP_SLVERR);
+    reg_write(12'h030, 32'hFFFF_FFFF, RESP_SLVERR);
+    reg_write(12'h800, 32'hFFFF_FFFF, RESP_SLVERR);
+    reg_expect(REG_IND_DATA0, 32'h0034_FF00);
+    reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFF);
+
+    // Commands that must be refused
+    indirect(4, 0, CMD_READ, '0, EXPECT_SLVERR, result);
+    reg_expect(REG_STATUS, 32'hC, 32'hF);
+    indirect(7, 0, CMD_WRITE, '0, EXPECT_SLVERR, result);
+    indirect(KIND_COUNTER, 5, 3, '0, EXPECT_SLVERR, result);
+    indirect(KIND_COUNTER, 5, CMD_ACK, '0, EXPECT_SLVERR, result);
+    indirect(KIND_MA, 5, CMD_ACK, '0, EXPECT_SLVERR, result);
+    indirect(KIND_THRESHOLD, 5, CMD_ACK, '0, EXPECT_SLVERR, result);
+    indirect_read(KIND_COUNTER, 5);
+    reg_expect(REG_STATUS, 32'h4, 32'hF);
+    busy_during_command();
+  endtask
+
+  // flags are rdi, error_ccm and loc, as in DEFECT_FIRST [14:12]
+  task automatic defect_first(int bank, int mep, logic [2:0] flags, string where);
+    logic [31:0] first;
+    reg_read(REG_DEFECT_FIRST + 12'(4 * bank), first);
+    if (first[31] != 1'b1 || first[11:0] != 12'(mep) || first[14:12] != flags)
+      fail($sformatf("%s: DEFECT_FIRST%0d is %08h, expected MEP %03h with flags %03b and pending",
+                     where, bank, first, mep, flags));
+  endtask
+
+  task automatic every_kind_during_traffic();
+    int        mep;
+    int        handle;
+    ma_entry_t entry;
+    session_t  session;
+
+    // Thresholds of every bank, then a rewrite away from the defect bank
+    for (int b = 0; b < BANKS; b++)
+      for (int c = 0; c < 8; c++)
+        indirect_read(KIND_THRESHOLD, (b << 3) | c);
+    for (int b = 0; b < BANKS; b++) begin
+      if (b == 3)
+        continue;
+      indirect_write(KIND_THRESHOLD, (b << 3) | 5, 128'h0FFF_FFFF);
+      indirect_write(KIND_THRESHOLD, (b << 3) | 5, 128'h0000_1234);
+      indirect_read(KIND_THRESHOLD, (b << 3) | 5);
+    end
+
+    // Each lane's copy of one handle, overwritten with cleared bits
+    for (int l = 0; l < LANES; l++) begin
+      ma_write(l, 900, ma_entry_t'(32'hFFFF_FFFF));
+      indirect_read(KIND_MA, l * HANDLES + 900);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      ma_write(l, 900, mep_entry(mep_of(l * 2, 300 + l), l, l % 2 == 1));
+      indirect_read(KIND_MA, l * HANDLES + 900);
+    end
+
+    // Counters and sessions overwritten with cleared bits
+    for (int i = 0; i < 8; i++) begin
+      mep = mep_of(i, 200 + 7 * i);
+      indirect_write(KIND_COUNTER, mep, '1);
+      indirect_read(KIND_COUNTER, mep);
+      indirect_write(KIND_COUNTER, mep, {32'h0000_0001, 32'h8000_0000, 32'h0F0F_0F0F, 32'h0000_0000});
+      indirect_read(KIND_COUNTER, mep);
+      session          = '1;
+      session.interval = 3'd0;
+      indirect_write(KIND_SESSION, mep, {64'd0, session});
+      indirect_read(KIND_SESSION, mep);
+      session          = '0;
+      session.spare    = 16'hA5A5;
+      session.rmep     = 13'h1555;
+      indirect_write(KIND_SESSION, mep, {64'd0, session});
+      indirect_read(KIND_SESSION, mep);
+    end
+
+    // Endpoints under lane traffic
+    foreach (routes[i]) begin
+      if (i % 3 != 0)
+        continue;
+      mep = routes[i].mep;
+      indirect_read(KIND_COUNTER, mep);
+      indirect_write(KIND_COUNTER, mep, random_counter());
+      indirect_read(KIND_SESSION, mep);
+      indirect_ack(mep);
+    end
+
+    // MA rewrite under lookups of the same handle on that lane
+    handle = routes[0].handle;
+    entry  = ma_model[0][handle];
+    for (int i = 0; i < 6; i++) begin
+      if (i % 2 == 0)
+        entry.mep_level = entry.mep_level + 3'd1;
+      else
+        entry.mep = entry.mep ^ 12'h201;
+      for (int j = 0; j < 6; j++)
+        push(0, make_descriptor(0, handle, j % 2 == 0 ? K_CCM_RX : K_LMM));
+      wait_cycles(2);
+      ma_write(0, handle, entry);
+      indirect_read(KIND_MA, handle);
+    end
+  endtask
+
+  task automatic test_indirect();
+    int          bank;
+    int          k;
+    int          first_mep;
+    int          second_mep;
+    int          quiet_mep;
+    int          timer_mep;
+    int          error_mep;
+    int          rdi_mep;
+    longint      first_visit_window;
+    session_t    session;
+    descriptor_t descriptor;
+
+    watchdog_cycles = 110000;
+    start_up(24);
+    register_checks();
+
+    // Two endpoints of one bank that lose continuity in the same sweep, one
+    // with an error CCM, one with remote defect, and two that must stay quiet
+    bank               = 3;
+    k                  = entry_visited_after(cycle + 1200);
+    first_mep          = mep_of(bank, k);
+    second_mep         = mep_of(bank, k + 1);
+    quiet_mep          = mep_of(6, k + 2);
+    timer_mep          = mep_of(6, k + 3);
+    error_mep          = mep_of(5, k + 2);
+    rdi_mep            = mep_of(7, k + 3);
+    first_visit_window = visit_of(first_mep);
+    $display("indirect: MEP %03h and %03h visited near cycles %0d and %0d",
+             first_mep, second_mep, first_visit_window, first_visit_window + TICKS);
+    indirect_write(KIND_THRESHOLD, (bank << 3) | 1, 128'd1);
+    indirect_read(KIND_THRESHOLD, (bank << 3) | 1);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    indirect_write(KIND_SESSION, first_mep, {64'd0, session_of(first_mep, 1)});
+    indirect_write(KIND_SESSION, second_mep, {64'd0, session_of(second_mep, 1)});
+    session     = session_of(quiet_mep, 0);
+    session.loc = 1'b1;
+    indirect_write(KIND_SESSION, quiet_mep, {64'd0, session});
+    indirect_write(KIND_SESSION, timer_mep, {64'd0, session_of(timer_mep, 4)});
+    indirect_write(KIND_SESSION, error_mep, {64'd0, session_of(error_mep, 5)});
+    indirect_write(KIND_SESSION, rdi_mep, {64'd0, session_of(rdi_mep, 4)});
+    route(0, 100, error_mep, 3, 1'b0);
+    route(0, 101, rdi_mep, 3, 1'b0);
+    descriptor = make_descriptor(0, 100, K_CCM_RX_BAD);
+    push(0, descriptor);
+    descriptor = make_descriptor(0, 101, K_CCM_RX);
+    descriptor.lm[15:13] = 3'd4;
+    descriptor.lm[16]    = 1'b1;
+    push(0, descriptor);
+    drain("defect set-up");
+    routes.delete();
+    if (cycle > first_visit_window - 64)
+      fail("defect set-up ran past the first visit");
+    check_irq("before the visits");
+
+    wait_window(first_visit_window + 3 * TICKS + 100);
+    check_irq("after the visits");
+    defect_first(bank, first_mep, 3'b001, "after the visits");
+    defect_first(5, error_mep, 3'b010, "after the visits");
+    defect_first(7, rdi_mep, 3'b100, "after the visits");
+    if (!irq)
+      fail("irq is 0 with a pending enabled defect");
+    indirect_ack(first_mep);
+    indirect_ack(error_mep);
+    indirect_ack(rdi_mep);
+    clear_pending(bank);
+    clear_pending(5);
+    clear_pending(7);
+    wait_cycles(16);
+    check_irq("after the first defects were cleared");
+    if (irq)
+      fail("irq stays 1 after every pending bit was cleared");
+
+    // Every kind of entry while the lanes run
+    for (int l = 0; l < LANES; l++)
+      for (int h = 0; h < 8; h++)
+        route(l, h, mep_of(h, 100 + 8 * l + h), h, (l + h) % 2 == 1, 8'(1 << h));
+    for (int i = 0; i < 4; i++)
+      indirect_write(KIND_SESSION, routes[i * 9].mep, {64'd0, session_of(routes[i * 9].mep, 5)});
+    check_other_lanes = 1'b1;
+    fork
+      keep_fed(4'hF, 0, 8, 9000, 1'b0, 10);
+      every_kind_during_traffic();
+    join
+    check_other_lanes = 1'b0;
+    drain("indirect traffic");
+    readback_routes();
+    check_irq("after traffic");
+    for (int i = 0; i < BANKS; i++)
+      if (i != bank && irq_pending_model[i])
+        clear_pending(i);
+
+    // The second endpoint reports at its next visit
+    wait_window(first_visit_window + SWEEP_LENGTH + TICKS + 100);
+    check_irq("after the second sweep");
+    defect_first(bank, second_mep, 3'b001, "after the second sweep");
+    indirect_ack(second_mep);
+    clear_pending(bank);
+    wait_cycles(16);
+    check_irq("after the second defect was cleared");
+    for (int i = 0; i < BANKS; i++)
+      if (irq_pending_model[i])
+        clear_pending(i);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    readback(first_mep);
+    readback(second_mep);
+    readback(quiet_mep);
+    readback(timer_mep);
+    readback(error_mep);
+    readback(rdi_mep);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=resets
+  // ---------------------------------------------------------------------------
+  task automatic set_up_resets();
+    routes.delete();
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < 4; h++)
+        route(l, h, mep_of(1, 64 * l + h), 2, 1'b0);
+      for (int h = 4; h < 12; h++)
+        route(l, h, mep_of(h - 4, 32 * l + h), 3, 1'b1);
+    end
+  endtask
+
+  // After rst_n: commands are refused until the walk ends, and the first one taken is right.
+  // IND_ADDR keeps its value through rst_n, so only IND_CMD is repeated.
+  task automatic first_command_after_walk(int mep);
+    logic [127:0] result;
+    int           tries;
+    reg_write(REG_IND_ADDR, {17'd0, 3'(KIND_COUNTER), 12'(mep)});
+    tries = 0;
+    do begin
+      indirect(KIND_COUNTER, mep, CMD_READ, '0, EXPECT_ANY, result, 1'b1);
+      tries++;
+    end while (last_resp != RESP_OKAY && tries < 400);
+    if (last_resp != RESP_OKAY)
+      fail("no indirect command was taken after the clear walk");
+    if (!calibrated)
+      fail("an indirect command was taken before lane ready rose after the clear walk");
+  endtask
+
+  int defect_mep;
+
+  // AXI registers keep their values through rst_n, checked while the walk runs
+  task automatic core_reset_during_traffic(int length, string what);
+    fork
+      keep_fed(4'hF, 0, 4, 200 + length + 40, 1'b1);
+      begin
+        wait_cycles(200);
+        $display("resets: %s at cycle %0d", what, cycle);
+        core_reset(length);
+      end
+    join
+    reg_expect(REG_IND_DATA1, 32'hCAFE_0001);
+    reg_expect(REG_IRQ_ENABLE, 32'h85, 32'hFF);
+    reg_expect(REG_IRQ_PENDING, 32'h04, 32'hFF);
+    defect_first(2, defect_mep, 3'b001, "during the walk after rst_n");
+    if (!irq)
+      fail("irq fell when rst_n cleared the clk domain");
+    first_command_after_walk(routes[0].mep);
+    drain(what);
+  endtask
+
+  // Read and write requests stay valid across aresetn and are taken once it ends
+  task automatic held_valid_through_aresetn();
+    logic ar_open;
+    logic aw_open;
+    logic w_open;
+    logic r_seen;
+    logic b_seen;
+    int   waited;
+    axi_step();
+    s_axi_araddr  = REG_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_awaddr  = REG_IND_DATA2;
+    s_axi_wdata   = 32'h5EED_0002;
+    s_axi_wstrb   = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid  = 1'b1;
+    axi_epoch++;
+    aresetn           = 1'b0;
+    axi_reset_window  = cycle;
+    irq_pending_model = '0;
+    irq_enable_model  = '0;
+    wait_cycles(2 * ARESET_MIN_ACLK);
+    aresetn = 1'b1;
+    ar_open = 1'b1;
+    aw_open = 1'b1;
+    w_open  = 1'b1;
+    r_seen  = 1'b0;
+    b_seen  = 1'b0;
+    waited  = 0;
+    while (!(r_seen && b_seen) && waited < 200) begin
+      axi_step();
+      s_axi_arvalid = ar_open;
+      s_axi_awvalid = aw_open;
+      s_axi_wvalid  = w_open;
+      #(quarter_ns);
+      if (s_axi_rvalid) begin
+        if (ar_open || r_seen)
+          fail("RVALID without an accepted read after aresetn");
+        if (s_axi_rdata != ID_VALUE || s_axi_rresp != RESP_OKAY)
+          fail($sformatf("read held through aresetn gave %08h response %0d", s_axi_rdata, s_axi_rresp));
+        r_seen = 1'b1;
+      end
+      if (s_axi_bvalid) begin
+        if (aw_open || w_open || b_seen)
+          fail("BVALID without an accepted write after aresetn");
+        if (s_axi_bresp != RESP_OKAY)
+          fail($sformatf("write held through aresetn answered %0d", s_axi_bresp));
+        b_seen = 1'b1;
+      end
+      if (s_axi_arvalid && s_axi_arready) ar_open = 1'b0;
+      if (s_axi_awvalid && s_axi_awready) aw_open = 1'b0;
+      if (s_axi_wvalid && s_axi_wready)   w_open  = 1'b0;
+      waited++;
+    end
+    axi_step();
+    s_axi_arvalid = 1'b0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    if (!(r_seen && b_seen))
+      fail("requests held through aresetn were not answered");
+    reg_expect(REG_IND_DATA2, 32'h5EED_0002);
+  endtask
+
+  task automatic test_resets();
+    logic [127:0] result;
+    int           mep;
+    longint       visit;
+
+    watchdog_cycles = 40000;
+    start_up(RST_MIN_CLK);
+    set_up_resets();
+
+    // A pending defect that rst_n must keep and aresetn must clear
+    defect_mep = mep_of(2, entry_visited_after(cycle + 700));
+    foreach (routes[i])
+      if (routes[i].mep == defect_mep)
+        defect_mep++;
+    visit      = visit_of(defect_mep);
+    indirect_write(KIND_THRESHOLD, (2 << 3) | 1, 128'd1);
+    indirect_write(KIND_SESSION, defect_mep, {64'd0, session_of(defect_mep, 1)});
+    keep_fed(4'hF, 0, 12, 300, 1'b0);
+    drain("before resets");
+    wait_window(visit + 100);
+    check_irq("before resets");
+    defect_first(2, defect_mep, 3'b001, "before resets");
+    reg_write(REG_IND_DATA1, 32'hCAFE_0001);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_0085);
+
+    // rst_n alone with full queues and valid held high
+    core_reset_during_traffic(RST_MIN_CLK, "rst_n alone with full queues");
+    keep_fed(4'hF, 0, 12, 60, 1'b0);
+    drain("invalid entries after rst_n");
+    set_up_resets();
+    keep_fed(4'hF, 0, 12, 300, 1'b1);
+    drain("after rst_n");
+    readback_routes();
+
+    // STATUS and refused commands while rst_n is held
+    fork
+      core_reset(120);
+      begin
+        wait_cycles(20);
+        reg_expect(REG_STATUS, 32'h2, 32'h6);
+        reg_expect(REG_ID, ID_VALUE);
+        indirect(KIND_COUNTER, 3, CMD_READ, '0, EXPECT_SLVERR, result);
+        reg_expect(REG_STATUS, 32'hA, 32'hE);
+      end
+    join
+    first_command_after_walk(routes[1].mep);
+    set_up_resets();
+
+    // rst_n alone during an indirect counter read
+    mep = routes[2].mep;
+    fork
+      begin
+        indirect(KIND_COUNTER, mep, CMD_READ, '0, EXPECT_ANY, result);
+        if (!last_done)
+          fail("the indirect read cut off by rst_n never answered");
+      end
+      begin
+        axi_cmd_window = 0;
+        while (axi_cmd_window == 0) wait_cycles(1);
+        wait_cycles(2);
+        core_reset(RST_MIN_CLK);
+      end
+    join
+    first_command_after_walk(mep);
+    set_up_resets();
+
+    // aresetn alone during an indirect read, lanes running
+    keep_fed(4'hF, 0, 12, 100, 1'b1);
+    fork
+      keep_fed(4'hF, 0, 12, 300, 1'b1);
+      begin
+        wait_cycles(20);
+        fork
+          indirect(KIND_COUNTER, routes[3].mep, CMD_READ, '0, EXPECT_ANY, result);
+          begin
+            axi_cmd_window = 0;
+            while (axi_cmd_window == 0) wait_cycles(1);
+            wait_cycles(3);
+            axi_reset(2 * ARESET_MIN_ACLK);
+          end
+        join
+        reg_expect(REG_IND_ADDR, 32'h0, 32'h7FFF);
+        reg_expect(REG_IND_DATA1, 32'h0);
+        reg_expect(REG_IRQ_ENABLE, 32'h0, 32'hFF);
+        reg_expect(REG_IRQ_PENDING, 32'h0, 32'hFF);
+        reg_expect(REG_DEFECT_FIRST + 12'(4 * 2), 32'h0);
+        if (irq)
+          fail("irq is 1 after aresetn");
+        indirect_read(KIND_COUNTER, routes[9].mep);
+        indirect_read(KIND_SESSION, routes[9].mep);
+      end
+    join
+    drain("aresetn alone");
+
+    // aresetn with valid held high on the read and write channels
+    held_valid_through_aresetn();
+
+    // Both together at the minimum length, in traffic
+    fork
+      keep_fed(4'hF, 0, 12, 200 + RST_MIN_CLK + 40, 1'b1);
+      begin
+        wait_cycles(200);
+        fork
+          core_reset(RST_MIN_CLK);
+          axi_reset(RST_MIN_CLK);
+        join
+      end
+    join
+    first_command_after_walk(routes[4].mep);
+    set_up_resets();
+    keep_fed(4'hF, 0, 12, 200, 1'b1);
+
+    // Overlapping, aresetn first and released first
+    fork
+      keep_fed(4'hF, 0, 12, 200, 1'b1);
+      begin
+        wait_cycles(50);
+        fork
+          axi_reset(24);
+          begin
+            wait_cycles(5);
+            core_reset(40);
+          end
+        join
+      end
+    join
+    first_command_after_walk(routes[5].mep);
+    set_up_resets();
+    keep_fed(4'hF, 0, 12, 400, 1'b0);
+    drain("after both resets");
+    readback_routes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=handover
+  // ---------------------------------------------------------------------------
+  task automatic test_handover();
+    int length;
+    int target;
+    int other;
+    int guard;
+
+    watchdog_cycles = 60000;
+    start_up(24);
+    target = mep_of(4, 77);
+    other  = mep_of(5, 78);
+    guard  = mep_of(0, 0);
+    indirect_write(KIND_COUNTER, guard, {32'h1111_1111, 32'h2222_2222, 32'h3333_3333, 32'h4444_4444});
+    indirect_write(KIND_COUNTER, other, {32'h5555_5555, 32'h6666_6666, 32'h7777_7777, 32'h8888_8888});
+    ma_write(0, 0, mep_entry(guard, 1, 1'b0));
+
+    // Length of a plain write command, from its handshake to BVALID
+    indirect_write(KIND_COUNTER, target, random_counter());
+    length = int'(cycle - axi_cmd_window) + 4;
+    $display("handover: a counter write takes %0d cycles from IND_CMD to its answer", length - 4);
+
+    // aresetn at each clk cycle of a write and of a read
+    for (int delay = 0; delay < length; delay++) begin
+      fork
+        indirect_write(KIND_COUNTER, target, random_counter(), EXPECT_ANY);
+        begin
+          axi_cmd_window = 0;
+          while (axi_cmd_window == 0) wait_cycles(1);
+          wait_cycles(delay);
+          axi_reset(2 * ARESET_MIN_ACLK);
+        end
+      join
+      indirect_read(KIND_COUNTER, target);
+      indirect_read(KIND_COUNTER, guard);
+      indirect_read(KIND_MA, 0);
+      fork
+        indirect_read(KIND_COUNTER, guard, EXPECT_ANY);
+        begin
+          axi_cmd_window = 0;
+          while (axi_cmd_window == 0) wait_cycles(1);
+          wait_cycles(delay);
+          axi_reset(2 * ARESET_MIN_ACLK);
+        end
+      join
+      indirect_read(KIND_COUNTER, other);
+    end
+
+    // rst_n at each clk cycle of a write and of a read
+    for (int delay = 0; delay < 2 * length; delay += 1) begin
+      fork
+        if (delay % 2 == 0)
+          indirect_write(KIND_COUNTER, target, random_counter(), EXPECT_ANY);
+        else
+          indirect_read(KIND_COUNTER, guard, EXPECT_ANY);
+        begin
+          axi_cmd_window = 0;
+          while (axi_cmd_window == 0) wait_cycles(1);
+          wait_cycles(delay / 2);
+          core_reset(RST_MIN_CLK);
+        end
+      join
+      first_command_after_walk(target);
+      indirect_read(KIND_COUNTER, guard);
+      indirect_read(KIND_MA, 0);
+    end
+    indirect_read(KIND_COUNTER, guard);
+    indirect_read(KIND_MA, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=review
+  // ---------------------------------------------------------------------------
+  task automatic direction_checks();
+    int kinds [$];
+    int mep;
+    kinds = '{K_DATA_RX, K_DATA_TX, K_CCM_RX, K_CCM_TX, K_LMM, K_LMR, K_ABOVE, K_BELOW, K_LBM, K_LTM, K_CCM_RX_BAD};
+    for (int h = 0; h < 2; h++) begin
+      for (int repeat_index = 0; repeat_index < 3; repeat_index++)
+        foreach (kinds[i])
+          push(h * 2, make_descriptor(h * 2, 20 + h, kinds[i]));
+      drain("direction");
+      for (int dir = 0; dir < 2; dir++) begin
+        push(h * 2, make_descriptor(h * 2, 20 + h, dir == 0 ? K_CCM_RX : K_CCM_TX));
+        push(h * 2, make_descriptor(h * 2, 20 + h, K_LMM));
+      end
+      drain("direction");
+    end
+  endtask
+
+  task automatic bit_clearing_updates();
+    descriptor_t descriptor;
+    int          mep;
+    mep = routes[0].mep;
+    indirect_write(KIND_COUNTER, mep, {32'hFFFF_FFF0, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    push(0, make_descriptor(0, 20, K_DATA_TX));
+    push(0, make_descriptor(0, 20, K_DATA_RX));
+    push(0, make_descriptor(0, 20, K_CCM_TX));
+    descriptor     = make_descriptor(0, 20, K_CCM_RX);
+    descriptor.seq = 32'h0000_0100;
+    push(0, descriptor);
+    descriptor     = make_descriptor(0, 20, K_CCM_RX);
+    descriptor.seq = 32'h0000_0001;
+    push(0, descriptor);
+    drain("bit clearing");
+    readback(mep);
+  endtask
+
+  task automatic test_review();
+    int          hot;
+    int          mep;
+    descriptor_t lane_only_ltm;
+
+    watchdog_cycles = 40000;
+    start_up(24);
+
+    // Direction on one handle, down and up MEPs
+    mep = mep_of(7, 500);
+    route(0, 20, mep, 4, 1'b0);
+    route(2, 21, mep_of(2, 3), 1, 1'b1, 8'h0F);
+    indirect_write(KIND_SESSION, mep, {64'd0, session_of(mep, 2)});
+    indirect_write(KIND_SESSION, mep_of(2, 3), {64'd0, session_of(mep_of(2, 3), 1)});
+    direction_checks();
+    bit_clearing_updates();
+
+    // Lane-only descriptors among hot-bank traffic
+    hot = 6;
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < 3; h++)
+        route(l, h, mep_of(hot, 60 * l + 7 * h), 2, 1'b0);
+      ma_write(l, 3, mip_entry(8'hF0));
+    end
+    lane_only_ltm = make_descriptor(3, 3, K_LTM);
+    fork
+      keep_fed(4'h7, 0, 5, 1200, 1'b0);
+      begin
+        for (int i = 0; i < 150; i++) begin
+          push(3, make_descriptor(3, 4, K_DATA_RX));
+          push_gap(3, 2);
+          lane_only_ltm.level = 3'(4 + below(4));
+          push(3, lane_only_ltm);
+          push_gap(3, 2);
+        end
+      end
+    join
+    drain("lane-only among hot traffic");
+
+    // Lane-only answers on a quiet lane keep the uncontended latency
+    lane_latency_min[3] = 1000;
+    lane_latency_max[3] = 0;
+    fork
+      keep_fed(4'h7, 0, 3, 800, 1'b1);
+      begin
+        wait_cycles(50);
+        for (int i = 0; i < 100; i++) begin
+          lane_only_ltm.level = 3'(4 + below(4));
+          if (i % 2 == 0)
+            push(3, make_descriptor(3, 4, K_DATA_RX));
+          else
+            push(3, lane_only_ltm);
+          push_gap(3, 5);
+        end
+      end
+    join
+    drain("quiet lane");
+    if (lane_latency_min[3] != LATENCY_UNCONTENDED || lane_latency_max[3] != LATENCY_UNCONTENDED)
+      fail($sformatf("lane-only answers on a quiet lane took %0d to %0d cycles",
+                     lane_latency_min[3], lane_latency_max[3]));
+
+    // Idle longer than a tick period, then a burst into the full window
+    for (int gap = 0; gap < 4; gap++) begin
+      wait_cycles(129 + 61 * gap);
+      for (int l = 0; l < LANES; l++)
+        for (int i = 0; i < 10; i++)
+          push(l, make_descriptor(l, i % 3, bank_kind()));
+      drain("burst after idle");
+    end
+    readback_routes();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=endpoints
+  // ---------------------------------------------------------------------------
+  function automatic int spread_mep(int lane, int handle);
+    return ((lane * HANDLES + handle) * 1097 + 5) % MEPS;
+  endfunction
+
+  task automatic test_endpoints();
+    int count;
+    int mep;
+
+    watchdog_cycles = 400000;
+    start_up(24);
+
+    // Every handle of every lane names its own endpoint
+    for (int h = 0; h < HANDLES; h++) begin
+      for (int l = 0; l < LANES; l++) begin
+        mep = spread_mep(l, h);
+        ma_write(l, h, mep_entry(mep, h % 8, (h + l) % 2 == 1));
+        push(l, make_descriptor(l, h, (h + l) % 3 == 0 ? K_DATA_TX : K_DATA_RX));
+      end
+    end
+    drain("every endpoint");
+
+    // Handle 5 names a different endpoint on each lane
+    for (int l = 0; l < LANES; l++)
+      push(l, make_descriptor(l, 5, K_CCM_TX));
+    drain("handle 5");
+    count = 0;
+    foreach (mep_answered[m])
+      if (mep_answered[m])
+        count++;
+    $display("endpoints: %0d of %0d endpoints updated through the MA tables", count, MEPS);
+    if (count != MEPS)
+      fail($sformatf("only %0d of %0d endpoints were updated", count, MEPS));
+    for (int i = 0; i < 32; i++)
+      indirect_read(KIND_COUNTER, spread_mep(i % LANES, 32 * i + 5));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=random
+  // ---------------------------------------------------------------------------
+  task automatic random_indirect(int count);
+    int        pick;
+    int        mep;
+    int        lane;
+    int        handle;
+    session_t  session;
+    ma_entry_t entry;
+    for (int i = 0; i < count; i++) begin
+      pick = below(10);
+      mep  = routes[below(routes.size())].mep;
+      case (pick)
+        0, 1: indirect_read(KIND_COUNTER, mep);
+        2:    indirect_write(KIND_COUNTER, mep, random_counter());
+        3:    indirect_read(KIND_SESSION, mep);
+        4: begin
+          session       = session_of(mep, below(4), below(2) == 1);
+          session.spare = 16'(rand32());
+          indirect_write(KIND_SESSION, mep, {64'd0, session});
+        end
+        5:    indirect_ack(mep);
+        6: begin
+          lane   = below(LANES);
+          handle = below(24);
+          entry  = mep_entry(mep_of(below(BANKS), below(BANK_ENTRIES)), below(8), below(2) == 1, 8'(rand32()));
+          route(lane, handle, entry.mep, entry.mep_level, entry.up, entry.mip_mask);
+        end
+        7:    indirect_read(KIND_MA, below(LANES) * HANDLES + below(32));
+        8:    indirect_read(KIND_THRESHOLD, (below(BANKS) << 3) | below(8));
+        default: wait_cycles(below(40));
+      endcase
+    end
+  endtask
+
+  task automatic test_random();
+    watchdog_cycles = 40000;
+    start_up(24);
+    for (int l = 0; l < LANES; l++) begin
+      for (int h = 0; h < 24; h++)
+        route(l, h, mep_of(below(BANKS), below(BANK_ENTRIES)), below(8), below(2) == 1,
+              below(3) == 0 ? 8'(rand32()) : 8'd0);
+      for (int h = 24; h < 28; h++)
+        ma_write(l, h, mip_entry(8'(rand32() | 1)));
+    end
+    for (int i = 0; i < 8; i++)
+      indirect_write(KIND_SESSION, routes[i * 11].mep, {64'd0, session_of(routes[i * 11].mep, 1 + below(3))});
+    fork
+      keep_fed(4'hF, 0, 32, 5000, 1'b0, 8);
+      random_indirect(60);
+    join
+    drain("random");
+    readback_routes();
+  endtask
