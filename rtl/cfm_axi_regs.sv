@@ -274,8 +274,10 @@ module cfm_axi_regs
     end else if (result_load) begin
       ind_data_q <= rsp_data;
     end else if (write_exec && write_ind_data) begin
-      for (int b = 0; b < 4; b++) begin
-        if (w_strb_q[b]) ind_data_q[32*aw_addr_q[3:2] + 8*b +: 8] <= w_data_q[8*b +: 8];
+      for (int w = 0; w < 4; w++) begin
+        for (int b = 0; b < 4; b++) begin
+          if (aw_addr_q[3:2] == 2'(w) && w_strb_q[b]) ind_data_q[32*w + 8*b +: 8] <= w_data_q[8*b +: 8];
+        end
       end
     end
   end

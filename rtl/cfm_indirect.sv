@@ -210,7 +210,9 @@ module cfm_indirect
 
   always_comb begin
     merged_row = lane_row;
-    merged_row[32*entry_q +: 32] = data_q[31:0];
+    for (int word = 0; word < 4; word++) begin
+      if (entry_q == 2'(word)) merged_row[32*word +: 32] = data_q[31:0];
+    end
   end
 
   always_comb begin

@@ -1,0 +1,398 @@
+// -----------------------------------------------------------------------------
+// cfm_lane_front.sv
+// Lane input, MA lookup, classifier and elastic buffer
+// -----------------------------------------------------------------------------
+module cfm_lane_front
+  import cfm_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              arst_n,
+  input  logic              test_mode,
+  input  logic              req_valid,
+  output logic              req_ready,
+  // verilator lint_off UNUSEDSIGNAL
+  // The loss-measurement bits [31:17] are not read.
+  input  logic [DESC_W-1:0] req_data,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic              walk_done,
+  input  logic              ma_hold,
+  output logic              ma_drained,
+  output logic              lookup_ce,
+  output logic [7:0]        lookup_addr,
+  input  logic [127:0]      lookup_rdata,
+  output logic              head_valid,
+  output logic [HEAD_W-1:0] head_data,
+  input  logic              head_pop
+);
+
+  localparam int FIFO_DEPTH = ELASTIC_DEPTH - 1;
+  localparam int COUNT_W    = $clog2(ELASTIC_DEPTH + 1);
+  localparam int FLIGHT_W   = $clog2(ELASTIC_DEPTH + 4);
+  localparam int FLAGS_W    = RSP_W - R_FLAGS;
+
+  // ---------------------------------------------------------------------------
+  // Input register (E0)
+  // ---------------------------------------------------------------------------
+  logic        accept;
+  logic        e0_valid;
+  logic [9:0]  e0_handle;
+  logic [1:0]  e0_class;
+  logic [2:0]  e0_level;
+  logic [7:0]  e0_opcode;
+  logic        e0_dir;
+  logic [31:0] e0_seq;
+  logic [16:0] e0_lm;
+  logic [7:0]  e0_tag;
+
+  assign accept = req_valid && req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e0_valid <= 1'b0;
+    end else begin
+      e0_valid <= accept;
+    end
+  end
+
+  // Data follows ready alone, so the valid input reaches only e0_valid and
+  // the ready register.
+  always_ff @(posedge clk) begin
+    if (req_ready) begin
+      e0_handle <= req_data[D_HANDLE +: 10];
+      e0_class  <= req_data[D_CLASS +: 2];
+      e0_level  <= req_data[D_LEVEL +: 3];
+      e0_opcode <= req_data[D_OPCODE +: 8];
+      e0_dir    <= req_data[D_DIR];
+      e0_seq    <= req_data[D_SEQ +: 32];
+      e0_lm     <= req_data[D_LM +: 17];
+      e0_tag    <= req_data[D_TAG +: 8];
+    end
+  end
+
+  // MA read at E1
+  assign lookup_ce   = e0_valid;
+  assign lookup_addr = e0_handle[9:2];
+
+  // ---------------------------------------------------------------------------
+  // Descriptor decode beside the MA read (E1)
+  // ---------------------------------------------------------------------------
+  logic [7:0] level_match;
+  logic [7:0] level_above;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      level_match[k] = e0_level == 3'(k);
+      level_above[k] = 3'(k) > e0_level;
+    end
+  end
+
+  logic        e1_valid;
+  logic [3:0]  e1_word;
+  logic        e1_other;
+  logic        e1_data;
+  logic        e1_cfm;
+  logic        e1_ccm;
+  logic        e1_mip_op;
+  logic        e1_lm_op;
+  logic        e1_dir;
+  logic [7:0]  e1_level_match;
+  logic [7:0]  e1_level_above;
+  logic [31:0] e1_seq;
+  logic [16:0] e1_lm;
+  logic [7:0]  e1_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e1_valid <= 1'b0;
+    end else begin
+      e1_valid <= e0_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e0_valid) begin
+      e1_word        <= 4'b0001 << e0_handle[1:0];
+      e1_other       <= e0_class[1];
+      e1_data        <= e0_class == CLASS_DATA;
+      e1_cfm         <= e0_class == CLASS_CFM;
+      e1_ccm         <= e0_opcode == OPC_CCM;
+      e1_mip_op      <= (e0_opcode == OPC_LBM) || (e0_opcode == OPC_LTM);
+      e1_lm_op       <= (e0_opcode == OPC_LMM) || (e0_opcode == OPC_LMR);
+      e1_dir         <= e0_dir;
+      e1_level_match <= level_match;
+      e1_level_above <= level_above;
+      e1_seq         <= e0_seq;
+      e1_lm          <= e0_lm;
+      e1_tag         <= e0_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Entry select and classifier (E2)
+  // ---------------------------------------------------------------------------
+  // The macro output is defined only in the cycle after a read, so it is used
+  // in this cycle or never.
+  logic [31:0] entry;
+
+  always_comb begin
+    entry = '0;
+    for (int k = 0; k < 4; k++) begin
+      entry = entry | (lookup_rdata[32 * k +: 32] & {32{e1_word[k]}});
+    end
+  end
+
+  logic        mep_valid;
+  logic [11:0] mep;
+  logic [2:0]  mep_level;
+  logic        mep_up;
+  logic [7:0]  mip_mask;
+
+  assign mep_valid = entry[MA_VALID];
+  assign mep       = entry[MA_MEP +: 12];
+  assign mep_level = entry[MA_LEVEL +: 3];
+  assign mep_up    = entry[MA_UP];
+  assign mip_mask  = entry[MA_MIP +: 8];
+
+  logic level_at;
+  logic level_below;
+  logic level_over;
+  logic receive;
+  logic mip_hit;
+  logic mip_none;
+
+  assign level_at    = e1_level_match[mep_level];
+  assign level_below = e1_level_above[mep_level];
+  assign level_over  = !level_at && !level_below;
+  assign receive     = e1_dir ^ mep_up;
+  assign mip_hit     = |(mip_mask & e1_level_match);
+  assign mip_none    = !(|mip_mask);
+
+  // rows of the classification table
+  logic row_mip_copy;
+  logic row_data;
+  logic row_level_drop;
+  logic row_ccm;
+  logic row_lm;
+  logic row_other_op;
+  logic mep_at_level;
+
+  assign mep_at_level   = !e1_other && mep_valid && e1_cfm && level_at;
+  assign row_mip_copy   = !e1_other && !mep_valid && e1_cfm && e1_mip_op && mip_hit;
+  assign row_data       = !e1_other && mep_valid && (e1_data || (e1_cfm && level_over));
+  assign row_level_drop = !e1_other && mep_valid && e1_cfm && level_below;
+  assign row_ccm        = mep_at_level && e1_ccm;
+  assign row_lm         = mep_at_level && e1_lm_op;
+  assign row_other_op   = mep_at_level && !e1_ccm && !e1_lm_op;
+
+  logic               lane_only;
+  logic [1:0]         action;
+  logic [2:0]         operation;
+  logic [FLAGS_W-1:0] flags;
+
+  assign lane_only = !(row_data || row_ccm || row_lm);
+
+  always_comb begin
+    action = ACT_FORWARD;
+    if (row_mip_copy || (row_other_op && receive)) begin
+      action = ACT_COPY_CPU;
+    end else if (row_level_drop) begin
+      action = ACT_DROP;
+    end else if ((row_ccm || row_lm) && receive) begin
+      action = ACT_INTERCEPT;
+    end
+  end
+
+  always_comb begin
+    operation = receive ? OP_DATA_RX : OP_DATA_TX;
+    if (row_ccm) begin
+      operation = receive ? OP_CCM_RX : OP_CCM_TX;
+    end else if (row_lm) begin
+      operation = OP_LM_READ;
+    end
+  end
+
+  always_comb begin
+    flags              = '0;
+    flags[F_LEVEL]     = row_level_drop;
+    flags[F_NO_MEP]    = !mep_valid;
+    flags[F_MIP_HIT]   = row_mip_copy;
+    flags[F_INVALID]   = !mep_valid && mip_none;
+    flags[F_MEP_RX]    = mep_valid && receive;
+  end
+
+  logic [HEAD_W-1:0] classified;
+
+  always_comb begin
+    classified                       = '0;
+    classified[H_LANE_ONLY]          = lane_only;
+    classified[H_BANK +: 3]          = mep[11:9] & {3{mep_valid}};
+    classified[H_ENTRY +: 9]         = mep[8:0] & {9{mep_valid}};
+    classified[H_OP +: 3]            = operation;
+    classified[H_TAG +: 8]           = e1_tag;
+    classified[H_ACTION +: 2]        = action;
+    classified[H_MEP_RX]             = mep_valid && receive;
+    classified[H_SEQ +: 32]          = e1_seq;
+    classified[H_RMEP +: 13]         = e1_lm[12:0];
+    classified[H_INTERVAL +: 3]      = e1_lm[15:13];
+    classified[H_RDI]                = e1_lm[16];
+    classified[H_FLAGS +: FLAGS_W]   = flags;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Elastic buffer
+  // ---------------------------------------------------------------------------
+  // The head register is the first of the ELASTIC_DEPTH entries and the rest
+  // form a ring behind it. A classified request lands straight in the head
+  // when the ring is empty and the head is free, so the head register is the
+  // E2 register of an uncontended descriptor and the scheduler starts from a
+  // register.
+  logic                                 head_valid_q;
+  logic [HEAD_W-1:0]                    head_data_q;
+  logic [FIFO_DEPTH-1:0][HEAD_W-1:0]    fifo_data;
+  logic [FIFO_DEPTH-1:0]                fifo_write_ring;
+  logic [FIFO_DEPTH-1:0]                fifo_read_ring;
+  logic [COUNT_W-1:0]                   fifo_count;
+
+  logic              fifo_empty;
+  logic              head_free;
+  logic              head_fill;
+  logic              fifo_take;
+  logic              fifo_put;
+  logic [HEAD_W-1:0] fifo_head;
+  logic [HEAD_W-1:0] head_next;
+
+  // head_pop comes late from the scheduler, so every update is prepared for
+  // a free head and for a held head, and head_free picks one.
+  logic               put_if_free;
+  logic [COUNT_W-1:0] count_if_free;
+  logic [COUNT_W-1:0] count_if_held;
+
+  assign fifo_empty    = fifo_count == '0;
+  assign put_if_free   = e1_valid && !fifo_empty;
+  assign count_if_free = fifo_empty ? fifo_count : fifo_count + COUNT_W'(e1_valid) - COUNT_W'(1);
+  assign count_if_held = fifo_count + COUNT_W'(e1_valid);
+
+  assign head_free = !head_valid_q || head_pop;
+  assign head_fill = head_free && (e1_valid || !fifo_empty);
+  assign fifo_take = head_free && !fifo_empty;
+  assign fifo_put  = head_free ? put_if_free : e1_valid;
+
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      fifo_head = fifo_head | (fifo_data[i] & {HEAD_W{fifo_read_ring[i]}});
+    end
+  end
+
+  assign head_next = fifo_empty ? classified : fifo_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q    <= 1'b0;
+      fifo_count      <= '0;
+      fifo_write_ring <= FIFO_DEPTH'(1);
+      fifo_read_ring  <= FIFO_DEPTH'(1);
+    end else begin
+      if (head_free) begin
+        head_valid_q <= e1_valid || !fifo_empty;
+      end
+      fifo_count <= head_free ? count_if_free : count_if_held;
+      if (fifo_put) begin
+        fifo_write_ring <= {fifo_write_ring[FIFO_DEPTH-2:0], fifo_write_ring[FIFO_DEPTH-1]};
+      end
+      if (fifo_take) begin
+        fifo_read_ring <= {fifo_read_ring[FIFO_DEPTH-2:0], fifo_read_ring[FIFO_DEPTH-1]};
+      end
+    end
+  end
+
+  // head entry, gated
+  logic head_clock;
+
+  cfm_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_fill || !rst_n),
+    .test_en (test_mode),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_data_q <= head_next;
+  end
+
+  // ring entries, gated
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    logic              entry_clock;
+    logic [HEAD_W-1:0] entry_q;
+
+    cfm_clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      ((fifo_put && fifo_write_ring[i]) || !rst_n),
+      .test_en (test_mode),
+      .gclk    (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= classified;
+    end
+
+    assign fifo_data[i] = entry_q;
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_data  = head_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Ready and MA drain
+  // ---------------------------------------------------------------------------
+  // Ready at the next edge needs room for E0, E1, the request landing now,
+  // the one accepted now and one more. A pop in this cycle is not counted,
+  // so head_pop stays off this path.
+  logic [FLIGHT_W-1:0] in_flight;
+  logic                room_after_accept;
+  logic                room_without_accept;
+  logic                ready_next;
+  logic                ready_arst_n;
+  logic                ready_q;
+  logic                drained_q;
+
+  assign in_flight = FLIGHT_W'(head_valid_q) + FLIGHT_W'(fifo_count) + FLIGHT_W'(e0_valid) + FLIGHT_W'(e1_valid);
+  assign room_after_accept   = in_flight + FLIGHT_W'(2) <= FLIGHT_W'(ELASTIC_DEPTH);
+  assign room_without_accept = in_flight + FLIGHT_W'(1) <= FLIGHT_W'(ELASTIC_DEPTH);
+  assign ready_next = rst_n && walk_done && !ma_hold && (accept ? room_after_accept : room_without_accept);
+
+  // Ready is cleared by the reset pin at once, through a synchronizer of its
+  // own, because the synchronous reset reaches this unit several edges later.
+  // verilator lint_off PINCONNECTEMPTY
+  cfm_reset_sync u_ready_reset (
+    .clk       (clk),
+    .arst_n    (arst_n),
+    .test_mode (test_mode),
+    .arst_q_n  (ready_arst_n),
+    .srst_n    ()
+  );
+  // verilator lint_on PINCONNECTEMPTY
+
+  always_ff @(posedge clk or negedge ready_arst_n) begin
+    if (!ready_arst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  assign req_ready = ready_q;
+
+  // E0 and E1 are empty and no transfer can start at this edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drained_q <= 1'b0;
+    end else begin
+      drained_q <= ma_hold && !ready_q && !e0_valid && !e1_valid;
+    end
+  end
+
+  assign ma_drained = drained_q;
+
+endmodule

@@ -1,0 +1,467 @@
+// -----------------------------------------------------------------------------
+// cfm_scheduler.sv
+// Bank and lane slot reservation
+// -----------------------------------------------------------------------------
+module cfm_scheduler
+  import cfm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  output logic [6:0]                         tick,
+  output logic                               walk_done,
+  input  logic [LANES-1:0]                   head_valid,
+  input  logic [LANES-1:0][HEAD_W-1:0]       head_data,
+  output logic [LANES-1:0]                   head_pop,
+  input  logic                               ind_valid,
+  input  logic [2:0]                         ind_bank,
+  input  logic [CFG_W-C_ENTRY-1:0]           ind_cfg,
+  output logic                               ind_grant,
+  output logic [BANKS-1:0]                   bank_req_valid,
+  output logic [BANKS-1:0][1:0]              bank_req_lane,
+  output logic [BANKS-1:0][REQ_W-1:0]        bank_req_data,
+  output logic [BANKS-1:0]                   cfg_valid,
+  output logic [CFG_W-1:0]                   cfg_data,
+  output logic [LANES-1:0]                   lo_push,
+  output logic [LANES-1:0][LO_W-1:0]         lo_data,
+  output logic [LANES-1:0]                   sel_valid,
+  output logic [LANES-1:0][3:0]              sel_source
+);
+
+  // ---------------------------------------------------------------------------
+  // Map geometry
+  // ---------------------------------------------------------------------------
+  // Map positions are ticks relative to now. A bank map runs from the first
+  // searched slot to the write of the last one. A lane map runs down to
+  // now - RSP_DELAY, where the entry is the crossbar select for this cycle.
+  localparam int FIRST      = SLOT_MIN;
+  localparam int LAST       = SLOT_MIN + WINDOW - 1;
+  localparam int BANK_TOP   = LAST + 2;
+  localparam int LANE_LOW   = -RSP_DELAY;
+  localparam int BANK_SPAN  = BANK_TOP - FIRST + 1;
+  localparam int LANE_SPAN  = LAST - LANE_LOW + 1;
+  localparam int BANK_W     = $clog2(BANKS);
+  localparam int COUNT_W    = $clog2(QUEUE_DEPTH + 1);
+  localparam int LO_COUNT_W = $clog2(LANE_ONLY_DEPTH + 1);
+  localparam int WALK_W     = $clog2(WALK_DONE_TICK);
+  localparam int FLAGS_W    = RSP_W - R_FLAGS;
+  localparam int FIELDS_W   = REQ_W - Q_ENTRY;
+
+  // ---------------------------------------------------------------------------
+  // Reset alignment
+  // ---------------------------------------------------------------------------
+  // The two stages here stand for the row and bank stages of the bank reset,
+  // so this tick counter leaves reset on the same edge as every bank's.
+  logic [1:0] reset_stage;
+  logic       srst_n;
+
+  always_ff @(posedge clk) begin
+    reset_stage <= {reset_stage[0], rst_n};
+  end
+
+  assign srst_n = reset_stage[1];
+
+  // ---------------------------------------------------------------------------
+  // Tick and clear walk
+  // ---------------------------------------------------------------------------
+  logic [6:0]        tick_q;
+  logic [WALK_W-1:0] walk_count;
+  logic              walk_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      tick_q <= '0;
+    end else begin
+      tick_q <= tick_q + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      walk_count  <= '0;
+      walk_done_q <= 1'b0;
+    end else if (!walk_done_q) begin
+      walk_count  <= walk_count + 1'b1;
+      walk_done_q <= walk_count == WALK_W'(WALK_DONE_TICK - 1);
+    end
+  end
+
+  assign tick      = tick_q;
+  assign walk_done = walk_done_q;
+
+  // sweeper read and write entering the top of the bank maps
+  logic [6:0] entering_tick;
+  logic       sweep_entering;
+
+  assign entering_tick  = tick_q + 7'(BANK_TOP + 1);
+  assign sweep_entering = (entering_tick == 7'(SWEEP_PHASE)) || (entering_tick == 7'(SWEEP_PHASE + 2));
+
+  // slot numbers of the window
+  logic [WINDOW-1:0][4:0] slot_number;
+
+  for (genvar w = 0; w < WINDOW; w++) begin : g_slot_number
+    assign slot_number[w] = tick_q[4:0] + 5'(FIRST + w);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Maps and counts
+  // ---------------------------------------------------------------------------
+  logic [BANKS-1:0][BANK_TOP:FIRST]               bank_busy;
+  logic [LANES-1:0][LAST:LANE_LOW]                lane_busy;
+  logic [LANES-1:0][LAST:LANE_LOW][3:0]           lane_source;
+  logic [LANES-1:0][BANKS-1:0][COUNT_W-1:0]       queue_count;
+  logic [LANES-1:0][LO_COUNT_W-1:0]               lo_count;
+  logic [BANKS-1:0][LANES-1:0]                    priority_q;
+
+  // port free at s and s + 2
+  logic [BANKS-1:0][WINDOW-1:0] port_free;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_port_free
+    assign port_free[b] = ~(bank_busy[b][LAST:FIRST] | bank_busy[b][BANK_TOP:FIRST + 2]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Head decode
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]              lane_only;
+  logic [LANES-1:0][BANK_W-1:0]  head_bank_id;
+  logic [LANES-1:0][BANKS-1:0]   head_bank;
+  logic [LANES-1:0][3:0]         head_source;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_head
+    assign lane_only[l]    = head_data[l][H_LANE_ONLY];
+    assign head_bank_id[l] = head_data[l][H_BANK +: BANK_W];
+    assign head_bank[l]    = BANKS'(1) << head_bank_id[l];
+    assign head_source[l]  = lane_only[l] ? SOURCE_LANE_ONLY : 4'(head_bank_id[l]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot search
+  // ---------------------------------------------------------------------------
+  // earliest set bit, by a log-depth prefix OR
+  function automatic logic [WINDOW-1:0] first_one(input logic [WINDOW-1:0] vector);
+    logic [WINDOW-1:0] prefix;
+    prefix = vector;
+    for (int d = 1; d < WINDOW; d = d * 2) begin
+      prefix = prefix | (prefix << d);
+    end
+    return vector & ~(prefix << 1);
+  endfunction
+
+  function automatic logic [4:0] slot_of(input logic [WINDOW-1:0] pick, input logic [WINDOW-1:0][4:0] number);
+    logic [4:0] slot;
+    slot = '0;
+    for (int w = 0; w < WINDOW; w++) begin
+      slot = slot | (number[w] & {5{pick[w]}});
+    end
+    return slot;
+  endfunction
+
+  // The grant needs only whether a slot exists, so that is found for every
+  // lane and bank pair straight from the maps. The head's bank then selects
+  // among requests, and no bank multiplexer sits on the path to the grant.
+  logic [LANES-1:0][WINDOW-1:0] lane_free;
+  logic [LANES-1:0][BANKS-1:0]  bank_slot_found;
+  logic [LANES-1:0]             lane_slot_found;
+  logic [LANES-1:0][BANKS-1:0]  queue_room;
+  logic [LANES-1:0]             lo_room;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_found
+    assign lane_free[l]       = ~lane_busy[l][LAST:FIRST];
+    assign lane_slot_found[l] = |lane_free[l];
+    assign lo_room[l]         = lo_count[l] != LO_COUNT_W'(LANE_ONLY_DEPTH);
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign bank_slot_found[l][b] = |(port_free[b] & lane_free[l]);
+      assign queue_room[l][b]      = queue_count[l][b] != COUNT_W'(QUEUE_DEPTH);
+    end
+  end
+
+  // the slot itself, for the head's bank
+  logic [LANES-1:0][WINDOW-1:0] head_port_free;
+  logic [LANES-1:0][WINDOW-1:0] candidate;
+  logic [LANES-1:0][WINDOW-1:0] slot_pick;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_pick
+    always_comb begin
+      head_port_free[l] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        head_port_free[l] = head_port_free[l] | (port_free[b] & {WINDOW{head_bank[l][b]}});
+      end
+    end
+
+    assign candidate[l] = lane_free[l] & (head_port_free[l] | {WINDOW{lane_only[l]}});
+    assign slot_pick[l] = first_one(candidate[l]);
+  end
+
+  // indirect access, bank map alone
+  logic [BANKS-1:0]  ind_hit;
+  logic [WINDOW-1:0] ind_port_free;
+  logic [WINDOW-1:0] ind_pick;
+  logic [BANKS-1:0]  ind_takes;
+
+  assign ind_hit = BANKS'(1) << ind_bank;
+
+  always_comb begin
+    ind_port_free = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      ind_port_free = ind_port_free | (port_free[b] & {WINDOW{ind_hit[b]}});
+    end
+  end
+
+  assign ind_pick = first_one(ind_port_free);
+
+  // An indirect request takes its bank even when it finds no slot, because a
+  // lane then finds none there either. This keeps the slot search off the
+  // lanes' path.
+  assign ind_takes = ind_hit & {BANKS{walk_done_q && ind_valid}};
+  assign ind_grant = walk_done_q && ind_valid && (|ind_port_free);
+
+  // ---------------------------------------------------------------------------
+  // Requests and per-bank arbitration
+  // ---------------------------------------------------------------------------
+  logic [BANKS-1:0][LANES-1:0] bank_request;
+  logic [BANKS-1:0][LANES-1:0] grant;
+  logic [LANES-1:0][BANKS-1:0] lane_grant;
+  logic [LANES-1:0]            lo_request;
+
+  // Nothing is reserved before walk_done, because the clear walk owns every
+  // bank port until then.
+  for (genvar l = 0; l < LANES; l++) begin : g_request
+    assign lo_request[l] = walk_done_q && head_valid[l] && lane_only[l] && lane_slot_found[l] && lo_room[l];
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign bank_request[b][l] = walk_done_q && head_valid[l] && !lane_only[l] && head_bank[l][b]
+                                  && bank_slot_found[l][b] && queue_room[l][b] && !ind_takes[b];
+    end
+  end
+
+  // Lane l + d comes before lane l when the priority pointer lies in l + 1 to
+  // l + d, counted around the ring.
+  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      logic blocked;
+
+      always_comb begin
+        logic ahead;
+        ahead   = 1'b0;
+        blocked = 1'b0;
+        for (int d = 1; d < LANES; d++) begin
+          ahead   = ahead || priority_q[b][(l + d) % LANES];
+          blocked = blocked || (ahead && bank_request[b][(l + d) % LANES]);
+        end
+      end
+
+      assign grant[b][l]      = bank_request[b][l] && !blocked;
+      assign lane_grant[l][b] = grant[b][l];
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_pop
+    assign head_pop[l] = lo_request[l] || (|lane_grant[l]);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Map updates
+  // ---------------------------------------------------------------------------
+  logic [BANKS-1:0][WINDOW-1:0]      bank_new;
+  logic [BANKS-1:0][BANK_SPAN-1:0]   bank_next;
+  logic [LANES-1:0][LAST:LANE_LOW]   lane_new;
+  logic [LANES-1:0][LANE_SPAN-1:0]   lane_next;
+  logic [LANES-1:0][LAST:LANE_LOW]   source_write;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_next
+    always_comb begin
+      bank_new[b] = ind_pick & {WINDOW{ind_grant && ind_hit[b]}};
+      for (int l = 0; l < LANES; l++) begin
+        bank_new[b] = bank_new[b] | (slot_pick[l] & {WINDOW{grant[b][l]}});
+      end
+    end
+
+    assign bank_next[b] = bank_busy[b] | BANK_SPAN'(bank_new[b]) | (BANK_SPAN'(bank_new[b]) << 2);
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_next
+    assign lane_new[l]     = LANE_SPAN'(slot_pick[l] & {WINDOW{head_pop[l]}}) << (FIRST - LANE_LOW);
+    assign lane_next[l]    = lane_busy[l] | lane_new[l];
+    assign source_write[l] = LANE_SPAN'(slot_pick[l] & {WINDOW{head_valid[l]}}) << (FIRST - LANE_LOW);
+  end
+
+  // Every position moves down one tick per cycle.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank_map
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        bank_busy[b] <= '0;
+      end else begin
+        bank_busy[b] <= {sweep_entering, bank_next[b][BANK_SPAN-1:1]};
+      end
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_map
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        lane_busy[l] <= '0;
+      end else begin
+        lane_busy[l] <= {1'b0, lane_next[l][LANE_SPAN-1:1]};
+      end
+    end
+  end
+
+  // A source is written at the picked slot whether or not the head is
+  // granted, and it has no reset, because it is read only where the busy bit
+  // is set. This keeps the grant off the source registers.
+  for (genvar l = 0; l < LANES; l++) begin : g_source
+    always_ff @(posedge clk) begin
+      for (int i = LANE_LOW; i < LAST; i++) begin
+        if (source_write[l][i + 1]) begin
+          lane_source[l][i] <= head_source[l];
+        end else begin
+          lane_source[l][i] <= lane_source[l][i + 1];
+        end
+      end
+      lane_source[l][LAST] <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Waiting counts and priority
+  // ---------------------------------------------------------------------------
+  // A bank request counts from its reservation until its slot is the current
+  // tick. A lane-only response counts until its select is registered, one
+  // cycle before the crossbar takes it. Its push comes one cycle after the
+  // reservation, so a lane-only buffer never holds more than LANE_ONLY_DEPTH.
+  logic [LANES-1:0][3:0] source_now;
+  logic [LANES-1:0][3:0] source_leaving;
+  logic [LANES-1:0]      lo_leaving;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_count
+    assign source_now[l]     = lane_source[l][0];
+    assign source_leaving[l] = lane_source[l][LANE_LOW + 1];
+    assign lo_leaving[l]     = lane_busy[l][LANE_LOW + 1] && source_leaving[l] == SOURCE_LANE_ONLY;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      logic slot_passing;
+
+      assign slot_passing = lane_busy[l][0] && source_now[l] == 4'(b);
+
+      always_ff @(posedge clk) begin
+        if (!srst_n) begin
+          queue_count[l][b] <= '0;
+        end else begin
+          queue_count[l][b] <= queue_count[l][b] + COUNT_W'(grant[b][l]) - COUNT_W'(slot_passing);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        lo_count[l] <= '0;
+      end else begin
+        lo_count[l] <= lo_count[l] + LO_COUNT_W'(lo_request[l]) - LO_COUNT_W'(lo_leaving[l]);
+      end
+    end
+  end
+
+  // the lane after the winner gets the highest priority
+  for (genvar b = 0; b < BANKS; b++) begin : g_priority
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        priority_q[b] <= LANES'(1);
+      end else if (|grant[b]) begin
+        priority_q[b] <= {grant[b][LANES-2:0], grant[b][LANES-1]};
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reservation registers (E3)
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0][4:0]          lane_slot;
+  logic [LANES-1:0][REQ_W-1:0]    lane_request;
+  logic [4:0]                     ind_slot;
+  logic [BANKS-1:0][REQ_W-1:0]    request_next;
+  logic [BANKS-1:0][1:0]          lane_next_id;
+  logic [BANKS-1:0]               bank_req_valid_q;
+  logic [BANKS-1:0][1:0]          bank_req_lane_q;
+  logic [BANKS-1:0][REQ_W-1:0]    bank_req_data_q;
+  logic [BANKS-1:0]               cfg_valid_q;
+  logic [CFG_W-1:0]               cfg_data_q;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_request
+    assign lane_slot[l]    = slot_of(slot_pick[l], slot_number);
+    assign lane_request[l] = {head_data[l][H_ENTRY +: FIELDS_W], lane_slot[l]};
+  end
+
+  assign ind_slot = slot_of(ind_pick, slot_number);
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_reservation
+    always_comb begin
+      request_next[b] = '0;
+      lane_next_id[b] = '0;
+      for (int l = 0; l < LANES; l++) begin
+        request_next[b] = request_next[b] | (lane_request[l] & {REQ_W{grant[b][l]}});
+        lane_next_id[b] = lane_next_id[b] | (2'(l) & {2{grant[b][l]}});
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!srst_n) begin
+        bank_req_valid_q[b] <= 1'b0;
+        cfg_valid_q[b]      <= 1'b0;
+      end else begin
+        bank_req_valid_q[b] <= |grant[b];
+        cfg_valid_q[b]      <= ind_grant && ind_hit[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|grant[b]) begin
+        bank_req_lane_q[b] <= lane_next_id[b];
+        bank_req_data_q[b] <= request_next[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ind_grant) begin
+      cfg_data_q <= {ind_cfg, ind_slot};
+    end
+  end
+
+  assign bank_req_valid = bank_req_valid_q;
+  assign bank_req_lane  = bank_req_lane_q;
+  assign bank_req_data  = bank_req_data_q;
+  assign cfg_valid      = cfg_valid_q;
+  assign cfg_data       = cfg_data_q;
+
+  // ---------------------------------------------------------------------------
+  // Lane-only responses and crossbar select
+  // ---------------------------------------------------------------------------
+  logic [LANES-1:0]           lo_push_q;
+  logic [LANES-1:0][LO_W-1:0] lo_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      lo_push_q <= '0;
+    end else begin
+      lo_push_q <= lo_request;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_only
+    always_ff @(posedge clk) begin
+      if (lo_request[l]) begin
+        lo_data_q[l] <= {head_data[l][H_FLAGS +: FLAGS_W],
+                         head_bank_id[l],
+                         head_data[l][H_ENTRY +: 9],
+                         head_data[l][H_ACTION +: 2],
+                         head_data[l][H_TAG +: 8]};
+      end
+    end
+
+    assign sel_valid[l]  = lane_busy[l][LANE_LOW];
+    assign sel_source[l] = lane_source[l][LANE_LOW];
+  end
+
+  assign lo_push = lo_push_q;
+  assign lo_data = lo_data_q;
+
+endmodule
