@@ -37,17 +37,38 @@ module cfm_bank
   localparam int FIELDS_W = REQ_W - Q_TAG;
 
   // ---------------------------------------------------------------------------
-  // Reset and tick
+  // Input registers
   // ---------------------------------------------------------------------------
-  // This register is the last of the three reset stages, so the tick below
-  // equals the scheduler's tick in every cycle.
-  logic       bank_rst_n;
-  logic [6:0] tick;
-  logic [4:0] tick_next;
+  // Every input port drives its own register directly, and these registers
+  // load every cycle. An enable or a clock gate here would put the request
+  // valids back on the port paths. The reset register is the last of the
+  // three reset stages, so the tick below equals the scheduler's tick in
+  // every cycle.
+  logic                        bank_rst_n;
+  logic [LANES-1:0]            req_valid_q;
+  logic [LANES-1:0][REQ_W-1:0] req_data_q;
+  logic                        cfg_valid_q;
+  logic [CFG_W-1:0]            cfg_data_q;
 
   always_ff @(posedge clk) begin
-    bank_rst_n <= rst_n;
+    bank_rst_n     <= rst_n;
+    req_valid_q[0] <= req0_valid;
+    req_valid_q[1] <= req1_valid;
+    req_valid_q[2] <= req2_valid;
+    req_valid_q[3] <= req3_valid;
+    req_data_q[0]  <= req0_data;
+    req_data_q[1]  <= req1_data;
+    req_data_q[2]  <= req2_data;
+    req_data_q[3]  <= req3_data;
+    cfg_valid_q    <= cfg_valid;
+    cfg_data_q     <= cfg_data;
   end
+
+  // ---------------------------------------------------------------------------
+  // Tick
+  // ---------------------------------------------------------------------------
+  logic [6:0] tick;
+  logic [4:0] tick_next;
 
   always_ff @(posedge clk) begin
     if (!bank_rst_n) begin
@@ -60,104 +81,56 @@ module cfm_bank
   assign tick_next = tick[4:0] + 1'b1;
 
   // ---------------------------------------------------------------------------
-  // Input registers
+  // Lane select
   // ---------------------------------------------------------------------------
-  // At most one lane sends in a cycle, so the four request ports share one
-  // register. A cycle with more than one valid keeps the lowest lane and
-  // raises bank_error.
-  logic [LANES-1:0]            port_valid;
-  logic [LANES-1:0][REQ_W-1:0] port_data;
-  logic [LANES-1:0]            port_first;
-  logic [LANES:0]              port_seen;
-  logic                        port_any;
-  logic                        port_conflict;
-  logic [1:0]                  port_lane;
-  logic [REQ_W-1:0]            port_select;
+  // At most one lane sends in a cycle. A cycle with more than one valid keeps
+  // the lowest lane and raises bank_error.
+  logic [LANES-1:0] valid_below;
+  logic [LANES-1:0] queue_push;
+  logic             request_conflict;
 
-  assign port_valid   = {req3_valid, req2_valid, req1_valid, req0_valid};
-  assign port_data    = {req3_data, req2_data, req1_data, req0_data};
-  assign port_seen[0] = 1'b0;
+  assign valid_below[0] = 1'b0;
 
-  for (genvar l = 0; l < LANES; l++) begin : g_port
-    assign port_first[l]  = port_valid[l] & ~port_seen[l];
-    assign port_seen[l+1] = port_seen[l] | port_valid[l];
+  for (genvar l = 1; l < LANES; l++) begin : g_below
+    assign valid_below[l] = valid_below[l-1] | req_valid_q[l-1];
   end
 
-  assign port_any      = port_seen[LANES];
-  assign port_conflict = port_any & (port_valid != port_first);
+  assign queue_push       = req_valid_q & ~valid_below;
+  assign request_conflict = (req_valid_q != queue_push);
 
-  always_comb begin
-    port_lane   = '0;
-    port_select = '0;
-
-    for (int l = 0; l < LANES; l++) begin
-      port_lane   |= {2{port_first[l]}} & 2'(l);
-      port_select |= {REQ_W{port_first[l]}} & port_data[l];
-    end
-  end
-
-  logic             req_valid_q;
-  logic             req_conflict_q;
-  logic [LANES-1:0] req_due_q;
-  logic             cfg_valid_q;
-  logic             cfg_arrival_due_q;
-  logic             cfg_held_due_q;
-  logic             cfg_due;
-  logic [1:0]       req_lane_q;
-  logic [REQ_W-1:0] req_data_q;
-  logic [CFG_W-1:0] cfg_data_q;
-  logic             req_clk;
-  logic             cfg_clk;
-
-  always_ff @(posedge clk) begin
-    if (!bank_rst_n) begin
-      req_valid_q    <= 1'b0;
-      req_conflict_q <= 1'b0;
-      cfg_valid_q    <= 1'b0;
-    end else begin
-      req_valid_q    <= port_any;
-      req_conflict_q <= port_conflict;
-      cfg_valid_q    <= cfg_valid;
-    end
-  end
-
-  // Slots are compared with the next tick at the ports, one per lane, so that
-  // neither the port path nor the issue select carries the compare.
-  for (genvar l = 0; l < LANES; l++) begin : g_port_due
-    always_ff @(posedge clk) begin
-      req_due_q[l] <= (port_data[l][Q_SLOT +: 5] == tick_next);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    cfg_arrival_due_q <= (cfg_data[C_SLOT +: 5] == tick_next);
-    cfg_held_due_q    <= (cfg_data_q[C_SLOT +: 5] == tick_next);
-  end
-
-  assign cfg_due = cfg_valid_q ? cfg_arrival_due_q : cfg_held_due_q;
-
-  cfm_clock_gate u_req_gate (
-    .clk     (clk),
-    .en      (port_any | ~bank_rst_n),
-    .test_en (test_mode),
-    .gclk    (req_clk)
-  );
-
-  always_ff @(posedge req_clk) begin
-    req_lane_q <= port_lane;
-    req_data_q <= port_select;
-  end
+  // ---------------------------------------------------------------------------
+  // Indirect access
+  // ---------------------------------------------------------------------------
+  // The access is issued from the input register in its arrival cycle or
+  // from the held copy later. The held copy stays until the next cfg_valid,
+  // and the indirect engine sends that only after this access has answered.
+  logic              cfg_clk;
+  logic [CFG_W-1:0]  cfg_held;
+  logic [C_DATA-1:0] cfg_head;
+  logic              cfg_arrival_due;
+  logic              cfg_held_due_q;
+  logic              cfg_due;
 
   cfm_clock_gate u_cfg_gate (
     .clk     (clk),
-    .en      (cfg_valid | ~bank_rst_n),
+    .en      (cfg_valid_q | ~bank_rst_n),
     .test_en (test_mode),
     .gclk    (cfg_clk)
   );
 
   always_ff @(posedge cfg_clk) begin
-    cfg_data_q <= cfg_data;
+    cfg_held <= cfg_data_q;
   end
+
+  assign cfg_head = cfg_valid_q ? cfg_data_q[C_DATA-1:0] : cfg_held[C_DATA-1:0];
+
+  // The held access compares its slot with the next tick a cycle early.
+  always_ff @(posedge clk) begin
+    cfg_held_due_q <= (cfg_head[C_SLOT +: 5] == tick_next);
+  end
+
+  assign cfg_arrival_due = (cfg_data_q[C_SLOT +: 5] == tick[4:0]);
+  assign cfg_due         = cfg_valid_q ? cfg_arrival_due : cfg_held_due_q;
 
   // ---------------------------------------------------------------------------
   // Clear walk
@@ -185,79 +158,67 @@ module cfm_bank
   logic [LANES-1:0]            head_valid;
   logic [LANES-1:0]            head_due;
   logic [LANES-1:0][REQ_W-1:0] head_data;
-  logic                        push_due_next;
   logic [LANES-1:0]            head_pop;
   logic [LANES-1:0]            queue_overflow;
-  logic [LANES-1:0]            queue_push;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_push
-    assign queue_push[l] = req_valid_q & (req_lane_q == 2'(l));
-  end
-
-  assign push_due_next = (req_data_q[Q_SLOT +: 5] == tick_next);
 
   cfm_bank_queue #(.DEPTH(QUEUE_DEPTH)) u_queue_0 (
-    .clk           (clk),
-    .rst_n         (bank_rst_n),
-    .test_mode     (test_mode),
-    .tick_next     (tick_next),
-    .push_valid    (queue_push[0]),
-    .push_data     (req_data_q),
-    .push_due      (req_due_q[0]),
-    .push_due_next (push_due_next),
-    .head_pop      (head_pop[0]),
-    .head_valid    (head_valid[0]),
-    .head_due      (head_due[0]),
-    .head_data     (head_data[0]),
-    .overflow      (queue_overflow[0])
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .test_mode  (test_mode),
+    .tick_slot  (tick[4:0]),
+    .tick_next  (tick_next),
+    .push_valid (queue_push[0]),
+    .push_data  (req_data_q[0]),
+    .head_pop   (head_pop[0]),
+    .head_valid (head_valid[0]),
+    .head_due   (head_due[0]),
+    .head_data  (head_data[0]),
+    .overflow   (queue_overflow[0])
   );
 
   cfm_bank_queue #(.DEPTH(QUEUE_DEPTH)) u_queue_1 (
-    .clk           (clk),
-    .rst_n         (bank_rst_n),
-    .test_mode     (test_mode),
-    .tick_next     (tick_next),
-    .push_valid    (queue_push[1]),
-    .push_data     (req_data_q),
-    .push_due      (req_due_q[1]),
-    .push_due_next (push_due_next),
-    .head_pop      (head_pop[1]),
-    .head_valid    (head_valid[1]),
-    .head_due      (head_due[1]),
-    .head_data     (head_data[1]),
-    .overflow      (queue_overflow[1])
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .test_mode  (test_mode),
+    .tick_slot  (tick[4:0]),
+    .tick_next  (tick_next),
+    .push_valid (queue_push[1]),
+    .push_data  (req_data_q[1]),
+    .head_pop   (head_pop[1]),
+    .head_valid (head_valid[1]),
+    .head_due   (head_due[1]),
+    .head_data  (head_data[1]),
+    .overflow   (queue_overflow[1])
   );
 
   cfm_bank_queue #(.DEPTH(QUEUE_DEPTH)) u_queue_2 (
-    .clk           (clk),
-    .rst_n         (bank_rst_n),
-    .test_mode     (test_mode),
-    .tick_next     (tick_next),
-    .push_valid    (queue_push[2]),
-    .push_data     (req_data_q),
-    .push_due      (req_due_q[2]),
-    .push_due_next (push_due_next),
-    .head_pop      (head_pop[2]),
-    .head_valid    (head_valid[2]),
-    .head_due      (head_due[2]),
-    .head_data     (head_data[2]),
-    .overflow      (queue_overflow[2])
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .test_mode  (test_mode),
+    .tick_slot  (tick[4:0]),
+    .tick_next  (tick_next),
+    .push_valid (queue_push[2]),
+    .push_data  (req_data_q[2]),
+    .head_pop   (head_pop[2]),
+    .head_valid (head_valid[2]),
+    .head_due   (head_due[2]),
+    .head_data  (head_data[2]),
+    .overflow   (queue_overflow[2])
   );
 
   cfm_bank_queue #(.DEPTH(QUEUE_DEPTH)) u_queue_3 (
-    .clk           (clk),
-    .rst_n         (bank_rst_n),
-    .test_mode     (test_mode),
-    .tick_next     (tick_next),
-    .push_valid    (queue_push[3]),
-    .push_data     (req_data_q),
-    .push_due      (req_due_q[3]),
-    .push_due_next (push_due_next),
-    .head_pop      (head_pop[3]),
-    .head_valid    (head_valid[3]),
-    .head_due      (head_due[3]),
-    .head_data     (head_data[3]),
-    .overflow      (queue_overflow[3])
+    .clk        (clk),
+    .rst_n      (bank_rst_n),
+    .test_mode  (test_mode),
+    .tick_slot  (tick[4:0]),
+    .tick_next  (tick_next),
+    .push_valid (queue_push[3]),
+    .push_data  (req_data_q[3]),
+    .head_pop   (head_pop[3]),
+    .head_valid (head_valid[3]),
+    .head_due   (head_due[3]),
+    .head_data  (head_data[3]),
+    .overflow   (queue_overflow[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -298,10 +259,10 @@ module cfm_bank
     .head_data        (head_data),
     .head_pop         (head_pop),
     .queue_overflow   (queue_overflow),
-    .request_conflict (req_conflict_q),
+    .request_conflict (request_conflict),
     .cfg_valid        (cfg_valid_q),
     .cfg_due_slot     (cfg_due),
-    .cfg_head         (cfg_data_q[C_DATA-1:0]),
+    .cfg_head         (cfg_head),
     .sweep_due        (sweep_due),
     .sweep_entry      (sweep_entry),
     .sweep_taken      (sweep_taken),
@@ -326,8 +287,6 @@ module cfm_bank
   logic [127:0]      write_cnt_data;
   logic [63:0]       write_ses_data;
 
-  // The indirect access stays in cfg_data_q until the next cfg_valid, and the
-  // indirect engine sends that only after this access has answered.
   cfm_rmw u_rmw (
     .clk            (clk),
     .rst_n          (bank_rst_n),
@@ -341,7 +300,7 @@ module cfm_bank
     .issue_cfg      (issue_cfg),
     .issue_lane     (issue_lane),
     .issue_fields   (issue_fields),
-    .cfg_payload    (cfg_data_q[CFG_W-1:C_DATA]),
+    .cfg_payload    (cfg_held[CFG_W-1:C_DATA]),
     .bank_error     (bank_error),
     .cnt_rdata      (cnt_rdata),
     .ses_rdata      (ses_rdata),

@@ -51,8 +51,8 @@ module cfm_bank_issue
   // ---------------------------------------------------------------------------
   // Indirect access head
   // ---------------------------------------------------------------------------
-  // The input register keeps the access until the next cfg_valid, so only its
-  // pending state is held here.
+  // The bank keeps the access until the next cfg_valid, so only its pending
+  // state is held here.
   logic              cfg_hold;
   logic              cfg_pending;
   logic [SLOT_W-1:0] cfg_slot;
@@ -73,7 +73,6 @@ module cfm_bank_issue
   logic [LANES-1:0]               lane_due;
   logic [LANES-1:0]               lane_late;
   logic [LANES-1:0]               lane_grant;
-  logic                           lane_blocked;
   logic [LANES-1:0][ENTRY_W-1:0]  lane_entry;
   logic [LANES-1:0][2:0]          lane_op;
   logic [LANES-1:0][1:0]          lane_index;
@@ -101,44 +100,41 @@ module cfm_bank_issue
   // Sweeper, indirect access and lanes in fixed order. A due head that loses
   // is late in the next cycle and is discarded with bank_error, which never
   // happens while the scheduler keeps its reservations.
-  assign sweep_taken = sweep_due & port_free;
-  assign cfg_grant   = cfg_due & port_free & ~sweep_due;
+  logic [LANES-1:0] lane_blocked;
 
-  always_comb begin
-    lane_blocked = ~port_free | sweep_due | cfg_due;
+  assign sweep_taken     = sweep_due & port_free;
+  assign cfg_grant       = cfg_due & port_free & ~sweep_due;
+  assign lane_blocked[0] = ~port_free | sweep_due | cfg_due;
 
-    for (int l = 0; l < LANES; l++) begin
-      lane_grant[l] = lane_due[l] & ~lane_blocked;
-      lane_blocked  = lane_blocked | lane_due[l];
-    end
+  for (genvar l = 1; l < LANES; l++) begin : g_blocked
+    assign lane_blocked[l] = lane_blocked[l-1] | lane_due[l-1];
   end
 
-  assign head_pop = lane_grant | lane_late;
+  assign lane_grant = lane_due & ~lane_blocked;
+  assign head_pop   = lane_grant | lane_late;
 
   // ---------------------------------------------------------------------------
   // Issue select
   // ---------------------------------------------------------------------------
   // The grants are one-hot, so the select is a flat AND-OR ahead of the macro
   // address pins.
+  logic [ENTRY_W-1:0] sweep_part;
+  logic [ENTRY_W-1:0] cfg_entry_part;
+  logic [2:0]         cfg_op_part;
+
+  assign sweep_part     = {ENTRY_W{sweep_taken}} & sweep_entry;
+  assign cfg_entry_part = {ENTRY_W{cfg_grant}} & cfg_head[C_ENTRY +: ENTRY_W];
+  assign cfg_op_part    = {3{cfg_grant}} & cfg_head[C_OP +: 3];
+
   assign issue_lane_op = |lane_grant;
   assign issue_sweep   = sweep_taken;
   assign issue_cfg     = cfg_grant;
   assign issue_valid   = sweep_taken | cfg_grant | issue_lane_op;
 
-  always_comb begin
-    issue_entry  = {ENTRY_W{sweep_taken}} & sweep_entry;
-    issue_entry |= {ENTRY_W{cfg_grant}} & cfg_head[C_ENTRY +: ENTRY_W];
-    issue_op     = {3{cfg_grant}} & cfg_head[C_OP +: 3];
-    issue_lane   = '0;
-    issue_fields = '0;
-
-    for (int l = 0; l < LANES; l++) begin
-      issue_entry  |= lane_entry[l];
-      issue_op     |= lane_op[l];
-      issue_lane   |= lane_index[l];
-      issue_fields |= lane_fields[l];
-    end
-  end
+  assign issue_entry  = sweep_part | cfg_entry_part | lane_entry[0] | lane_entry[1] | lane_entry[2] | lane_entry[3];
+  assign issue_op     = cfg_op_part | lane_op[0] | lane_op[1] | lane_op[2] | lane_op[3];
+  assign issue_lane   = lane_index[0] | lane_index[1] | lane_index[2] | lane_index[3];
+  assign issue_fields = lane_fields[0] | lane_fields[1] | lane_fields[2] | lane_fields[3];
 
   // ---------------------------------------------------------------------------
   // Pending access and sticky error

@@ -9,7 +9,7 @@ package cfm_pkg;
   // ---------------------------------------------------------------------------
   localparam int LANES          = 4;
   localparam int BANKS          = 8;
-  localparam int QUEUE_DEPTH    = 4;   // bank request queue entries per lane
+  localparam int QUEUE_DEPTH    = 8;   // bank request queue entries per lane
   localparam int ELASTIC_DEPTH  = 8;   // lane front buffer entries
   localparam int WINDOW         = 16;  // reservation window in cycles
   localparam int SLOT_MIN       = 3;   // earliest slot, cycles after reservation
@@ -191,7 +191,7 @@ package cfm_pkg;
   localparam int L_FLAGS         = 22;  // [31:22]
   localparam int LANE_ONLY_DEPTH = 4;   // lane-only responses waiting per lane
 
-  // crossbar sources
+  // crossbar sources: bank 0 to 7, lane-only entry k at 8 + k
   localparam logic [3:0] SOURCE_LANE_ONLY = 4'd8;
 
   // ---------------------------------------------------------------------------

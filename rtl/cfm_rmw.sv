@@ -59,7 +59,6 @@ module cfm_rmw
   // ---------------------------------------------------------------------------
   logic                s1_valid;
   logic                s1_forward;
-  logic                s1_clk;
   logic [ENTRY_W-1:0]  s1_entry;
   logic [2:0]          s1_op;
   logic                s1_lane_op;
@@ -80,14 +79,9 @@ module cfm_rmw
     end
   end
 
-  cfm_clock_gate u_s1_gate (
-    .clk     (clk),
-    .en      (issue_valid | ~rst_n),
-    .test_en (test_mode),
-    .gclk    (s1_clk)
-  );
-
-  always_ff @(posedge s1_clk) begin
+  // These registers load every cycle. A clock gate on issue_valid would put
+  // the slot compare and grant of the issue logic on a gate enable.
+  always_ff @(posedge clk) begin
     s1_entry   <= issue_entry;
     s1_op      <= issue_op;
     s1_lane_op <= issue_lane_op;
@@ -360,8 +354,17 @@ module cfm_rmw
   logic [RSP_W-1:0] lane_response;
   logic [RSP_W-1:0] cfg_response;
   logic [9:0]       flags;
+  logic [7:0]       tag;
+  logic [1:0]       action;
+  logic             mep_rx;
+  logic [31:0]      seq_before;
   logic             rsp_load;
   logic             rsp_clk;
+
+  assign tag        = s2_fields[P_TAG +: 8];
+  assign action     = s2_fields[P_ACTION +: 2];
+  assign mep_rx     = s2_fields[P_MEP_RX];
+  assign seq_before = mep_rx ? rxseq_old : txseq_old;
 
   always_comb begin
     flags              = '0;
@@ -370,26 +373,24 @@ module cfm_rmw
     flags[F_LOC]       = loc_new;
     flags[F_RDI]       = rdi_new;
     flags[F_BANK_ERR]  = bank_error;
-    flags[F_MEP_RX]    = s2_fields[P_MEP_RX];
+    flags[F_MEP_RX]    = mep_rx;
   end
 
   always_comb begin
     lane_response                   = '0;
-    lane_response[R_TAG +: 8]       = s2_fields[P_TAG +: 8];
-    lane_response[R_ACTION +: 2]    = s2_fields[P_ACTION +: 2];
+    lane_response[R_TAG +: 8]       = tag;
+    lane_response[R_ACTION +: 2]    = action;
     lane_response[R_TXFCL +: 32]    = txfcl_new;
     lane_response[R_RXFCL +: 32]    = rxfcl_new;
-    lane_response[R_SEQ +: 32]      = s2_fields[P_MEP_RX] ? rxseq_old : txseq_old;
+    lane_response[R_SEQ +: 32]      = seq_before;
     lane_response[R_MEP +: ENTRY_W] = s2_entry;
     lane_response[R_FLAGS +: 10]    = flags;
   end
 
   // an indirect access returns the entry as it was before its own write
-  always_comb begin
-    cfg_response               = {RSP_W{s2_show_cnt}} & cnt_old;
-    cfg_response[SES_W-1:0]   |= {SES_W{s2_show_ses}} & ses_old;
-    cfg_response[TIMER_W-1:0] |= {TIMER_W{s2_show_thr}} & threshold_value;
-  end
+  assign cfg_response = ({RSP_W{s2_show_cnt}} & cnt_old)
+                      | {{(RSP_W-SES_W){1'b0}}, {SES_W{s2_show_ses}} & ses_old}
+                      | {{(RSP_W-TIMER_W){1'b0}}, {TIMER_W{s2_show_thr}} & threshold_value};
 
   assign rsp_load = s2_lane_op | s2_cfg;
 
