@@ -1319,7 +1319,7 @@ module cfm_tb;
       end
       default: descriptor.opcode = (rand32() % 2 == 0) ? OP_LBR : OP_LTR;
     endcase
-    descriptor.dir = rx ^ entry.up;
+    descriptor.dir = rx ~^ entry.up;
 
     // Received CCMs mostly follow on, with some carrying the wrong sequence
     if (kind == K_CCM_RX || kind == K_CCM_RX_BAD) begin

@@ -179,7 +179,7 @@ package cfm_tb_pkg;
     logic     rx;
     logic     cfm;
 
-    rx  = descriptor.dir ^ entry.up;
+    rx  = descriptor.dir ~^ entry.up;
     cfm = descriptor.eth_class == CLASS_CFM;
 
     outcome           = '0;
