@@ -34,7 +34,7 @@ SLOT_PASSED        = range(17, 32)
 LANE_ONLY_WAITING  = 4
 RELEASE_TICK       = 260
 
-QUEUE_DEPTH        = 4
+QUEUE_DEPTH        = 8
 ELASTIC_DEPTH      = 8
 
 SEARCH_WINDOW      = sum(1 << offset for offset in range(EARLIEST, LATEST + 1))
