@@ -166,8 +166,9 @@ buffer, and:
   that the lane holds at that MEP's bank, so that one lane's descriptors to
   one endpoint are answered in order;
 * leaves a head in the buffer when no slot is free or when its lane already
-  has ``QUEUE_DEPTH`` requests waiting at that bank, or four lane-only
-  responses waiting.
+  has ``QUEUE_DEPTH`` requests waiting at that bank, or all four of its
+  lane-only entries in use (an entry is in use from its reservation until
+  its answer has been selected, at ``s + 3``).
 
 A request counts as waiting at its bank from its reservation until its slot.
 A threshold write takes effect at ``s + 2`` like an entry write, and the

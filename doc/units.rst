@@ -24,7 +24,10 @@ Bits       Field        Meaning
 =========  ===========  ====================================================
 
 A lane-only response is built from the tag, action, flags and the MEP index
-``{bank, entry}`` of its classified request, with zero counters.
+``{bank, entry}`` of its classified request, with zero counters. The
+crossbar holds four lane-only entries per lane, written in turn. Because a
+lane-only answer that names a MEP waits behind the lane's slots at that bank,
+answers can leave out of reservation order, so the select names the entry.
 
 2. ``cfm_lane_front``
 =====================
@@ -98,7 +101,7 @@ Port                Dir    Width     Function
 ``lo_data``         out    4 x 32    Tag [7:0], action [9:8], MEP [21:10],
                                      flags [31:22]
 ``sel_valid``       out    4         Crossbar select for the cycle that ends at E10
-``sel_source``      out    4 x 4     0 to 7 bank, 8 lane-only
+``sel_source``      out    4 x 4     0 to 7 bank, 8 + k lane-only entry k
 ==================  =====  ========  ================================================
 
 5. ``cfm_request_fanout``

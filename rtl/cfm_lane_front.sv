@@ -164,7 +164,7 @@ module cfm_lane_front
   assign level_at    = e1_level_match[mep_level];
   assign level_below = e1_level_above[mep_level];
   assign level_over  = !level_at && !level_below;
-  assign receive     = e1_dir ^ mep_up;
+  assign receive     = e1_dir ~^ mep_up;
   assign mip_hit     = |(mip_mask & e1_level_match);
   assign mip_none    = !(|mip_mask);
 

@@ -189,7 +189,7 @@ package cfm_pkg;
   localparam int L_ACTION        = 8;   // [9:8]
   localparam int L_MEP           = 10;  // [21:10]
   localparam int L_FLAGS         = 22;  // [31:22]
-  localparam int LANE_ONLY_DEPTH = 4;   // lane-only responses waiting per lane
+  localparam int LANE_ONLY_DEPTH = 4;   // lane-only answer entries per lane
 
   // crossbar sources: bank 0 to 7, lane-only entry k at 8 + k
   localparam logic [3:0] SOURCE_LANE_ONLY = 4'd8;

@@ -111,33 +111,24 @@ module cfm_response_crossbar
   // ---------------------------------------------------------------------------
   // Lane-only buffers, lane selection and output registers (E10)
   // ---------------------------------------------------------------------------
-  // The scheduler never has more than LANE_ONLY_DEPTH lane-only responses of
-  // a lane waiting, so a buffer never overflows.
+  // Lane-only answers are written in turn and read from the entry that the
+  // select names (source 8 + k), because they can leave out of order. The
+  // scheduler reserves an entry only when its last answer has been selected.
   logic [LANES-1:0]            lane_valid_q;
   logic [LANES-1:0][RSP_W-1:0] lane_data_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [LANE_ONLY_DEPTH-1:0][LO_W-1:0] lo_entry;
     logic [PTR_W-1:0]                     lo_write_ptr;
-    logic [PTR_W-1:0]                     lo_read_ptr;
-    logic                                 lo_pop;
     logic [LO_W-1:0]                      lo_head;
     logic [RSP_W-1:0]                     lo_response;
     logic [RSP_W-1:0]                     lane_next;
 
-    assign lo_pop = sel_valid[l] && sel_source[l] == SOURCE_LANE_ONLY;
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         lo_write_ptr <= '0;
-        lo_read_ptr  <= '0;
-      end else begin
-        if (lo_push[l]) begin
-          lo_write_ptr <= (lo_write_ptr == PTR_W'(LANE_ONLY_DEPTH - 1)) ? '0 : lo_write_ptr + 1'b1;
-        end
-        if (lo_pop) begin
-          lo_read_ptr <= (lo_read_ptr == PTR_W'(LANE_ONLY_DEPTH - 1)) ? '0 : lo_read_ptr + 1'b1;
-        end
+      end else if (lo_push[l]) begin
+        lo_write_ptr <= (lo_write_ptr == PTR_W'(LANE_ONLY_DEPTH - 1)) ? '0 : lo_write_ptr + 1'b1;
       end
     end
 
@@ -149,7 +140,7 @@ module cfm_response_crossbar
 
     // a lane-only response has zero counters and sequence
     always_comb begin
-      lo_head                           = lo_entry[lo_read_ptr];
+      lo_head                           = lo_entry[sel_source[l][PTR_W-1:0]];
       lo_response                       = '0;
       lo_response[R_TAG +: 8]           = lo_head[L_TAG +: 8];
       lo_response[R_ACTION +: 2]        = lo_head[L_ACTION +: 2];
@@ -158,7 +149,7 @@ module cfm_response_crossbar
     end
 
     always_comb begin
-      lane_next = lo_response & {RSP_W{sel_source[l] == SOURCE_LANE_ONLY}};
+      lane_next = lo_response & {RSP_W{sel_source[l][3]}};
       for (int b = 0; b < BANKS; b++) begin
         lane_next = lane_next | (bank_response[b] & {RSP_W{sel_source[l] == 4'(b)}});
       end

@@ -41,7 +41,8 @@ module cfm_scheduler
   localparam int LANE_SPAN  = LAST - LANE_LOW + 1;
   localparam int BANK_W     = $clog2(BANKS);
   localparam int COUNT_W    = $clog2(QUEUE_DEPTH + 1);
-  localparam int LO_COUNT_W = $clog2(LANE_ONLY_DEPTH + 1);
+  localparam int ENTRY_W    = $clog2(LANE_ONLY_DEPTH);
+  localparam int HOLD_W     = $clog2(LAST + 1);
   localparam int WALK_W     = $clog2(WALK_DONE_TICK);
   localparam int FLAGS_W    = RSP_W - R_FLAGS;
   localparam int FIELDS_W   = REQ_W - Q_ENTRY;
@@ -109,7 +110,8 @@ module cfm_scheduler
   logic [LANES-1:0][LAST:LANE_LOW]                lane_busy;
   logic [LANES-1:0][LAST:LANE_LOW][3:0]           lane_source;
   logic [LANES-1:0][BANKS-1:0][COUNT_W-1:0]       queue_count;
-  logic [LANES-1:0][LO_COUNT_W-1:0]               lo_count;
+  logic [LANES-1:0][LANE_ONLY_DEPTH-1:0]          lo_entry_busy;
+  logic [LANES-1:0][ENTRY_W-1:0]                  lo_next_entry;
   logic [BANKS-1:0][LANES-1:0]                    priority_q;
 
   // port free at s and s + 2
@@ -131,7 +133,7 @@ module cfm_scheduler
     assign lane_only[l]    = head_data[l][H_LANE_ONLY];
     assign head_bank_id[l] = head_data[l][H_BANK +: BANK_W];
     assign head_bank[l]    = BANKS'(1) << head_bank_id[l];
-    assign head_source[l]  = lane_only[l] ? SOURCE_LANE_ONLY : 4'(head_bank_id[l]);
+    assign head_source[l]  = lane_only[l] ? SOURCE_LANE_ONLY + 4'(lo_next_entry[l]) : 4'(head_bank_id[l]);
   end
 
   // ---------------------------------------------------------------------------
@@ -147,6 +149,16 @@ module cfm_scheduler
     return vector & ~(prefix << 1);
   endfunction
 
+  // position of a one-hot pick one cycle later, relative to that cycle
+  function automatic logic [HOLD_W-1:0] next_position(input logic [WINDOW-1:0] pick);
+    logic [HOLD_W-1:0] position;
+    position = '0;
+    for (int w = 0; w < WINDOW; w++) begin
+      position = position | (HOLD_W'(FIRST + w - 1) & {HOLD_W{pick[w]}});
+    end
+    return position;
+  endfunction
+
   function automatic logic [4:0] slot_of(input logic [WINDOW-1:0] pick, input logic [WINDOW-1:0][4:0] number);
     logic [4:0] slot;
     slot = '0;
@@ -160,15 +172,40 @@ module cfm_scheduler
   // lane and bank pair straight from the maps. The head's bank then selects
   // among requests, and no bank multiplexer sits on the path to the grant.
   logic [LANES-1:0][WINDOW-1:0] lane_free;
+  logic [LANES-1:0][WINDOW-1:0] lo_free;
   logic [LANES-1:0][BANKS-1:0]  bank_slot_found;
-  logic [LANES-1:0]             lane_slot_found;
+  logic [LANES-1:0]             lo_slot_found;
   logic [LANES-1:0][BANKS-1:0]  queue_room;
   logic [LANES-1:0]             lo_room;
 
+  // A lane-only head that names a MEP must answer after every slot its lane
+  // holds at that MEP's bank, or it could overtake an earlier response of the
+  // same endpoint. hold_last keeps, for every lane and bank, the position of
+  // the latest such slot relative to now (below FIRST when none is left).
+  logic [LANES-1:0][BANKS-1:0][HOLD_W-1:0] hold_last;
+  logic [LANES-1:0][HOLD_W-1:0]            head_hold_last;
+  logic [LANES-1:0][WINDOW-1:0]            head_hold;
+
   for (genvar l = 0; l < LANES; l++) begin : g_found
+    logic names_mep;
+
+    assign names_mep = !head_data[l][H_FLAGS + F_NO_MEP];
+
+    always_comb begin
+      head_hold_last[l] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        head_hold_last[l] = head_hold_last[l] | (hold_last[l][b] & {HOLD_W{head_bank[l][b] && names_mep}});
+      end
+    end
+
+    for (genvar w = 0; w < WINDOW; w++) begin : g_hold
+      assign head_hold[l][w] = head_hold_last[l] >= HOLD_W'(FIRST + w);
+    end
+
     assign lane_free[l]       = ~lane_busy[l][LAST:FIRST];
-    assign lane_slot_found[l] = |lane_free[l];
-    assign lo_room[l]         = lo_count[l] != LO_COUNT_W'(LANE_ONLY_DEPTH);
+    assign lo_free[l]         = lane_free[l] & ~head_hold[l];
+    assign lo_slot_found[l]   = |lo_free[l];
+    assign lo_room[l]         = !lo_entry_busy[l][lo_next_entry[l]];
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign bank_slot_found[l][b] = |(port_free[b] & lane_free[l]);
       assign queue_room[l][b]      = queue_count[l][b] != COUNT_W'(QUEUE_DEPTH);
@@ -177,7 +214,8 @@ module cfm_scheduler
 
   // the slot itself, for the head's bank
   logic [LANES-1:0][WINDOW-1:0] head_port_free;
-  logic [LANES-1:0][WINDOW-1:0] candidate;
+  logic [LANES-1:0][WINDOW-1:0] bank_pick;
+  logic [LANES-1:0][WINDOW-1:0] lo_pick;
   logic [LANES-1:0][WINDOW-1:0] slot_pick;
 
   for (genvar l = 0; l < LANES; l++) begin : g_pick
@@ -188,8 +226,10 @@ module cfm_scheduler
       end
     end
 
-    assign candidate[l] = lane_free[l] & (head_port_free[l] | {WINDOW{lane_only[l]}});
-    assign slot_pick[l] = first_one(candidate[l]);
+    // Separate picks keep the lane-only mask off the bank request path.
+    assign bank_pick[l] = first_one(lane_free[l] & head_port_free[l]);
+    assign lo_pick[l]   = first_one(lo_free[l]);
+    assign slot_pick[l] = lane_only[l] ? lo_pick[l] : bank_pick[l];
   end
 
   // indirect access, bank map alone
@@ -226,7 +266,7 @@ module cfm_scheduler
   // Nothing is reserved before walk_done, because the clear walk owns every
   // bank port until then.
   for (genvar l = 0; l < LANES; l++) begin : g_request
-    assign lo_request[l] = walk_done_q && head_valid[l] && lane_only[l] && lane_slot_found[l] && lo_room[l];
+    assign lo_request[l] = walk_done_q && head_valid[l] && lane_only[l] && lo_slot_found[l] && lo_room[l];
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       assign bank_request[b][l] = walk_done_q && head_valid[l] && !lane_only[l] && head_bank[l][b]
                                   && bank_slot_found[l][b] && queue_room[l][b] && !ind_takes[b];
@@ -271,7 +311,7 @@ module cfm_scheduler
     always_comb begin
       bank_new[b] = ind_pick & {WINDOW{ind_grant && ind_hit[b]}};
       for (int l = 0; l < LANES; l++) begin
-        bank_new[b] = bank_new[b] | (slot_pick[l] & {WINDOW{grant[b][l]}});
+        bank_new[b] = bank_new[b] | (bank_pick[l] & {WINDOW{grant[b][l]}});
       end
     end
 
@@ -305,6 +345,26 @@ module cfm_scheduler
     end
   end
 
+  // A grant holds its position, and every held position moves down one tick
+  // per cycle.
+  for (genvar l = 0; l < LANES; l++) begin : g_hold
+    logic [HOLD_W-1:0] granted_last;
+
+    assign granted_last = next_position(bank_pick[l]);
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      always_ff @(posedge clk) begin
+        if (!srst_n) begin
+          hold_last[l][b] <= '0;
+        end else if (grant[b][l]) begin
+          hold_last[l][b] <= granted_last;
+        end else if (hold_last[l][b] != '0) begin
+          hold_last[l][b] <= hold_last[l][b] - 1'b1;
+        end
+      end
+    end
+  end
+
   // A source is written at the picked slot whether or not the head is
   // granted, and it has no reset, because it is read only where the busy bit
   // is set. This keeps the grant off the source registers.
@@ -325,17 +385,27 @@ module cfm_scheduler
   // Waiting counts and priority
   // ---------------------------------------------------------------------------
   // A bank request counts from its reservation until its slot is the current
-  // tick. A lane-only response counts until its select is registered, one
-  // cycle before the crossbar takes it. Its push comes one cycle after the
-  // reservation, so a lane-only buffer never holds more than LANE_ONLY_DEPTH.
+  // tick.
+  //
+  // Lane-only answers of one lane can leave out of reservation order, because
+  // one that names a MEP waits for the lane's slots at that bank. The crossbar
+  // therefore writes them in turn into LANE_ONLY_DEPTH entries, and the select
+  // names the entry (source 8 + k). An entry is reserved with its answer and
+  // stays busy until its select is registered, one cycle before the crossbar
+  // reads it. A head whose next entry is still busy waits.
   logic [LANES-1:0][3:0] source_now;
   logic [LANES-1:0][3:0] source_leaving;
   logic [LANES-1:0]      lo_leaving;
 
   for (genvar l = 0; l < LANES; l++) begin : g_count
+    logic [LANE_ONLY_DEPTH-1:0] entry_taken;
+    logic [LANE_ONLY_DEPTH-1:0] entry_freed;
+
     assign source_now[l]     = lane_source[l][0];
     assign source_leaving[l] = lane_source[l][LANE_LOW + 1];
-    assign lo_leaving[l]     = lane_busy[l][LANE_LOW + 1] && source_leaving[l] == SOURCE_LANE_ONLY;
+    assign lo_leaving[l]     = lane_busy[l][LANE_LOW + 1] && source_leaving[l][3];
+    assign entry_taken       = LANE_ONLY_DEPTH'(lo_request[l]) << lo_next_entry[l];
+    assign entry_freed       = LANE_ONLY_DEPTH'(lo_leaving[l]) << source_leaving[l][ENTRY_W-1:0];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       logic slot_passing;
@@ -353,9 +423,13 @@ module cfm_scheduler
 
     always_ff @(posedge clk) begin
       if (!srst_n) begin
-        lo_count[l] <= '0;
+        lo_entry_busy[l] <= '0;
+        lo_next_entry[l] <= '0;
       end else begin
-        lo_count[l] <= lo_count[l] + LO_COUNT_W'(lo_request[l]) - LO_COUNT_W'(lo_leaving[l]);
+        lo_entry_busy[l] <= (lo_entry_busy[l] & ~entry_freed) | entry_taken;
+        if (lo_request[l]) begin
+          lo_next_entry[l] <= (lo_next_entry[l] == ENTRY_W'(LANE_ONLY_DEPTH - 1)) ? '0 : lo_next_entry[l] + 1'b1;
+        end
       end
     end
   end
@@ -386,7 +460,7 @@ module cfm_scheduler
   logic [CFG_W-1:0]               cfg_data_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_request
-    assign lane_slot[l]    = slot_of(slot_pick[l], slot_number);
+    assign lane_slot[l]    = slot_of(bank_pick[l], slot_number);
     assign lane_request[l] = {head_data[l][H_ENTRY +: FIELDS_W], lane_slot[l]};
   end
 
