@@ -216,3 +216,47 @@ empty, then reads the row, merges the 32-bit entry and writes the row back
 After the core reset the spine and every bank run a clear walk that writes
 zero to rows 0 to 255 of every macro, at ticks 0 to 255. The spine releases
 the lanes and the indirect engine at tick 260.
+
+4. Sizes
+========
+
+4.1 Cell counts
+---------------
+
+The cell counts of the first syntheses, and of the design as it stands, are
+listed below against the requirements' estimates. ``QUEUE_DEPTH`` is set to
+8, the value of the accepted range (2 to 8) that comes nearest the bank's
+estimate. The bank is still 41% under its estimate at that depth, because
+its logic is mostly the queues, the read-modify-write and the threshold
+table, and no function has been added or cut to move the count.
+
+=============  ==================  =================  ===============  ======================
+Level          First synthesis     Now                Estimate         Run
+=============  ==================  =================  ===============  ======================
+``cfm_bank``   9,832 (depth 4)     14,210 placed      24,000           bank runs 1 and 7
+                                   (depth 8)
+=============  ==================  =================  ===============  ======================
+
+The bank's count moves by about 1,050 cells for each step of
+``QUEUE_DEPTH`` (7,704 at depth 2, 14,240 at depth 8, bank run 5).
+
+4.2 Bank outline
+----------------
+
+The bank is sized at 52% utilization, measured as standard cells, taps and
+macros over the core on the placed database before clock tree synthesis.
+The four macros take 4,213 um2 (two of 16.72 x 84 um and two of
+16.72 x 42 um). At depth 8 the placed standard cells take 2,390 um2, so the
+core needs about 12,640 um2 before taps. The counter column stands two
+84 um macros on top of each other, so the core is at least 168 um high plus
+its halos. The outline script sizes the core from the synthesized area with
+an allowance for scan flops, taps and repair (5%), at an aspect of 2.57, and
+gives 71.1 x 183.1 um (13,009 um2, 51.2% placed). With a margin of 1.08 um
+to the first row on each side, the bank's outline is 73.3 x 185.3 um.
+
+Inside the east copy, the two counter macros stand in a column at the east
+(outer) edge with their pins facing west. The two session macros stand at
+the north and south ends of the west (inner) edge, mirrored so that their
+pins face east. The bank's signal pins lie on the west edge between the
+session macros on M4 and M6, grouped by interface. Macros carry a halo of
+2.16 um.

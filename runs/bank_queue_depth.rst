@@ -5,8 +5,8 @@ Bank run 5: queue depth trial
 ``QUEUE_DEPTH`` sets the depth of the bank's four request queues and is the
 parameter that moves the bank's size most. Each depth from 2 to 8 was
 synthesized once with the bank's own flow (``make bank-synth``), from a copy
-of ``cfm_pkg`` under ``build/`` that changed only that value. The committed
-package keeps 4.
+of ``cfm_pkg`` under ``build/`` that changed only that value. The package
+was then set to 8 (run 7).
 
 1. Result
 =========

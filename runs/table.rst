@@ -17,6 +17,7 @@ Run  Stage reached       Cells        WNS (ps)   TNS (ps)  Hold      Overflow  D
 5    synthesis, 2 to 8   7,704 to     --         --        --        --        --     1,058 to 2,060 um2 cells         bank_queue_depth.rst
                          14,240
 6    plan check          --           --         --        --        --        --     --                               bank_plan_check.rst
+7    placement, depth 8  14,210       +21.7      0.0       -8.7      0.099     --     13,009 um2 core, 51.2%           bank_place_2.rst
 ===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
