@@ -56,7 +56,8 @@ A descriptor is transferred at a rising edge of ``clk`` at which
 ``laneN_req_valid`` and ``laneN_req_ready`` are both 1. ``laneN_req_ready``
 is a register output and does not depend on ``laneN_req_valid``. A response
 is valid for exactly the one cycle in which ``laneN_rsp_valid`` is 1, and the
-neighbor always takes it. ``aclk`` rises at every second rising edge of
+neighbor always takes it. ``laneN_rsp_data`` holds the last response while
+``laneN_rsp_valid`` is 0. ``aclk`` rises at every second rising edge of
 ``clk``. Both clocks run while either reset is asserted. In functional mode
 ``scan_en`` and ``test_mode`` are 0.
 
