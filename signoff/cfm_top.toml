@@ -44,6 +44,36 @@ name = "shift"
 sdc  = ["constraints/cfm_top_shift.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets in shift mode and of the scan ports
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name      = "lane*_req_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "lane*_rsp_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name       = "s_axi_*"
+modes      = ["shift"]
+input_pct  = [0, 55]
+output_pct = [0, 55]
+
+[[timing.port]]
+name       = "irq"
+modes      = ["shift"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.356]
+output_ns = [0.0, 0.400]
+
+# ------------------------------------------------------------------------------
 # Clocks and crossings
 # ------------------------------------------------------------------------------
 [[crossing]]
