@@ -146,25 +146,22 @@ the MA entry. A descriptor is on the MEP's receive side when ``dir`` equals
 and an up MEP receives frames sent towards the wire. The first matching row of the table below applies. A lane-only
 outcome uses no bank, and its counter fields are 0.
 
-==  =================================================  ============  ==========  ======================
-#   Condition                                          Operation     Action      Flags
-==  =================================================  ============  ==========  ======================
-1   class 2 or 3                                       lane-only     forward     no_mep unless a MEP
-2   no MEP, CFM, mip_mask[level], opcode LBM or LTM    lane-only     copy CPU    no_mep, mip_hit
-3   no MEP, any other descriptor                       lane-only     forward     no_mep, invalid if
-                                                                                 mip_mask is 0
-4   MEP, data frame, or CFM above mep_level            data rx/tx    forward     mep_rx
-5   MEP, CFM below mep_level                           lane-only     drop        level, mep_rx
-6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx:         seq_error (rx)
-                                                                     intercept,
-                                                                     tx: forward
-7   MEP, CFM at mep_level, LMM or LMR                  LM read       rx:
-                                                                     intercept,
-                                                                     tx: forward
-8   MEP, CFM at mep_level, any other opcode            lane-only     rx: copy
-                                                                     CPU,
-                                                                     tx: forward
-==  =================================================  ============  ==========  ======================
+==  =================================================  ============  =================  ======================
+#   Condition                                          Operation     Action             Flags
+==  =================================================  ============  =================  ======================
+1   class 2 or 3                                       lane-only     forward            no_mep unless a MEP
+2   no MEP, CFM, mip_mask[level], opcode LBM or LTM    lane-only     copy CPU           no_mep, mip_hit
+3   no MEP, any other descriptor                       lane-only     forward            no_mep, invalid if
+                                                                                        mip_mask is 0
+4   MEP, data frame, or CFM above mep_level            data rx/tx    forward            mep_rx
+5   MEP, CFM below mep_level                           lane-only     drop               level, mep_rx
+6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx intercept,      seq_error (rx)
+                                                                     tx forward
+7   MEP, CFM at mep_level, LMM or LMR                  LM read       rx intercept,      mep_rx
+                                                                     tx forward
+8   MEP, CFM at mep_level, any other opcode            lane-only     rx copy CPU,       mep_rx
+                                                                     tx forward
+==  =================================================  ============  =================  ======================
 
 In row 1 the descriptor reports its MEP index and mep_rx if the entry names a
 MEP, and no_mep otherwise. Rows 4, 6 and 7 report the session flags loc,

@@ -134,25 +134,25 @@ The crossbar holds the return registers (E9) of all eight banks and the lane
 output registers (E10). It fills the bank number into MEP bits [11:9], and
 passes indirect answers and defect events on from the return registers.
 
-===================  =====  ========  ================================================
-Port                 Dir    Width     Function
-===================  =====  ========  ================================================
-``clk``              in     1
-``rst_n``            in     1
-``bank_rsp_valid``   in     8         From the banks
-``bank_rsp_data``    in     8 x 128
-``bank_rsp_lane``    in     8 x 2
-``bank_rsp_cfg``     in     8
-``bank_defect_valid`` in    8
-``bank_defect_data`` in     8 x 12
-``lo_push``          in     4         From the scheduler
-``lo_data``          in     4 x 32
-``sel_valid``        in     4
-``sel_source``       in     4 x 4
-``lane_rsp_valid``   out    4         Lane ports, registered
-``lane_rsp_data``    out    4 x 128   Lane ports, registered
-``ind_rsp_valid``    out    1         Indirect answer, registered
-``ind_rsp_data``     out    128
-``defect_valid``     out    8         Defect events, registered
-``defect_data``      out    8 x 12
-===================  =====  ========  ================================================
+=====================  =====  ========  ================================================
+Port                   Dir    Width     Function
+=====================  =====  ========  ================================================
+``clk``                in     1
+``rst_n``              in     1
+``bank_rsp_valid``     in     8         From the banks
+``bank_rsp_data``      in     8 x 128
+``bank_rsp_lane``      in     8 x 2
+``bank_rsp_cfg``       in     8
+``bank_defect_valid``  in     8
+``bank_defect_data``   in     8 x 12
+``lo_push``            in     4         From the scheduler
+``lo_data``            in     4 x 32
+``sel_valid``          in     4
+``sel_source``         in     4 x 4
+``lane_rsp_valid``     out    4         Lane ports, registered
+``lane_rsp_data``      out    4 x 128   Lane ports, registered
+``ind_rsp_valid``      out    1         Indirect answer, registered
+``ind_rsp_data``       out    128
+``defect_valid``       out    8         Defect events, registered
+``defect_data``        out    8 x 12
+=====================  =====  ========  ================================================
