@@ -287,8 +287,9 @@ is acknowledge on a kind other than session or is 3. A read returns the
 entry's value as it stands at the command's slot. A write replaces the whole
 entry. Acknowledge sets the session's ``ack`` bit and changes nothing else.
 The slave accepts one write at a time, so a command cannot be issued while
-another is in progress. A read fills only the data words of its kind, and a
-write or acknowledge leaves the data words unchanged. IND_CMD ignores
+another is in progress. A read that ends with OKAY writes all four data words,
+with 0 in every bit that its kind does not use, and a write or acknowledge
+leaves the data words unchanged. IND_CMD ignores
 ``s_axi_wstrb``. A write to a read-only register is ignored and answered with
 OKAY.
 

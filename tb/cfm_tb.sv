@@ -337,6 +337,12 @@ module cfm_tb;
   int          lane_latency_min [LANES];
   int          lane_latency_max [LANES];
   logic        mep_answered     [MEPS];
+  longint      behind_bank_op   = 0;
+
+  // Last response of each lane, which the data port holds between responses
+  logic         rsp_seen        [LANES];
+  logic [127:0] rsp_last        [LANES];
+  longint       rsp_hold_checks = 0;
 
   // Latency by target and arrival phase
   logic        record_latency = 1'b0;
@@ -358,6 +364,8 @@ module cfm_tb;
       stall_run[l]        = 0;
       lane_latency_min[l] = 1000;
       lane_latency_max[l] = 0;
+      rsp_seen[l]         = 1'b0;
+      rsp_last[l]         = '0;
       lane_queue[l].delete();
       inflight[l].delete();
       for (int t = 0; t < 256; t++) begin
@@ -426,6 +434,13 @@ module cfm_tb;
       entry.outcome_new = classify(entry.descriptor, entry_new);
       entry.ambiguous   = entry.outcome_new != entry.outcome_old;
     end
+    if (entry.outcome_old.lane_only && !entry.outcome_old.flags[F_NO_MEP] && !entry.ambiguous)
+      foreach (inflight[lane][i])
+        if (!inflight[lane][i].outcome_old.lane_only && !inflight[lane][i].ambiguous &&
+            inflight[lane][i].outcome_old.mep == entry.outcome_old.mep) begin
+          behind_bank_op++;
+          break;
+        end
     inflight[lane].push_back(entry);
     tag_busy[lane][entry.descriptor.tag] = 1'b1;
     offering[lane]                       = 1'b0;
@@ -449,6 +464,12 @@ module cfm_tb;
     if (!ok)
       model.orderings = saved;
     return ok;
+  endfunction
+
+  function automatic string operation_name(outcome_t outcome);
+    string name;
+    name = outcome.lane_only ? "lane-only" : "bank";
+    return name;
   endfunction
 
   function automatic void respond(int lane, response_t actual);
@@ -521,13 +542,14 @@ module cfm_tb;
                        lane, entry.descriptor.handle));
     end
 
-    // Descriptor order on one endpoint
-    if (!used.lane_only && !entry.ambiguous) begin
+    // Descriptor order on one endpoint, lane-only outcomes that name it included
+    if (!used.flags[F_NO_MEP] && !entry.ambiguous) begin
       foreach (inflight[lane][i]) begin
         if (inflight[lane][i].order < entry.order && !inflight[lane][i].ambiguous &&
-            !inflight[lane][i].outcome_old.lane_only && inflight[lane][i].outcome_old.mep == used.mep)
-          fail($sformatf("lane %0d tag %02h to MEP %03h answered ahead of earlier tag %02h",
-                         lane, actual.tag, used.mep, inflight[lane][i].descriptor.tag));
+            !inflight[lane][i].outcome_old.flags[F_NO_MEP] && inflight[lane][i].outcome_old.mep == used.mep)
+          fail($sformatf("lane %0d tag %02h (%s) to MEP %03h answered ahead of earlier tag %02h (%s)",
+                         lane, actual.tag, operation_name(used), used.mep, inflight[lane][i].descriptor.tag,
+                         operation_name(inflight[lane][i].outcome_old)));
       end
     end
 
@@ -616,6 +638,22 @@ module cfm_tb;
           fail($sformatf("lane %0d response while rst_n is asserted", l));
         respond(l, response);
       end
+
+      // Responses cut off by rst_n may still load the data register, so the
+      // held value is taken again while rst_n is asserted.
+      if (rsp_valid[l]) begin
+        rsp_last[l] = rsp_data[l];
+        rsp_seen[l] = 1'b1;
+      end else if (in_core_reset) begin
+        rsp_last[l] = rsp_data[l];
+      end else if (rsp_seen[l]) begin
+        rsp_hold_checks++;
+        if (rsp_data[l] != rsp_last[l]) begin
+          fail($sformatf("lane %0d response data changed to %032h with rsp_valid at 0, last response %032h",
+                         l, rsp_data[l], rsp_last[l]));
+          rsp_last[l] = rsp_data[l];
+        end
+      end
     end
 
     if (cycle % 32 == 0)
@@ -691,6 +729,48 @@ module cfm_tb;
   logic       command_done      = 1'b0;
   logic       check_other_lanes = 1'b0;
 
+  // IND_DATA words as the bench expects them. A read command may also clear
+  // the words beyond its kind, and a word read while unknown is known from then on.
+  logic [31:0] word_model    [4];
+  logic        word_known    [4];
+  logic        word_may_zero [4];
+  longint      word_checks   = 0;
+
+  function automatic void words_forget();
+    for (int w = 0; w < 4; w++) begin
+      word_known[w]    = 1'b0;
+      word_may_zero[w] = 1'b0;
+    end
+  endfunction
+
+  function automatic void word_written(int word, logic [31:0] data, logic [3:0] strb);
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        word_model[word][8 * b +: 8] = data[8 * b +: 8];
+    word_known[word]    = word_known[word] || strb == 4'hF;
+    word_may_zero[word] = 1'b0;
+  endfunction
+
+  function automatic void word_seen(int word, logic [31:0] data);
+    if (word_known[word]) begin
+      word_checks++;
+      if (data != word_model[word] && !(word_may_zero[word] && data == 32'd0))
+        fail($sformatf("IND_DATA%0d reads %08h, expected %08h%s", word, data, word_model[word],
+                       word_may_zero[word] ? " or 0" : ""));
+    end
+    word_model[word]    = data;
+    word_known[word]    = 1'b1;
+    word_may_zero[word] = 1'b0;
+  endfunction
+
+  // A read fills the words of its kind, a write or acknowledge none
+  function automatic void words_read_command(int kind);
+    for (int w = 0; w < 4; w++) begin
+      word_known[w]    = word_known[w] && w >= data_words(kind);
+      word_may_zero[w] = 1'b1;
+    end
+  endfunction
+
   function automatic void axi_init();
     s_axi_awaddr  = '0;
     s_axi_awvalid = 1'b0;
@@ -701,6 +781,7 @@ module cfm_tb;
     s_axi_araddr  = '0;
     s_axi_arvalid = 1'b0;
     s_axi_rready  = 1'b1;
+    words_forget();
   endfunction
 
   // To the drive point ahead of the next aclk rising edge
@@ -811,6 +892,8 @@ module cfm_tb;
       fail($sformatf("write to %03h did not complete", addr));
     if (addr == REG_IRQ_ENABLE || addr == REG_IRQ_PENDING)
       irq_quiet_until = cycle + 16;
+    if (done && resp == RESP_OKAY && addr >= REG_IND_DATA0 && addr <= REG_IND_DATA3)
+      word_written(addr[3:2], data, strb);
     if (done && resp == RESP_OKAY && strb[0]) begin
       if (addr == REG_IRQ_ENABLE)
         irq_enable_model = data[7:0];
@@ -830,6 +913,8 @@ module cfm_tb;
       fail($sformatf("read of %03h answered %0d, expected %0d", addr, resp, expect_resp));
     if (!done && aresetn)
       fail($sformatf("read of %03h did not complete", addr));
+    if (done && resp == RESP_OKAY && addr >= REG_IND_DATA0 && addr <= REG_IND_DATA3)
+      word_seen(addr[3:2], data);
   endtask
 
   task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
@@ -927,6 +1012,9 @@ module cfm_tb;
       ma_max_old[lane]     = -1;
       ma_min_new[lane]     = NEVER;
     end
+
+    if (op == CMD_READ)
+      words_read_command(kind);
 
     for (int l = 0; l < LANES; l++) begin
       accepts_before[l] = accepted_lane[l];
@@ -1177,6 +1265,7 @@ module cfm_tb;
     irq_pending_model = '0;
     irq_enable_model  = '0;
     irq_unsure        = '0;
+    words_forget();
     wait_cycles(cycles);
     aresetn           = 1'b1;
     irq_quiet_until   = cycle + 16;
@@ -1430,9 +1519,15 @@ module cfm_tb;
              accepted_total, answered_total, dropped_total);
     $display("run %s: latency %0d to %0d cycles, longest stall %0d cycles", test_name,
              latency_min, latency_max, stall_longest);
+    $display("run %s: response data held in %0d idle lane cycles, %0d lane-only answers behind a bank operation",
+             test_name, rsp_hold_checks, behind_bank_op);
+    if (word_checks > 0)
+      $display("run %s: %0d IND_DATA words read back against the commands before them", test_name, word_checks);
     if (lookups_old + lookups_new > 0)
       $display("run %s: lookups during MA writes used the old entry %0d times and the new one %0d times",
                test_name, lookups_old, lookups_new);
+    if (answered_total > 0 && rsp_hold_checks == 0)
+      fail("no idle lane cycle after a response was checked for held response data");
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -442,6 +442,7 @@
     logic b_seen;
     int   waited;
     reg_write(REG_IND_ADDR, {17'd0, 3'(KIND_MA), 12'(3 * HANDLES + 1000)});
+    words_read_command(KIND_MA);
     aw_open    = 1'b1;
     w_open     = 1'b1;
     ar_open    = 1'b0;
@@ -542,6 +543,91 @@
     indirect_read(KIND_COUNTER, 5);
     reg_expect(REG_STATUS, 32'h4, 32'hF);
     busy_during_command();
+    read_only_writes("after reset");
+    data_words_by_command();
+  endtask
+
+  // Writes to ID, STATUS and DEFECT_FIRST are answered OKAY and change nothing
+  task automatic read_only_writes(string where);
+    logic [31:0] status;
+    logic [31:0] address;
+    logic [31:0] enable;
+    logic [31:0] pending;
+    logic [31:0] first [BANKS];
+    logic [31:0] values [3];
+
+    reg_read(REG_STATUS, status);
+    reg_read(REG_IND_ADDR, address);
+    reg_read(REG_IRQ_ENABLE, enable);
+    reg_read(REG_IRQ_PENDING, pending);
+    for (int b = 0; b < BANKS; b++)
+      reg_read(REG_DEFECT_FIRST + 12'(4 * b), first[b]);
+    values = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h8000_1FFF};
+    foreach (values[v]) begin
+      reg_write(REG_ID, values[v]);
+      reg_write(REG_STATUS, values[v]);
+      for (int b = 0; b < BANKS; b++)
+        reg_write(REG_DEFECT_FIRST + 12'(4 * b), values[v] ^ 32'(b));
+    end
+    reg_write(REG_STATUS, 32'hFFFF_FFFF, RESP_OKAY, 4'b0001);
+
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, status);
+    reg_expect(REG_IND_ADDR, address);
+    reg_expect(REG_IRQ_ENABLE, enable);
+    reg_expect(REG_IRQ_PENDING, pending);
+    for (int b = 0; b < BANKS; b++)
+      reg_expect(REG_DEFECT_FIRST + 12'(4 * b), first[b]);
+    check_data_words();
+    $display("indirect: writes to read-only registers %s were ignored", where);
+  endtask
+
+  task automatic check_data_words();
+    logic [31:0] word;
+    for (int w = 0; w < 4; w++)
+      reg_read(REG_IND_DATA0 + 12'(4 * w), word);
+  endtask
+
+  task automatic fill_data_words(logic [31:0] seed_word);
+    for (int w = 0; w < 4; w++)
+      reg_write(REG_IND_DATA0 + 12'(4 * w), seed_word ^ (32'h1111_1111 * 32'(w + 1)));
+  endtask
+
+  // The data words after every kind of command, from known contents
+  task automatic data_words_by_command();
+    longint checks_before;
+    int     mep;
+    int     index [4];
+    mep           = mep_of(4, 321);
+    index         = '{2 * HANDLES + 77, mep, mep, (4 << 3) | 6};
+    checks_before = word_checks;
+    for (int kind = KIND_MA; kind <= KIND_THRESHOLD; kind++) begin
+      fill_data_words(32'hA5C3_0000 + 32'(kind));
+      indirect_read(kind, index[kind]);
+      check_data_words();
+    end
+    fill_data_words(32'h5A3C_0001);
+    indirect_write(KIND_COUNTER, mep, {32'h5A3C_0001 ^ 32'h4444_4444, 32'h5A3C_0001 ^ 32'h3333_3333,
+                                       32'h5A3C_0001 ^ 32'h2222_2222, 32'h5A3C_0001 ^ 32'h1111_1111});
+    check_data_words();
+    fill_data_words(32'h0F0F_0002);
+    indirect_write(KIND_SESSION, mep, {64'd0, session_of(mep, 0)});
+    check_data_words();
+    fill_data_words(32'h3C3C_0003);
+    indirect_ack(mep);
+    check_data_words();
+    fill_data_words(32'h6969_0004);
+    ma_write(2, 77, mep_entry(mep, 2, 1'b0));
+    check_data_words();
+    fill_data_words(32'h9696_0005);
+    indirect_write(KIND_THRESHOLD, (4 << 3) | 6, {100'd0, thresholds[4][6]});
+    check_data_words();
+    fill_data_words(32'hC3A5_0006);
+    indirect_read(KIND_MA, 2 * HANDLES + 77);
+    check_data_words();
+    $display("indirect: %0d data words compared after commands", word_checks - checks_before);
+    if (word_checks - checks_before < 40)
+      fail($sformatf("only %0d data words were compared after commands", word_checks - checks_before));
   endtask
 
   // flags are rdi, error_ccm and loc, as in DEFECT_FIRST [14:12]
@@ -626,6 +712,77 @@
     end
   endtask
 
+  // A threshold write in slot 63 lands in the cycle in which the sweeper looks
+  // up the threshold of its visit at 64. Each write rewrites code c with its own
+  // value ahead of a session with interval c + 4, whose timer is at threshold c,
+  // so the visit must leave loc clear whichever slot the write took.
+  // THRESHOLD_LEAD puts the IND_CMD handshake nine cycles ahead of the visit,
+  // which the design reserves at tick 59. The specification does not fix that
+  // delay, so the writes are also spread an aclk either side.
+  localparam int THRESHOLD_LEAD = 12;
+
+  task automatic thresholds_at_visits();
+    int           entry;
+    int           bank;
+    int           code;
+    int           mep;
+    int           visits;
+    int           nearest;
+    int           farthest;
+    longint       when;
+    session_t     session;
+    logic [127:0] result;
+    int           visit_mep  [$];
+    int           visit_code [$];
+    longint       visit_time [$];
+    int           shifts     [4];
+
+    // Issue times an aclk either side of the aim and twice at it, in every bank
+    shifts   = '{0, -2, 2, 0};
+    visits   = 4 * BANKS;
+    nearest  = 1000;
+    farthest = 0;
+    entry    = entry_visited_after(cycle + 60 * visits + 400);
+    while (visit_mep.size() < visits && entry < BANK_ENTRIES) begin
+      bank = visit_mep.size() % BANKS;
+      code = (visit_mep.size() / BANKS + bank) % 4;
+      mep  = mep_of(bank, entry);
+      entry++;
+      if (endpoints.exists(mep) || thresholds[bank][code] + 28'd2 >= thresholds[bank][code + 4])
+        continue;
+      session       = session_of(mep, code + 4);
+      session.timer = thresholds[bank][code];
+      indirect_write(KIND_SESSION, mep, {64'd0, session});
+      visit_mep.push_back(mep);
+      visit_code.push_back(code);
+      visit_time.push_back(visit_of(mep));
+    end
+    if (visit_mep.size() < visits || cycle > visit_time[0] - 2 * THRESHOLD_LEAD)
+      fail($sformatf("threshold writes: %0d of %0d visits set up by cycle %0d", visit_mep.size(), visits, cycle));
+
+    // IND_ADDR and IND_DATA0 are set up first, so only IND_CMD is timed
+    foreach (visit_mep[j]) begin
+      bank = visit_mep[j] / BANK_ENTRIES;
+      code = visit_code[j];
+      when = visit_time[j] - THRESHOLD_LEAD + shifts[j / BANKS];
+      reg_write(REG_IND_ADDR, {17'd0, 3'(KIND_THRESHOLD), 12'((bank << 3) | code)});
+      reg_write(REG_IND_DATA0, {4'd0, thresholds[bank][code]});
+      if (cycle >= when)
+        fail($sformatf("threshold write for the visit at cycle %0d started late", visit_time[j]));
+      wait_window(when);
+      indirect(KIND_THRESHOLD, (bank << 3) | code, CMD_WRITE, {100'd0, thresholds[bank][code]},
+               EXPECT_OKAY, result, 1'b1);
+      if (visit_time[j] - axi_cmd_window < nearest)  nearest  = int'(visit_time[j] - axi_cmd_window);
+      if (visit_time[j] - axi_cmd_window > farthest) farthest = int'(visit_time[j] - axi_cmd_window);
+    end
+    $display("indirect: %0d threshold writes taken %0d to %0d cycles ahead of a visit in their bank",
+             visit_mep.size(), nearest, farthest);
+
+    wait_cycles(2 * TICKS);
+    foreach (visit_mep[j])
+      indirect_read(KIND_SESSION, visit_mep[j]);
+  endtask
+
   task automatic test_indirect();
     int          bank;
     int          k;
@@ -688,6 +845,8 @@
     defect_first(7, rdi_mep, 3'b100, "after the visits");
     if (!irq)
       fail("irq is 0 with a pending enabled defect");
+    read_only_writes("with defects pending");
+    defect_first(bank, first_mep, 3'b001, "after writes to read-only registers");
     indirect_ack(first_mep);
     indirect_ack(error_mep);
     indirect_ack(rdi_mep);
@@ -717,6 +876,8 @@
     for (int i = 0; i < BANKS; i++)
       if (i != bank && irq_pending_model[i])
         clear_pending(i);
+    thresholds_at_visits();
+    check_irq("after the threshold writes");
 
     // The second endpoint reports at its next visit
     wait_window(first_visit_window + SWEEP_LENGTH + TICKS + 100);
@@ -811,6 +972,7 @@
     axi_reset_window  = cycle;
     irq_pending_model = '0;
     irq_enable_model  = '0;
+    words_forget();
     wait_cycles(2 * ARESET_MIN_ACLK);
     aresetn = 1'b1;
     ar_open = 1'b1;
@@ -1004,6 +1166,12 @@
     indirect_write(KIND_COUNTER, other, {32'h5555_5555, 32'h6666_6666, 32'h7777_7777, 32'h8888_8888});
     ma_write(0, 0, mep_entry(guard, 1, 1'b0));
 
+    // Responses on every lane, whose data must hold through the resets below
+    for (int l = 0; l < LANES; l++)
+      for (int i = 0; i < 6; i++)
+        push(l, make_descriptor(l, 0, bank_kind()));
+    drain("handover traffic");
+
     // Length of a plain write command, from its handshake to BVALID
     indirect_write(KIND_COUNTER, target, random_counter());
     length = int'(cycle - axi_cmd_window) + 4;
@@ -1095,9 +1263,52 @@
     readback(mep);
   endtask
 
+  // Defect flags set by an indirect write stay through lane traffic, and a
+  // mismatched CCM adds error_ccm and leaves loc and rdi as they were
+  task automatic flags_kept();
+    int          mep;
+    int          meps [BANKS];
+    session_t    session;
+    descriptor_t descriptor;
+    int          kinds [$];
+
+    kinds = '{K_DATA_RX, K_CCM_RX_BAD, K_DATA_TX, K_LMM, K_CCM_TX, K_CCM_RX_BAD, K_LMR, K_DATA_RX};
+    for (int b = 0; b < BANKS; b++) begin
+      mep     = mep_of(b, 400 + 9 * b);
+      meps[b] = mep;
+      route(b % LANES, 30 + b, mep, 2, b % 2 == 1);
+      session           = session_of(mep, 2);
+      session.timer     = 28'(100 + b);
+      session.loc       = 1'b1;
+      session.error_ccm = b % 2 == 1;
+      session.rdi       = b % 4 < 2;
+      session.ack       = b % 3 == 0;
+      indirect_write(KIND_SESSION, mep, {64'd0, session});
+    end
+
+    for (int b = 0; b < BANKS; b++)
+      foreach (kinds[i])
+        push(b % LANES, make_descriptor(b % LANES, 30 + b, kinds[i]));
+    drain("defect flags through traffic");
+    foreach (meps[b])
+      indirect_read(KIND_SESSION, meps[b]);
+
+    // A matching CCM clears them
+    for (int b = 0; b < BANKS; b++) begin
+      descriptor           = make_descriptor(b % LANES, 30 + b, K_CCM_RX);
+      descriptor.lm[15:13] = 3'd2;
+      push(b % LANES, descriptor);
+      push(b % LANES, make_descriptor(b % LANES, 30 + b, K_DATA_TX));
+    end
+    drain("defect flags cleared");
+    foreach (meps[b])
+      indirect_read(KIND_SESSION, meps[b]);
+  endtask
+
   task automatic test_review();
     int          hot;
     int          mep;
+    longint      behind_before;
     descriptor_t lane_only_ltm;
 
     watchdog_cycles = 40000;
@@ -1111,6 +1322,7 @@
     indirect_write(KIND_SESSION, mep_of(2, 3), {64'd0, session_of(mep_of(2, 3), 1)});
     direction_checks();
     bit_clearing_updates();
+    flags_kept();
 
     // Lane-only descriptors among hot-bank traffic
     hot = 6;
@@ -1133,6 +1345,25 @@
       end
     join
     drain("lane-only among hot traffic");
+
+    // Lane-only outcomes of one endpoint wait for the lane's bank operations on it
+    route(3, 5, mep_of(hot, 333), 2, 1'b1);
+    behind_before = behind_bank_op;
+    fork
+      keep_fed(4'h7, 0, 3, 700, 1'b1);
+      begin
+        for (int i = 0; i < 120; i++) begin
+          push(3, make_descriptor(3, 5, bank_kind()));
+          push(3, make_descriptor(3, 5, i % 3 == 0 ? K_BELOW : (i % 3 == 1 ? K_OTHER : K_LBM)));
+        end
+      end
+    join
+    drain("lane-only behind bank operations");
+    $display("review: %0d lane-only answers of one endpoint were reserved behind a bank operation",
+             behind_bank_op - behind_before);
+    if (behind_bank_op - behind_before < 60)
+      fail($sformatf("only %0d lane-only answers followed a bank operation in flight",
+                     behind_bank_op - behind_before));
 
     // Lane-only answers on a quiet lane keep the uncontended latency
     lane_latency_min[3] = 1000;
@@ -1239,6 +1470,8 @@
         8:    indirect_read(KIND_THRESHOLD, (below(BANKS) << 3) | below(8));
         default: wait_cycles(below(40));
       endcase
+      if (below(4) == 0)
+        check_data_words();
     end
   endtask
 
