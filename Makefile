@@ -62,7 +62,7 @@ BANK_SYNTH_FILES     := flow/synth.tcl flow/cfm_clock_gate_icg.v
 BANK_FLOORPLAN_FILES := flow/cfm_bank/outline.tcl flow/scan_insert.tcl flow/cfm_bank/macros.tcl \
                         flow/cfm_bank/pins.tcl flow/cfm_bank/pdn.tcl
 BANK_PLACE_FILES     := flow/scan_stitch.tcl flow/post_place.tcl
-BANK_CTS_FILES       := flow/post_cts.tcl
+BANK_CTS_FILES       := flow/cfm_bank/rc.tcl flow/cfm_bank/cts.tcl flow/cfm_bank/post_cts.tcl flow/post_cts.tcl
 
 $(BANK_KEYS)/synth.key: FORCE
 	$(call write_key,$@,$(BANK_RTL) $(BANK_SDC) $(BANK_SYNTH_FILES),Synthesis)
@@ -76,18 +76,22 @@ $(BANK_KEYS)/place.key: $(BANK_RESULTS)/2_floorplan.odb FORCE
 $(BANK_KEYS)/cts.key: $(BANK_RESULTS)/3_place.odb FORCE
 	$(call write_key,$@,$(BANK_KEYS)/place.key $(BANK_CTS_FILES),Clock tree)
 
-$(BANK_KEYS)/route.key: $(BANK_RESULTS)/4_cts.odb FORCE
-	$(call write_key,$@,$(BANK_KEYS)/cts.key,Routing and finishing)
+$(BANK_KEYS)/grt.key: $(BANK_RESULTS)/4_cts.odb FORCE
+	$(call write_key,$@,$(BANK_KEYS)/cts.key,Global routing)
+
+$(BANK_KEYS)/route.key: $(BANK_RESULTS)/5_1_grt.odb FORCE
+	$(call write_key,$@,$(BANK_KEYS)/grt.key,Detailed routing and finishing)
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final
 
 bank-synth:     $(BANK_RESULTS)/1_synth.odb
 bank-floorplan: $(BANK_RESULTS)/2_floorplan.odb
 bank-place:     $(BANK_RESULTS)/3_place.odb
 bank-cts:       $(BANK_RESULTS)/4_cts.odb
+bank-grt:       $(BANK_RESULTS)/5_1_grt.odb
 bank-route:     $(BANK_RESULTS)/5_route.odb
 bank-final:     $(BANK_RESULTS)/6_final.gds
 
@@ -106,16 +110,42 @@ $(BANK_RESULTS)/3_place.odb: $(BANK_RESULTS)/3_3_place_gp.odb
 $(BANK_RESULTS)/4_cts.odb: $(BANK_KEYS)/cts.key
 	$(BANK_ORFS) do-cts
 
+$(BANK_RESULTS)/5_1_grt.odb: $(BANK_KEYS)/grt.key
+	$(BANK_ORFS) do-5_1_grt
+
 $(BANK_RESULTS)/5_route.odb: $(BANK_KEYS)/route.key
-	$(BANK_ORFS) do-route
+	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) do-finish do-gds
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The top reads the abstract and one Liberty view a corner, each written in
+# a session of its own from the routed bank and its extracted parasitics.
+BANK_VIEWS    := $(BANK_WORK)/views
+BANK_CORNERS  := slow typical fast
+BANK_LIBS     := $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/cfm_bank_$(corner).lib)
+BANK_VIEW_RUN  = $(call bank_run,flow/cfm_bank/views.tcl,$(1),$(BANK_RESULTS)/6_final.odb) \
+                 CFM_CHECK_SPEF=$(abspath $(BANK_RESULTS)/6_final.spef)
+
+# The flow loads slow and fast only, so the typical corner's list is given here.
+BANK_TYPICAL := TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: bank-views
+bank-views: $(BANK_RESULTS)/cfm_bank.lef $(BANK_LIBS)
+
+$(BANK_RESULTS)/cfm_bank.lef: $(BANK_RESULTS)/6_final.gds flow/cfm_bank/views.tcl
+	$(call BANK_VIEW_RUN,views_lef) CFM_VIEW_LEF=$(abspath $@)
+
+$(BANK_VIEWS)/cfm_bank_%.lib: $(BANK_RESULTS)/6_final.gds flow/cfm_bank/views.tcl $(BANK_SDC)
+	$(call BANK_VIEW_RUN,views_$*) CORNERS=$* CFM_VIEW_LIB=$(abspath $@) $(if $(filter typical,$*),$(BANK_TYPICAL))
+
+# ------------------------------------------------------------------------------
 # Checks and records
 # ------------------------------------------------------------------------------
-.PHONY: ci-flow bank-check bank-image bank-timing
+.PHONY: ci-flow bank-check bank-image bank-timing bank-clock bank-congestion
 
 # Run an OpenROAD script in the flow's environment on one database.
 bank_run = $(BANK_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
@@ -138,11 +168,24 @@ bank-image: $(BANK_RESULTS)/3_place.odb
 BANK_STAGE ?= 3_place
 BANK_TREE  := $(if $(filter 3_% 2_%,$(BANK_STAGE)),0,1)
 
+# Latency by register group and skew once the tree is built, from extracted
+# parasitics at the final stage
+bank-clock: $(BANK_RESULTS)/$(BANK_STAGE).odb
+	$(call bank_run,flow/cfm_bank/report_clock.tcl,$(BANK_STAGE)_clock,$<) CFM_CHECK_SDC=constraints/cfm_bank_func.sdc \
+	  CFM_CHECK_SPEF=$(abspath $(BANK_RESULTS)/$(BANK_STAGE).spef)
+
+# Global-route overflow by channel
+bank-congestion: $(BANK_RESULTS)/5_1_grt.odb
+	$(call bank_run,flow/cfm_bank/report_congestion.tcl,5_1_grt_congestion,$<)
+
 bank-timing: $(BANK_RESULTS)/$(BANK_STAGE).odb
-	$(call bank_run,flow/report_timing.tcl,$(BANK_STAGE)_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_bank_func.sdc CFM_CHECK_TREE=$(BANK_TREE)
-	$(call bank_run,flow/report_timing.tcl,$(BANK_STAGE)_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_bank_shift.sdc CFM_CHECK_TREE=$(BANK_TREE) CFM_CHECK_FREE=test_mode
+	$(call bank_run,flow/report_timing.tcl,$(BANK_STAGE)_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_bank_func.sdc CFM_CHECK_TREE=$(BANK_TREE) \
+	  CFM_CHECK_SPEF=$(abspath $(BANK_RESULTS)/$(BANK_STAGE).spef)
+	$(call bank_run,flow/report_timing.tcl,$(BANK_STAGE)_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_bank_shift.sdc CFM_CHECK_TREE=$(BANK_TREE) CFM_CHECK_FREE=test_mode \
+	  CFM_CHECK_SPEF=$(abspath $(BANK_RESULTS)/$(BANK_STAGE).spef)
 
 # ==============================================================================
 # Top level
 # ==============================================================================
 -include flow/top.mk
+-include flow/ci.mk

@@ -260,3 +260,85 @@ the north and south ends of the west (inner) edge, mirrored so that their
 pins face east. The bank's signal pins lie on the west edge between the
 session macros on M4 and M6, grouped by interface. Macros carry a halo of
 2.16 um.
+
+5. Timing
+=========
+
+5.1 Corners and margins
+-----------------------
+
+Setup is met at SS, 0.63 V, 100 C and hold at FF, in both modes, with the
+margins below. The SDC is written in ps and fF.
+
+=================================  =================================
+Margin                             Value
+=================================  =================================
+Setup and hold uncertainty         27 ps and 8 ps, both clocks
+On-chip variation                  5%, early and late, cells and nets
+Macros with a typical view only    10%, early and late
+Port driver and load               ``BUFx4_ASAP7_75t_R``, 4 fF
+=================================  =================================
+
+5.2 Port budgets
+----------------
+
+Port delays count from the mean clock arrival at the registers
+(``at_mean_arrival``). The budgets of the top are listed below.
+
+============================================  ======  =======  =======
+Ports                                         Clock   Input    Output
+============================================  ======  =======  =======
+``laneN_req_valid``, ``laneN_req_data``       clk     356 ps   --
+``laneN_req_ready``, ``laneN_rsp_*``          clk     --       400 ps
+``s_axi_*``                                   aclk    978 ps   978 ps
+``irq``                                       aclk    --       889 ps
+``scan_in``, ``scan_en``, ``test_mode``       clk     356 ps   --
+``scan_out``                                  clk     --       400 ps
+============================================  ======  =======  =======
+
+The resets have no clock. Each is bounded from its port by the part of its
+domain's period that the neighbor leaves to the block: 489 ps for ``rst_n``
+(the period less the 400 ps output budget of ``ready``) and 800 ps for
+``aresetn``, with their hold and removal checks cut.
+
+Every bank port is registered on both sides of the boundary. Each gets 60% of
+the period (533 ps) for the top's side, so the bank's own side of every port
+path is 356 ps, inputs and outputs alike.
+
+5.3 Paths that bind
+-------------------
+
+The paths planned to bind are the MA macro read into the classified request
+register, the scheduler's reservation, the one-cycle counter update from the
+read data register to the macro write port, the fan-out and return stages of
+up to about 300 um, and the lane ports across a channel. The placed bank's
+worst path runs from the tick counter through the queue slot compare, the
+grant and the address select to a session macro's address pins
+(bank run 7).
+
+6. Scan and test
+================
+
+Every flop except the reset synchronizers' asynchronous stages is a scan
+flop. The flow swaps plain flops for ``SDFH`` scan flops and stitches the
+chains by location. The bank has four chains. The top has nine: chains 0 to
+3 run through the spine's ``clk`` flops and then bank chain ``k`` of
+``u_bank_0``, ``u_bank_2``, ``u_bank_4`` and ``u_bank_6``, chains 4 to 7 do
+the same through the west banks, and chain 8 holds the spine's ``aclk``
+flops. No chain ends on a synchronizer's first stage.
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` opens
+every clock gate and makes both reset synchronizers follow their reset pins,
+so the tester controls every reset. Both modes are timed at the functional
+periods.
+
+7. Power
+========
+
+The static IR drop limit of 3% per rail is shared as 1.0% inside a bank and
+2.0% at the top, because the drops of the two levels add. The bank has M1
+and M2 followpins and M5 and M6 straps, with its supply pins on M6. The top
+has rails and M5 and M6 straps in the spine and channels, an M8 and M9 mesh
+over the whole die, and M7 links down to the banks' M6 pins. Power enters at
+modelled bumps on M9, each rail on a 50 um pitch. Each active 256x128 macro
+is taken as 2.0 mW and each 256x64 macro as 1.2 mW.
