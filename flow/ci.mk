@@ -4,6 +4,10 @@
 # ==============================================================================
 .PHONY: ci ci-bench ci-early-bank ci-early-top ci-fourstate signoff
 
+CI_VIEWS   := build/cfm_bank_early
+CI_TOP     := build/cfm_top_ci
+CI_TOP_RES := $(CI_TOP)/results/asap7/cfm_top/base
+
 # ------------------------------------------------------------------------------
 # Every landing
 # ------------------------------------------------------------------------------
@@ -16,9 +20,10 @@ ci-bench:
 ci-early-bank: ci-flow
 	signoff run signoff/cfm_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.odb -j 6 --out build/signoff/ci-early-bank
 
-# The top is not placed in CI, so its early run reads the synthesized netlist.
-ci-early-top: $(TOP_RESULTS)/1_synth.odb
-	signoff run signoff/cfm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 6 --out build/signoff/ci-early-top
+# The top is not placed in CI, so its early run reads the synthesized netlist,
+# made on the placed bank's early views.
+ci-early-top: $(CI_TOP_RES)/1_2_yosys.v $(CI_VIEWS)/cfm_bank_typical.lib
+	signoff run signoff/cfm_top.toml --early $< -D bank_views=$(CI_VIEWS) -j 6 --out build/signoff/ci-early-top
 
 ci-fourstate:
 	scripts/fourstate.sh
@@ -30,3 +35,14 @@ signoff: bank-final bank-views ci-fourstate
 	signoff run signoff/cfm_bank.toml -j 6
 	$(MAKE) top-final
 	signoff run signoff/cfm_top.toml -j 6
+
+# ------------------------------------------------------------------------------
+# Early views of the bank and synthesis of the top for CI
+# ------------------------------------------------------------------------------
+$(CI_VIEWS)/cfm_bank_%.lib: $(BANK_RESULTS)/3_3_place_gp.odb flow/cfm_bank/early_view.tcl
+	$(call bank_run,flow/cfm_bank/early_view.tcl,early_view_$*,$<) CORNERS=$* CFM_VIEW_LIB=$(abspath $@) $(if $(filter typical,$*),$(BANK_TYPICAL))
+
+$(CI_TOP_RES)/1_2_yosys.v: $(CI_VIEWS)/cfm_bank_slow.lib $(CI_VIEWS)/cfm_bank_fast.lib
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(CI_TOP) \
+	  $(TOP_SETTINGS) CFM_BANK_SLOW=$(CI_VIEWS)/cfm_bank_slow.lib CFM_BANK_FAST=$(CI_VIEWS)/cfm_bank_fast.lib \
+	  $@

@@ -9,6 +9,10 @@ patience = 4
 # clk and aclk share edges, aclk being clk divided by two
 related_clocks = [["clk", "aclk"]]
 
+# The bank's hand-off views; CI points this at the placed bank's early views.
+[vars]
+bank_views = "build/cfm_bank/views"
+
 [files]
 synth = "build/cfm_top/results/asap7/cfm_top/base/1_2_yosys.v"
 odb   = "build/cfm_top/results/asap7/cfm_top/base/6_final.odb"
@@ -29,7 +33,7 @@ model = ["models/fakeram_256x64.v"]
 name   = "cfm_bank"
 lef    = "build/cfm_bank/results/asap7/cfm_bank/base/cfm_bank.lef"
 gds    = "build/cfm_bank/results/asap7/cfm_bank/base/6_final.gds"
-lib    = { slow = "build/cfm_bank/views/cfm_bank_slow.lib", typical = "build/cfm_bank/views/cfm_bank_typical.lib", fast = "build/cfm_bank/views/cfm_bank_fast.lib" }
+lib    = { slow = "$bank_views/cfm_bank_slow.lib", typical = "$bank_views/cfm_bank_typical.lib", fast = "$bank_views/cfm_bank_fast.lib" }
 report = "build/signoff/cfm_bank/report.json"
 
 # ------------------------------------------------------------------------------
