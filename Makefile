@@ -80,7 +80,10 @@ $(BANK_KEYS)/grt.key: $(BANK_RESULTS)/4_cts.odb FORCE
 	$(call write_key,$@,$(BANK_KEYS)/cts.key,Global routing)
 
 $(BANK_KEYS)/route.key: $(BANK_RESULTS)/5_1_grt.odb FORCE
-	$(call write_key,$@,$(BANK_KEYS)/grt.key,Detailed routing and finishing)
+	$(call write_key,$@,$(BANK_KEYS)/grt.key,Detailed routing)
+
+$(BANK_KEYS)/fill.key: $(BANK_RESULTS)/5_2_route.odb FORCE
+	$(call write_key,$@,$(BANK_KEYS)/route.key,Fill and finishing)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -113,11 +116,17 @@ $(BANK_RESULTS)/4_cts.odb: $(BANK_KEYS)/cts.key
 $(BANK_RESULTS)/5_1_grt.odb: $(BANK_KEYS)/grt.key
 	$(BANK_ORFS) do-5_1_grt
 
-$(BANK_RESULTS)/5_route.odb: $(BANK_KEYS)/route.key
-	$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BANK_RESULTS)/5_2_route.odb: $(BANK_KEYS)/route.key
+	$(BANK_ORFS) do-5_2_route
+
+$(BANK_RESULTS)/5_route.odb: $(BANK_KEYS)/fill.key
+	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
 	$(BANK_ORFS) do-finish do-gds
+
+# The final database and its parasitics come with the GDS.
+$(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef: $(BANK_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -145,7 +154,7 @@ $(BANK_VIEWS)/cfm_bank_%.lib: $(BANK_RESULTS)/6_final.gds flow/cfm_bank/views.tc
 # ------------------------------------------------------------------------------
 # Checks and records
 # ------------------------------------------------------------------------------
-.PHONY: ci-flow bank-check bank-image bank-timing bank-clock bank-congestion
+.PHONY: ci-flow bank-check bank-image bank-image-routed bank-timing bank-clock bank-congestion
 
 # Run an OpenROAD script in the flow's environment on one database.
 bank_run = $(BANK_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
@@ -163,6 +172,9 @@ bank-check: $(BANK_RESULTS)/3_place.odb
 
 bank-image: $(BANK_RESULTS)/3_place.odb
 	$(call bank_run,flow/save_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_bank_placed.png) CFM_IMAGE_WIDTH=360
+
+bank-image-routed: $(BANK_RESULTS)/6_final.odb
+	$(call bank_run,flow/cfm_bank/routed_image.tcl,save_image_routed,$<) CFM_IMAGE=$(abspath runs/cfm_bank_routed.png) CFM_IMAGE_WIDTH=360
 
 # Timing of the placed bank, or of a later stage: make bank-timing BANK_STAGE=4_cts
 BANK_STAGE ?= 3_place

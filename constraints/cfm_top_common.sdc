@@ -37,11 +37,6 @@ set_timing_derate -late  1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# A reset reaches the ready outputs through the asynchronous clear of its
-# synchronizer. Timing through clear arcs is enabled, so that this path is
-# traced and held to the bound at the end of this file.
-set ::sta_preset_clear_arcs_enabled 1
-
 # ==============================================================================
 # Port drivers and loads
 # ==============================================================================
@@ -62,9 +57,12 @@ set_input_delay  {*}$core_outside -min 0   $lane_inputs
 set_output_delay {*}$core_outside -max 400 $lane_outputs
 set_output_delay {*}$core_outside -min 0   $lane_outputs
 
-# Scan and test, with the lanes' budgets
-set_input_delay  {*}$core_outside -max 356 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en test_mode scan_in[*]}]
+# Scan chains, with the lanes' budgets. scan_en and test_mode hold one value
+# in each mode and get no budget: timed against clk they would reach the AXI
+# outputs through the reset synchronizers' test bypass, a path of neither
+# mode.
+set_input_delay  {*}$core_outside -max 356 [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
 
@@ -103,11 +101,14 @@ set_output_delay {*}$axi_outside -min 0           [get_ports irq]
 # ==============================================================================
 # Asynchronous resets
 # ==============================================================================
-# rst_n and aresetn assert at any time. They reach the synchronizers' clear
-# pins, and through the asynchronous output the lane and AXI ready outputs.
-# Having no clock, each is bounded from its port by the part of its domain's
-# period that the neighbor leaves to the block (the period less the output
-# budget), and its hold and removal checks are cut.
-set_max_delay [expr { $clk_period - 400 }] -ignore_clock_latency -from [get_ports rst_n]
-set_max_delay [expr { $aclk_period - $axi_budget }] -ignore_clock_latency -from [get_ports aresetn]
+# rst_n and aresetn assert at any time. They reach the clear pins of the
+# synchronizers, and of the lane ready registers through the lane fronts'
+# own first stages. In shift mode test_mode passes them around the
+# synchronizers to the reset logic and, for aresetn, to the AXI ready
+# outputs. Having no clock, each is bounded from its port to one period of
+# its domain, and its hold and removal checks are cut. The timer adds an
+# output port's delay to the bound, so the AXI ready outputs keep the period
+# less their output budget.
+set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]

@@ -19,8 +19,19 @@ proc fail { message } {
 }
 source [file join [file dirname [info script]] release_case.tcl]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+# Extracted parasitics where given, else the global routes, else placement.
+if { [info exists ::env(CFM_CHECK_SPEF)] && [file exists $::env(CFM_CHECK_SPEF)] } {
+  read_spef $::env(CFM_CHECK_SPEF)
+} elseif { [grt::have_routes] } {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # ==============================================================================
 # Slack

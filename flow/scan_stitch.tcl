@@ -5,7 +5,7 @@
 # The scan flops are split into chains by height, north first, and each chain
 # runs through lanes of its band in a serpentine that starts and ends at the
 # west edge, where the scan pins are. scan_in[k] feeds chain k and its last
-# flop drives scan_out[k].
+# flop drives scan_out[k] through a buffer.
 
 set block  [ord::get_db_block]
 set chains $::env(CFM_SCAN_CHAINS)
@@ -127,21 +127,31 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     $inverter setPlacementStatus PLACED
   }
 
-  # The RTL ties scan_out low; its tie cell goes once it drives nothing.
+  # The RTL ties scan_out low, so the flow put no buffer on it. The chain
+  # reaches the port through a buffer of its own, as every other port has
+  # one, and the tie cell goes once it drives nothing.
   set scan_out [find_port "scan_out\[$chain\]"]
-  set old_net [$scan_out getNet]
+  set tie_net  [$scan_out getNet]
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[lindex $order end 0] getLocation]
+  $buffer setPlacementStatus PLACED
   $scan_out disconnect
   $scan_out connect $net
-  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
+
+  if { $tie_net != "NULL" && [llength [$tie_net getBTerms]] == 0 } {
     set loads 0
-    foreach iterm [$old_net getITerms] {
+    foreach iterm [$tie_net getITerms] {
       if { [$iterm isInputSignal] } { incr loads }
     }
     if { $loads == 0 } {
-      foreach iterm [$old_net getITerms] {
+      foreach iterm [$tie_net getITerms] {
         odb::dbInst_destroy [$iterm getInst]
       }
-      odb::dbNet_destroy $old_net
+      odb::dbNet_destroy $tie_net
     }
   }
 

@@ -21,11 +21,10 @@ TOP_RTL ?= $(shell $(PYTHON) -c 'import json; \
   print(" ".join(name for name in top if name not in bank - shared))')
 TOP_SDC := constraints/cfm_top_common.sdc constraints/cfm_top_func.sdc constraints/cfm_top_shift.sdc
 
-# The bank's abstract from its own run
-TOP_BANK_RESULTS ?= build/cfm_bank/results/asap7/cfm_bank/base
-TOP_BANK_LEF     ?= $(TOP_BANK_RESULTS)/cfm_bank.lef
-TOP_BANK_SLOW    ?= $(TOP_BANK_RESULTS)/cfm_bank_slow.lib
-TOP_BANK_FAST    ?= $(TOP_BANK_RESULTS)/cfm_bank_fast.lib
+# The bank's abstract and its timing views, one corner each, from its own run
+TOP_BANK_LEF  ?= build/cfm_bank/results/asap7/cfm_bank/base/cfm_bank.lef
+TOP_BANK_SLOW ?= build/cfm_bank/views/cfm_bank_slow.lib
+TOP_BANK_FAST ?= build/cfm_bank/views/cfm_bank_fast.lib
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
@@ -54,9 +53,10 @@ endef
 
 TOP_SYNTH_FILES     := flow/synth.tcl flow/cfm_clock_gate_icg.v $(TOP_BANK_SLOW)
 TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl flow/top_floorplan.tcl \
-                       flow/top_guides.tcl flow/scan_insert.tcl flow/top_pdn.tcl flow/top_bumps.tcl \
+                       flow/scan_insert.tcl flow/top_pdn.tcl flow/top_bumps.tcl \
                        $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
-TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_scan_stitch.tcl
+TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_global_place.tcl flow/top_guides.tcl \
+                       flow/top_scan_stitch.tcl flow/top_place_repair.tcl
 TOP_CTS_FILES       := flow/post_cts.tcl
 
 $(TOP_KEYS)/synth.key: FORCE
@@ -113,18 +113,22 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
 # ==============================================================================
 # Checks and records
 # ==============================================================================
-.PHONY: top-check top-image top-timing
+.PHONY: top-check top-image top-timing top-early
 
 # Run an OpenROAD script in the flow's environment on one database.
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
 
 top-check: $(TOP_RESULTS)/3_place.odb
-	$(call top_run,flow/check_placed.tcl,check_placed_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc
-	$(call top_run,flow/check_placed.tcl,check_placed_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc
+	$(call top_run,flow/check_placed.tcl,check_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_LEGAL=1
+	$(call top_run,flow/check_placed.tcl,check_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_LEGAL=1
 
 top-image: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/save_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=240
 
 top-timing: $(TOP_RESULTS)/3_place.odb
-	$(call top_run,flow/report_timing.tcl,report_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc
-	$(call top_run,flow/report_timing.tcl,report_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc
+	$(call top_run,flow/report_timing.tcl,3_place_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_TREE=0
+	$(call top_run,flow/report_timing.tcl,3_place_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_TREE=0
+
+# Constraints of both modes on the synthesized netlist, as CI runs them
+top-early: $(TOP_RESULTS)/1_synth.odb
+	signoff run signoff/cfm_top.toml --early $(TOP_RESULTS)/1_2_yosys.v

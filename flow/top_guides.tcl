@@ -1,13 +1,13 @@
 # ==============================================================================
 # top_guides.tcl
-# Placement regions of the spine's units
+# Guided places of the spine's port and row registers
 # ==============================================================================
-# Runs after scan insertion, which replaces every flop by a new instance. A
-# region keeps its members inside, and global placement keeps all other
-# cells out of it as well, so the regions cover little more than their
-# members need and leave the spine's middle to the lane fronts, scheduler
-# and crossbar. A cell joins the first region that claims it, in the order
-# below.
+# Runs after global placement. Each guided cell that global placement put
+# outside its boxes moves to the nearest place inside them, and detailed
+# placement legalizes it there. The same boxes as placement regions made
+# global placement diverge twice (its wire length grew tenfold once the
+# regions had converged), so the spine is placed freely first. A cell joins
+# the first guide that claims it, in the order below.
 source [file join [file dirname [info script]] top_geometry.tcl]
 
 set block [ord::get_db_block]
@@ -34,7 +34,7 @@ proc top_units { module } {
   return $units
 }
 
-# every cell of the given units
+# Every cell of the given units
 proc unit_cells { units } {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -92,42 +92,65 @@ proc registers_before { net depth } {
 }
 
 # ==============================================================================
-# Regions
+# Guides
 # ==============================================================================
 set ::guide_claimed [dict create]
 
 proc guide { name boxes cells } {
   upvar #0 guide_claimed claimed
-  set region [odb::dbRegion_create [ord::get_db_block] $name]
-  $region setRegionType INCLUSIVE
+  set members 0
+  set moved   0
+  foreach inst $cells {
+    if { $inst == "NULL" || [[$inst getMaster] isBlock] || [dict exists $claimed $inst] } continue
+    dict set claimed $inst $name
+    incr members
+
+    # nearest place that keeps the whole cell inside one of the boxes
+    set outline [$inst getBBox]
+    set width   [ord::dbu_to_microns [$outline getDX]]
+    set height  [ord::dbu_to_microns [$outline getDY]]
+    set x [expr { [ord::dbu_to_microns [$outline xMin]] + $width / 2 }]
+    set y [expr { [ord::dbu_to_microns [$outline yMin]] + $height / 2 }]
+    set best {}
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      set place_x [expr { min(max($x, $x0 + $width / 2), $x1 - $width / 2) }]
+      set place_y [expr { min(max($y, $y0 + $height / 2), $y1 - $height / 2) }]
+      set distance [expr { abs($place_x - $x) + abs($place_y - $y) }]
+      if { $best == {} || $distance < [lindex $best 0] } {
+        set best [list $distance $place_x $place_y]
+      }
+    }
+    lassign $best distance place_x place_y
+    if { $distance > 0 } {
+      $inst setLocation [dbu [expr { $place_x - $width / 2 }]] [dbu [expr { $place_y - $height / 2 }]]
+      incr moved
+    }
+  }
+
   set area 0.0
   foreach box $boxes {
     lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
     set area [expr { $area + ($x1 - $x0) * ($y1 - $y0) }]
   }
-  set group [odb::dbGroup_create $region $name]
-
-  set members 0
-  foreach inst $cells {
-    if { $inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $claimed $inst] } continue
-    $group addInst $inst
-    dict set claimed $inst $name
-    incr members
-  }
-  puts [format "Guide %-14s %5d cells in %d boxes of %.0f um2, first (%.1f %.1f) to (%.1f %.1f) um" \
-          $name $members [llength $boxes] $area {*}[lindex $boxes 0]]
+  puts [format "Guide %-14s %5d cells, %5d moved, %d boxes of %.0f um2 from (%.1f %.1f) to (%.1f %.1f) um" \
+          $name $members $moved [llength $boxes] $area {*}[lindex $boxes 0]]
 }
 
 set inner_x0 [expr { $fp::spine_x0 + $fp::row_halo }]
 set inner_x1 [expr { $fp::spine_x1 - $fp::row_halo }]
 
 # ==============================================================================
-# North end: control, indirect engine, interrupt, reset synchronizers
+# North end: AXI4-Lite slave and reset synchronizers
 # ==============================================================================
-# Its depth follows from its cells' area at half the density of the rows.
-set north_units [concat \
-  [top_units cfm_axi_regs] [top_units cfm_indirect] [top_units cfm_defect_irq] [top_units cfm_reset_sync]]
+# The indirect engine and the defect interrupt logic are placed freely. At
+# the north end the engine's one-cycle handshake with the scheduler crossed
+# 400 um each way (-807 ps), and the defect events from row 3 crossed 700 um
+# into the aclk side (-165 ps). Their paths to the AXI slave are crossings of
+# the two clocks, which have a period of clk between edges at the least.
+# The box's depth follows from its cells' area at half the density of the
+# rows.
+set north_units [concat [top_units cfm_axi_regs] [top_units cfm_reset_sync]]
 set north_cells [unit_cells $north_units]
 
 set north_area 0.0

@@ -1,6 +1,6 @@
 # ==============================================================================
 # top_rc.tcl
-# Wire parasitics and timer settings of every stage
+# Wire parasitics of every stage
 # ==============================================================================
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -12,7 +12,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # Clock nets are estimated as M5, on which the tree is routed, in place of
 # the platform's 51 ohm/um average.
 set_wire_rc -clock -layer M5
-
-# The SDC enables timing through clear arcs, and the SDC that each stage
-# writes for the next one does not carry that setting.
-set ::sta_preset_clear_arcs_enabled 1

@@ -116,36 +116,31 @@ proc stitch { net order port_name } {
 # ==============================================================================
 # Spine scan flops by clock and side
 # ==============================================================================
-set spine_middle [ord::dbu_to_microns [expr { ([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 }]]
-set east {}
-set west {}
-set axi  {}
+# The clk flops are shared evenly between the two columns' chains: the
+# eastern half of them by position goes to chains 0 to 3.
+set spine {}
+set axi   {}
 
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } continue
   set flop [list $inst {*}[center $inst]]
   switch [clock_root $inst] {
-    clk {
-      if { [lindex $flop 1] > $spine_middle } {
-        lappend east $flop
-      } else {
-        lappend west $flop
-      }
-    }
-    aclk {
-      lappend axi $flop
-    }
-    default {
-      utl::error FLW 962 "Scan flop [$inst getName] is clocked from neither clk nor aclk."
-    }
+    clk     { lappend spine $flop }
+    aclk    { lappend axi $flop }
+    default { utl::error FLW 962 "Scan flop [$inst getName] is clocked from neither clk nor aclk." }
   }
 }
+
+set spine [lsort -real -decreasing -index 1 $spine]
+set half  [expr { [llength $spine] / 2 }]
+set east  [lrange $spine 0 [expr { $half - 1 }]]
+set west  [lrange $spine $half end]
 
 # ==============================================================================
 # Chains
 # ==============================================================================
 # Chains 0 to 3 leave bank 6, east of the spine, and 4 to 7 leave bank 7.
-# Each side's flops are cut into four slices of equal count, west to east.
+# Each side's flops are cut into four slices of equal count by position.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 
 foreach {side flops first_chain} [list east $east 0 west $west 4] {
@@ -192,6 +187,7 @@ set tile_size 12.0
 
 set enable_net [[port $::env(CFM_SCAN_ENABLE)] getNet]
 unset_dont_touch [get_nets [$enable_net getName]]
+unset_case_analysis [get_ports $::env(CFM_SCAN_ENABLE)]
 
 set tiles [dict create]
 foreach iterm [$enable_net getITerms] {

@@ -2,8 +2,9 @@
 # cfm_bank.toml
 # Sign-off configuration of the bank partition
 # ------------------------------------------------------------------------------
-include = "signoff/cfm_bank.limits.toml"
-design  = "designs/cfm_bank.json"
+include  = "signoff/cfm_bank.limits.toml"
+design   = "designs/cfm_bank.json"
+patience = 2
 
 [files]
 synth = "build/cfm_bank/results/asap7/cfm_bank/base/1_2_yosys.v"

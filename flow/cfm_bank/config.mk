@@ -58,7 +58,13 @@ export CFM_GATE_MIN_FLOPS      = 4
 export PRE_FLOORPLAN_TCL    = flow/cfm_bank/outline.tcl
 export CFM_UTILIZATION      = 0.52
 export CFM_ASPECT           = 2.57
-export CFM_CORE_MARGIN      = 1.08
+
+# The macros' M4 pins stand 288 nm apart, 60 nm above each macro's lower
+# edge, and the M4 tracks are at 12 nm plus multiples of 48 nm. A macro
+# flush with the core's edge has its pins on tracks only where that edge
+# is a multiple of 48 nm. At 1.08 um every pin fell between two tracks, and
+# the router left 104 shorts at the macro edges.
+export CFM_CORE_MARGIN      = 2.16
 export CFM_REPAIR_GROWTH    = 0.05
 
 export POST_FLOORPLAN_TCL   = flow/scan_insert.tcl
@@ -77,6 +83,11 @@ export PDN_TCL              = flow/cfm_bank/pdn.tcl
 # Placement
 # ==============================================================================
 export PLACE_DENSITY          = 0.62
+
+# Repair meets slew on estimated wires. The scan enable's buffer tree then
+# came out of extraction at up to 345 ps on SE pins, over the kit's 320 ps,
+# so repair aims 20% under the limit, here and at global routing.
+export SLEW_MARGIN            = 20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
@@ -86,11 +97,38 @@ export POST_DETAIL_PLACE_TCL  = flow/post_place.tcl
 # ==============================================================================
 # Clock tree
 # ==============================================================================
+# Every stage reads this file, but it changes only clock wires, which are
+# ideal until the tree is built.
+export LAYER_PARASITICS_FILE  = flow/cfm_bank/rc.tcl
+
+# The leaf drivers that the hook places are the tree's only sinks, so the
+# builder is given the root net alone and builds nothing below them.
+export PRE_CTS_TCL            = flow/cfm_bank/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                                -clk_nets clk -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+export POST_CTS_TCL           = flow/cfm_bank/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
 
 # ==============================================================================
-# Routing and finishing
+# Global routing
 # ==============================================================================
 export SKIP_REPORT_METRICS = 1
+
+# ==============================================================================
+# Detailed routing
+# ==============================================================================
+# The kit's LEF has no antenna rules, so the antenna repair after routing
+# runs with the flow's settings and finds nothing.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ==============================================================================
+# Fill and finishing
+# ==============================================================================
+# Decap cells put in after routing can break spacing to the wires, so the
+# rows are filled with plain fillers only, of each threshold voltage, as
+# the filler placement keeps implants apart. The platform appends decap
+# cells of every threshold voltage to the list, hence the override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL

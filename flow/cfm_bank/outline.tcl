@@ -71,12 +71,16 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   set taps [expr { $rows * (2 + int($core_width / 50.0)) }]
 }
 
-# Whole sites across and an even number of rows up, so that the followpins
-# end on the same rail at both edges.
+# Whole sites across, and rows up in groups of eight (2.16 um). An even
+# number of rows ends the followpins on the same rail at both edges. Eight
+# put the north macros, flush with the top edge, at the same phase of the
+# 48 nm M4 track pitch as the south ones. At the other phase the router
+# found no track through their pins (DRT-0419) and left a read data pin
+# open.
 set sites       [expr { int(ceil($core_width / $site_width)) }]
-set row_pairs   [expr { int(ceil($core_height / (2 * $row_height))) }]
+set row_groups  [expr { int(ceil($core_height / (8 * $row_height))) }]
 set core_width  [expr { $sites * $site_width }]
-set core_height [expr { 2 * $row_pairs * $row_height }]
+set core_height [expr { 8 * $row_groups * $row_height }]
 set margin      $::env(CFM_CORE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

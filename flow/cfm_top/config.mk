@@ -69,9 +69,6 @@ export POST_FLOORPLAN_TCL = flow/scan_insert.tcl
 export CFM_SCAN_ENABLE    = scan_en
 export CFM_TEST_MODE      = test_mode
 
-# Scan insertion replaces every flop, so the placement guides follow it.
-export PRE_MACRO_PLACE_TCL = flow/top_guides.tcl
-
 export PDN_TCL      = flow/top_pdn.tcl
 export POST_PDN_TCL = flow/top_bumps.tcl
 
@@ -82,11 +79,22 @@ export POST_PDN_TCL = flow/top_bumps.tcl
 # and most boxes cross banks, whose area offers the top M7 alone. It saw 38%
 # of all tiles overflowed and inflated the spine's cells until placement
 # diverged, so routability is judged by global routing instead.
+#
+# Timing-driven placement's repair only weights nets here. Buffering waits
+# for the repair after global placement, which sees the guided registers in
+# their places (top_guides.tcl).
 export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
+export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL   = flow/top_scan_hold.tcl
-export POST_GLOBAL_PLACE_TCL  = flow/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = flow/top_global_place.tcl
+
+# Repair puts buffers on straight Steiner segments, many of them over banks.
+# Legalization must reach the nearest row from a bank's middle, 37 um across
+# and 95 um along, where its default reach is 27 um.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1400 360}
+export POST_DETAIL_PLACE_TCL = flow/top_place_repair.tcl
 
 # ==============================================================================
 # Clock tree
