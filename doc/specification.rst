@@ -251,8 +251,11 @@ core needs about 12,640 um2 before taps. The counter column stands two
 84 um macros on top of each other, so the core is at least 168 um high plus
 its halos. The outline script sizes the core from the synthesized area with
 an allowance for scan flops, taps and repair (5%), at an aspect of 2.57, and
-gives 71.1 x 183.1 um (13,009 um2, 51.2% placed). With a margin of 1.08 um
-to the first row on each side, the bank's outline is 73.3 x 185.3 um.
+gives a core of about 71.1 x 183.6 um (51.2% placed, bank run 7). The core
+height is rounded to a multiple of eight rows and the core starts 2.16 um
+inside the die, so that the macros, which stand flush with the core, have
+every M4 pin on the M4 track grid at both ends of the bank (bank run 12).
+The bank's outline is 75.4 x 187.9 um.
 
 Inside the east copy, the two counter macros stand in a column at the east
 (outer) edge with their pins facing west. The two session macros stand at
@@ -342,3 +345,121 @@ has rails and M5 and M6 straps in the spine and channels, an M8 and M9 mesh
 over the whole die, and M7 links down to the banks' M6 pins. Power enters at
 modelled bumps on M9, each rail on a 50 um pitch. Each active 256x128 macro
 is taken as 2.0 mW and each 256x64 macro as 1.2 mW.
+
+8. Top-level floorplan
+======================
+
+8.1 Outline
+-----------
+
+The top is a north-south strip built around the bank's abstract. Its
+width and height follow from the bank's size (``w_b`` by ``h_b``) and the
+rules below.
+
+======================  ========  ============================================
+Rule                    Value     Reason
+======================  ========  ============================================
+Spine width ``S``       48 um     Between the two bank columns
+Strip width ``s``       8 um      Outside each column, for the lane wires' vertical runs
+Channel width ``c``     12 um     Between rows, each carries a third of the lanes
+End margin ``e``        5 um      North of row 0 and south of row 3
+Core margin             1.08 um   Die edge to the first site and row
+MA to bank gap          3 um      Room for the vias of the banks' M4 pins
+Mouth clearance         8 um      MA macro to the middle channel
+Row halo                2 um      Rows kept off every macro edge
+======================  ========  ============================================
+
+The die measures
+
+* ``W = 2 s + 2 w_b + S``, rounded up to a pair of sites (0.108 um), and
+* ``H = 2 e + 4 h_b + 3 c``, rounded up to a pair of rows (0.54 um).
+
+The rounding is shared between the two strips and the two end margins.
+With the bank at 75.4 x 187.9 um this gives 214.8 x 798.1 um, an aspect
+ratio of 1:3.7.
+
+8.2 Banks and channels
+----------------------
+
+Rows 0 to 3 run from north to south. Row ``r`` has its north edge at
+``H - e - r (h_b + c)``. Bank ``2r`` stands east of the spine in row ``r``
+(R0) and bank ``2r + 1`` west of it, mirrored about the vertical axis (MY),
+so that both have their pins on the spine side. Channel ``k`` (0 to 2) lies
+between rows ``k`` and ``k + 1``.
+
+8.3 MA table macros
+-------------------
+
+The four 16.72 x 84 um macros stand beside the middle channel. Those of
+lanes 0 and 1 stand on the spine's east side, 3 um from the east bank
+column, in R0, so that their pins on the west edge face the centre. Those
+of lanes 2 and 3 stand 3 um from the west bank column, mirrored (MY).
+Lanes 0 and 2 start 8 um above the middle channel, lanes 1 and 3 end 8 um
+below it, which leaves a mouth of 28 um in height at each end of the
+channel. The macros block M1 to M4 only, so the banks' pins behind them
+reach the spine over them on M5 and M6.
+
+8.4 Pins
+--------
+
+The lane pins take the middle third of the long edges on M4, evenly
+spaced, in the neighbor's order from north to south: ``laneN_req_valid``,
+``laneN_req_ready``, ``laneN_req_data[0]`` to ``[95]``, ``laneN_rsp_valid``,
+``laneN_rsp_data[0]`` to ``[127]``. Lanes 0 and 1 are on the east edge and
+lanes 2 and 3 on the west edge, 454 pins to an edge, about 0.59 um apart.
+The pins of the north, middle and south third of that span reach the spine
+through channels 0, 1 and 2 respectively, about 151 wires in each half of
+a channel against about 770 horizontal tracks on M2, M4 and M6. Pins in
+front of a bank reach their channel on M5 and M7 in the strip.
+
+The north edge carries, from west to east within the spine, ``scan_in``,
+``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, the
+AXI4-Lite ports, ``irq`` and ``scan_out``, on M5.
+
+8.5 Placement regions
+---------------------
+
+Placement regions hold the registers whose place the timing plan fixes.
+Global placement keeps other cells out of them, so they cover little more
+than their members need.
+
+===============  =======================================  =================================
+Region           Members                                  Area
+===============  =======================================  =================================
+North            AXI4-Lite slave, indirect engine,        Full spine width at the north end,
+                 defect interrupt, both reset             as deep as the cells' area at 50%
+                 synchronizers                            density
+Row ``r``        ``u_fanout_r`` and the return            8 um strips along both spine edges
+                 registers of banks ``2r`` and ``2r+1``   beside row ``r``, less the mouths
+Mouth ``k``      Lane input and output registers of the   12 x 24 um at each end of channel
+                 pins that use channel ``k``              ``k``, on the lanes' side
+===============  =======================================  =================================
+
+The lane fronts, the scheduler and the crossbar's selection logic are
+placed freely, and settle in the middle of the spine around the MA
+macros.
+
+8.6 Power grid
+--------------
+
+The spine, channels and strips carry M1 and M2 followpins and M5 and M6
+straps, as a bank does. An M7, M8 and M9 mesh covers the whole die, and
+its M7 straps connect to the banks' M6 supply pins. The MA macros' M4
+supply bars connect to the M5 straps over them.
+
+=====  ========  ========  ========  =========================
+Layer  Width     Spacing   Pitch     Use
+=====  ========  ========  ========  =========================
+M1-M2  0.018 um  --        0.54 um   Followpins
+M5     0.12 um   0.072 um  5.4 um    Straps outside the banks
+M6     0.288 um  0.096 um  5.4 um    Straps outside the banks
+M7     0.544 um  0.32 um   10.8 um   Whole die, bank pins
+M8     1.6 um    2.4 um    8.0 um    Whole die
+M9     1.6 um    2.4 um    8.0 um    Whole die, bumps
+=====  ========  ========  ========  =========================
+
+Power enters at modelled bumps on M9. Each rail has a bump every 50 um in
+both directions, and the VSS array is offset from the VDD array by 25 um
+in both directions. A bump is a 16 um pad that feeds each M9 strap of its
+rail under it at three points, 8 um apart. The static drop limit of 3% is
+shared as 1.0% inside a bank and 2.0% at the top.
