@@ -7,19 +7,39 @@ with its record. Setup is at the slow corner in ``func`` mode and hold at
 the fast corner. All timing rests on the macros' typical view and is an
 estimate. A dash marks a figure that the stage does not produce.
 
-===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
-Run  Stage reached       Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC    Area                             Record
-===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
-1    synthesis           9,832        --         --        --        --        --     1,358 um2 cells, 4 macros        bank_synth_1.rst
-2    global placement    --           --         --        --        --        --     --                               bank_ci_1.rst
-3    placement           10,241       +52.6      0.0       -9.6      0.10      --     11,325 um2 core, 51.7%           bank_place_1.rst
-4    clock tree          16,267       +7.7       0.0       -7.3      --        --     2,150 um2 cells                  bank_cts_1.rst
-5    synthesis, 2 to 8   7,704 to     --         --        --        --        --     1,058 to 2,060 um2 cells         bank_queue_depth.rst
-                         14,240
-6    plan check          --           --         --        --        --        --     --                               bank_plan_check.rst
-7    placement, depth 8  14,210       +21.7      0.0       -8.7      0.099     --     13,009 um2 core, 51.2%           bank_place_2.rst
-===  ==================  ===========  =========  ========  ========  ========  =====  ===============================  ======================
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
+Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
+1    synthesis            9,832        --         --        --        --        --      1,358 um2 cells, 4 macros        bank_synth_1.rst
+2    global placement     --           --         --        --        --        --      --                               bank_ci_1.rst
+3    placement            10,241       +52.6      0.0       -9.6      0.10      --      11,325 um2 core, 51.7%           bank_place_1.rst
+4    clock tree           16,267       +7.7       0.0       -7.3      --        --      2,150 um2 cells                  bank_cts_1.rst
+5    synthesis, 2 to 8    7,704 to     --         --        --        --        --      1,058 to 2,060 um2 cells         bank_queue_depth.rst
+                          14,240
+6    plan check           --           --         --        --        --        --      --                               bank_plan_check.rst
+7    placement, depth 8   14,210       +21.7      0.0       -8.7      0.099     --      13,009 um2 core, 51.2%           bank_place_2.rst
+8    clock tree, stopped  --           -59.4      --        -60.8     --        --      --                               bank_cts_2.rst
+9    clock tree           17,368       +9.0       0.0       +9.9      --        --      2,681 um2 cells                  bank_cts_2.rst
+10   detailed route,      17,322       +0.9       0.0       +8.9      0         open    --                               bank_route_1.rst
+     stopped
+11   detailed route,      17,150       +20.7      0.0       +5.8      0         100     --                               bank_route_1.rst
+     stopped
+12   GDS                  17,451       +41.6      0.0       +6.2      0         0       13,047 um2 core, 53.3%           bank_route_1.rst
+13   sign-off             17,451       +41.6      0.0       +7.0      --        0       2,689 um2 cells                  bank_signoff_1.rst
+14   GDS, sign-off        17,411       +40.9      0.0       +6.5      0         0       2,685 um2 cells                  bank_signoff_1.rst
+15   GDS, sign-off        17,535       +35.9      0.0       +7.3      0         0       2,696 um2 cells, SIGNOFF PASS    bank_signoff_1.rst
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
 overflow of run 3 is the global placer's final overflow, since no routing
 has been run.
+
+The top level's runs are listed below, with the same columns. Its figures
+rest on a bank view of the placed bank.
+
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
+Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
+1    synthesis            36,503       --         --        --        --        --      5,250.5 um2 spine cells          top_synth_1.rst
+2    placement            60,986       -417.9     -46,470   +15.3     0.19      --      214.8 x 798.1 um die             top_place_1.rst
+===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

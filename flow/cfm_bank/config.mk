@@ -108,6 +108,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont
                                 -clk_nets clk -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cfm_bank/post_cts.tcl
+
+# Hold inside a block read 4 to 6 ps worse in flat timing of its top than
+# alone, so repair leaves 10 ps, after the tree and at global routing.
 export HOLD_SLACK_MARGIN      = 10
 
 # ==============================================================================

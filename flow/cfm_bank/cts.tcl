@@ -9,9 +9,9 @@
 #
 # Left to itself, the tree builder hangs the clock gates and macros near
 # the root and builds a subtree under each gate. The gates then saw the
-# clock 150 ps before their registers, which cost that much on every enable
-# path, and the macros were clocked 50 ps after the flops that feed them,
-# which took 5,548 hold buffers on the first tree.
+# clock 100 to 150 ps before their registers, which cost that much on every
+# enable path, and the macros were clocked 50 ps after the flops that feed
+# them, which took 5,548 hold buffers on the first tree.
 
 set block     [ord::get_db_block]
 set db        [ord::get_db]
@@ -19,7 +19,7 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # Twenty flops and their wires load a leaf driver with about 20 fF. The
 # gate and buffer below then have nearly equal delay (35 ps at typical)
-# and a clock slew under 45 ps. Sparse registers made leaves of 45 um
+# and a clock slew under 50 ps. Sparse registers made leaves of 45 um
 # half-perimeter on the first trees, which were 25 ps late, so a leaf also
 # spans no more than leaf_span.
 set leaf_size   24
