@@ -2,12 +2,14 @@
 Bank runs 8 and 9: clock tree by leaf
 =====================================
 
-The bank at ``QUEUE_DEPTH`` 8 has 3,927 register clock pins behind 44 clock
-gates, 657 free-running flops and four macros. Run 8 kept the stock tree
-and only moved the macros onto the register tree. Run 9 built the tree
-that the flow now uses. Both started from the same placement, timed with
-5% OCV and the 10% macro derate. The macros have a typical view only, so
-every slack here is an estimate.
+The bank at ``QUEUE_DEPTH`` 8 has 3,927 register clock pins: 3,266 flops
+behind 44 clock gates, 657 free-running flops and four macros. Run 8 kept
+the stock tree and only moved the macros onto the register tree. Run 9
+built the tree that the flow now uses. Run 8 started from the placement of run 7, and the
+figures of run 9 are from the placement that the routed bank of run 12
+used, whose core had grown by 0.54 um for the macros' pin tracks. Both
+were timed with 5% OCV and the 10% macro derate. The macros have a typical
+view only, so every slack here is an estimate.
 
 1. Run 8: stock tree, macros hung on it afterwards
 ==================================================
@@ -42,8 +44,7 @@ each macro a ``BUFx12f`` beside its pin. The tree builder is given the root
 net alone (``-clk_nets clk``), so it balances one tree over these 288
 drivers and builds nothing below them. The hook after the tree gives any
 driver that the builder left one level short the missing ``BUFx8`` (three
-here, two of them the north macros' drivers). Clock wires are estimated as
-M5.
+here, two of them macro drivers). Clock wires are estimated as M5.
 
 The input registers are meant to be early. Their hold check counts from the
 mean clock arrival with no delay outside, and with OCV they need about
@@ -101,6 +102,7 @@ is given in the sign-off record.
 4. Not checked
 ==============
 
-Clock slew at the typical corner was not measured here. The flow's SDC
+The flow has no typical corner, so clock pin slew at TT was measured by
+sign-off alone (49.2 ps at most against 60 ps, run 15). The flow's SDC
 leaves ``scan_en`` and ``test_mode`` free, so the repair also met paths from
 them to the gates' test enables that neither sign-off mode times.
