@@ -81,18 +81,18 @@ and hold at FF. Placement and the clock tree use placement parasitics,
 global routing uses its own estimate, and the final stage uses the
 extracted SPEF. All rest on the macros' typical view.
 
-===========================  ==========  ==========  ===========  ==========
-Figure                       Placed      Clock tree  Global route Final
-===========================  ==========  ==========  ===========  ==========
-Setup WNS, func              +30.3 ps    +9.0 ps     +2.3 ps      +41.6 ps
-Setup WNS, shift             +30.3 ps    +7.4 ps     +2.3 ps      +31.5 ps
-Setup TNS                    0           0           0            0
-Hold WNS, FF                 -8.3 ps     +9.9 ps     +10.0 ps     +6.2 ps
-Standard cells (no taps)     14,293      17,368      17,451       17,451
-Cell area                    2,396 um2   2,681 um2   2,689 um2    2,689 um2
-Overflow                     --          --          0            --
-Router violations            --          --          --           0
-===========================  ==========  ==========  ===========  ==========
+========================  =========  ==========  ============  =========
+Figure                    Placed     Clock tree  Global route  Final
+========================  =========  ==========  ============  =========
+Setup WNS, func           +30.3 ps   +9.0 ps     +2.3 ps       +41.6 ps
+Setup WNS, shift          +30.3 ps   +7.4 ps     +2.3 ps       +31.5 ps
+Setup TNS                 0          0           0             0
+Hold WNS, FF              -8.3 ps    +9.9 ps     +10.0 ps      +6.2 ps
+Standard cells (no taps)  14,293     17,368      17,451        17,451
+Cell area                 2,396 um2  2,681 um2   2,689 um2     2,689 um2
+Overflow                  --         --          0             --
+Router violations         --         --          --            0
+========================  =========  ==========  ============  =========
 
 The rows are filled with plain fillers of each threshold voltage. The
 platform's fill list also holds decap cells, which can break spacing to

@@ -59,6 +59,22 @@ check passed::
 The margin cost 11 um2 of cells and 5 ps of setup slack against run 14.
 Nothing fails, so ``signoff/pending`` holds no row for the bank.
 
+The flow's own figures for this build are given below, setup at SS in
+``func`` mode and hold at FF. The setup slack after the tree was exactly
+zero, on the tick path of section 5.
+
+=====================  ========  ==========  ============  ========
+Figure                 Placed    Clock tree  Global route  Final
+=====================  ========  ==========  ============  ========
+Setup WNS              +30.5 ps  0.0 ps      +4.7 ps       +35.8 ps
+Hold WNS               -8.3 ps   +10.0 ps    +10.0 ps      +5.5 ps
+Standard cells         14,297    17,385      17,535        17,535
+Hold buffers added     --        2,737       122           --
+=====================  ========  ==========  ============  ========
+
+The build was repeated from the clock tree after comments alone had
+changed in the tree's scripts, and gave the same figures.
+
 4. Figures
 ==========
 
@@ -90,7 +106,7 @@ skew (5% of the period) and 1.0% for the drop.
 =======================================================
 
 Setup is met in every run, but the worst path has been the same since
-placement and held the clock tree's slack to single digits before routing.
+placement, and it held the slack after the tree to between 0 and 9 ps.
 It starts at the bank's tick register, whose bits fan out to the four
 queues, where each queue compares the slot of the request in the input
 register with the tick (``push_due`` in ``cfm_bank_queue``). The compare
