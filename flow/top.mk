@@ -123,7 +123,7 @@ top-check: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/check_placed.tcl,check_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_LEGAL=1
 
 top-image: $(TOP_RESULTS)/3_place.odb
-	$(call top_run,flow/save_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=240
+	$(call top_run,flow/top_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=300
 
 top-timing: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/report_timing.tcl,3_place_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_TREE=0

@@ -6,8 +6,9 @@
 # rows 0 to 3 (the RTL connects them). The spine's clk flops are added at
 # their south end: each chain leaves its row 3 bank, climbs the spine
 # through a slice of its own on the bank's side, and ends at its scan_out pin
-# on the north edge. Chain 8 holds the aclk flops alone. Each stage inverts,
-# so a spine segment of odd length ends on an inverter.
+# on the north edge. Chain 8 holds the aclk flops alone, in a loop from and
+# back to the north edge. Each stage inverts, so a spine segment of odd
+# length ends on an inverter.
 
 set block [ord::get_db_block]
 
@@ -67,6 +68,16 @@ proc serpentine { flops lane_height } {
     lappend order {*}[lsort -real $direction -index 1 [dict get $lanes $lane]]
   }
   return $order
+}
+
+# Down the western half and back up the eastern half, for a chain that
+# starts and ends at the north edge.
+proc loop { flops lane_height } {
+  set flops [lsort -real -index 1 $flops]
+  set half  [expr { [llength $flops] / 2 }]
+  set down  [lreverse [serpentine [lrange $flops 0 [expr { $half - 1 }]] $lane_height]]
+  set up    [serpentine [lrange $flops $half end] $lane_height]
+  return [concat $down $up]
 }
 
 # Stitches flops from a net through SI and QN, and moves the port onto the
@@ -167,7 +178,7 @@ set scan_in [port "scan_in\[8\]"]
 if { [$scan_in getNet] == "NULL" } {
   $scan_in connect [odb::dbNet_create $block "scan_in\[8\]"]
 }
-set order [serpentine $axi $lane_height]
+set order [loop $axi $lane_height]
 stitch [$scan_in getNet] $order "scan_out\[8\]"
 puts "Scan: chain 8 has [llength $order] aclk flops"
 puts $report "chain 8 aclk flops [llength $order] inverter [expr { [llength $order] % 2 }]"

@@ -34,12 +34,14 @@ Cells count standard cells without taps, and the macros at synthesis. The
 overflow of run 3 is the global placer's final overflow, since no routing
 has been run.
 
-The top level's runs are listed below, with the same columns. Its figures
-rest on a bank view of the placed bank.
+The top level's runs are listed below, with the same columns. Its timing
+is before the clock tree, on the bank's Liberty model and the MA macros'
+typical view, and is an estimate. The overflow is the global placer's.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
-1    synthesis            36,503       --         --        --        --        --      5,250.5 um2 spine cells          top_synth_1.rst
-2    placement            60,986       -417.9     -46,470   +15.3     0.19      --      214.8 x 798.1 um die             top_place_1.rst
+1    synthesis            38,189       --         --        --        --        --      5,381.5 um2 spine cells          top_synth_1.rst
+2    placement            43,269       -62.1      -10,860   -5.9      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
+3    placement            43,248       -141.5     -27,585   -8.7      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
