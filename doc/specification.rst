@@ -295,14 +295,21 @@ Ports                                         Clock   Input    Output
 ``laneN_req_ready``, ``laneN_rsp_*``          clk     --       400 ps
 ``s_axi_*``                                   aclk    978 ps   978 ps
 ``irq``                                       aclk    --       889 ps
-``scan_in``, ``scan_en``, ``test_mode``       clk     356 ps   --
+``scan_in``                                   clk     356 ps   --
 ``scan_out``                                  clk     --       400 ps
 ============================================  ======  =======  =======
 
-The resets have no clock. Each is bounded from its port by the part of its
-domain's period that the neighbor leaves to the block: 489 ps for ``rst_n``
-(the period less the 400 ps output budget of ``ready``) and 800 ps for
-``aresetn``, with their hold and removal checks cut.
+``scan_en`` and ``test_mode`` hold one value in each mode and have no
+budget. Timed against ``clk`` they would reach the AXI outputs through the
+reset synchronizers' test bypass, which is a path of neither mode.
+
+The resets have no clock. Each is bounded from its port by one period of its
+domain (889 ps for ``rst_n`` and 1,778 ps for ``aresetn``), with its hold and
+removal checks cut. The bound ends at the clear pins of the synchronizers and
+of the lane ``ready`` registers, because the timer traces no path through a
+clear arc. Where the bound ends at an output port (the AXI ready outputs in
+``shift`` mode), the timer adds the port's output budget, so those paths keep
+the period less that budget.
 
 Every bank port is registered on both sides of the boundary. Each gets 60% of
 the period (533 ps) for the top's side, so the bank's own side of every port
