@@ -40,16 +40,45 @@ foreach line [split $messages "\n"] {
 }
 
 source [file join [file dirname [info script]] release_case.tcl]
+source [file join [file dirname [info script]] top_check_exceptions.tcl]
 
 set setup_report $::env(REPORTS_DIR)/check_setup_[file rootname [file tail $sdc]].txt
 check_setup -verbose > $setup_report
 set report [open $setup_report]
+# The two warnings that the top's exceptions can excuse list their ports
+# and endpoints, each of which is judged, and every one must be read.
+set warning ""
+set listed  [dict create]
+set read    [dict create]
 foreach line [split [read $report] "\n"] {
   if { [string match "Warning:*" $line] } {
-    fail "[file tail $sdc]: $line"
+    set warning $line
+    if { [regexp {There (?:is|are) ([0-9]+) (input ports? missing set_input_delay|unconstrained endpoints?)} $line -> count kind] } {
+      set kind [expr { [string match input* $kind] ? "inputs" : "endpoints" }]
+      dict set listed $kind $count
+      dict set read $kind 0
+    } else {
+      fail "[file tail $sdc]: $line"
+    }
+  } elseif { [regexp {missing set_input_delay} $warning] && [regexp {^\s+(\S+)$} $line -> port] } {
+    dict incr read inputs
+    check_unclocked_input $port
+  } elseif { [regexp {unconstrained endpoint} $warning] && [regexp {^\s+(\S+)$} $line -> pin] } {
+    dict incr read endpoints
+    check_unconstrained_endpoint $pin
+  } elseif { ![regexp {^\s} $line] } {
+    set warning ""
+  } elseif { [regexp {missing set_input_delay|unconstrained endpoint} $warning] } {
+    fail "[file tail $sdc]: unread line of check_setup: $line"
   }
 }
 close $report
+dict for {kind count} $listed {
+  if { [dict get $read $kind] != $count } {
+    fail "[file tail $sdc]: check_setup lists $count $kind without constraints, of which [dict get $read $kind] were read"
+  }
+}
+report_exceptions_seen
 
 # ==============================================================================
 # Macros

@@ -57,7 +57,9 @@ TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl fl
                        $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
 TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_global_place.tcl flow/top_guides.tcl \
                        flow/top_scan_stitch.tcl flow/top_place_repair.tcl
-TOP_CTS_FILES       := flow/post_cts.tcl
+TOP_CTS_FILES       := flow/post_cts.tcl flow/top_reach.tcl flow/top_cts.tcl flow/top_post_cts.tcl
+TOP_ROUTE_FILES     := flow/top_reach.tcl flow/top_grt.tcl
+TOP_FINAL_FILES     := flow/top_final.tcl
 
 $(TOP_KEYS)/synth.key: FORCE
 	$(call top_key,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_FILES),Synthesis)
@@ -72,7 +74,10 @@ $(TOP_KEYS)/cts.key: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call top_key,$@,$(TOP_KEYS)/place.key $(TOP_CTS_FILES),Clock tree)
 
 $(TOP_KEYS)/route.key: $(TOP_RESULTS)/4_cts.odb FORCE
-	$(call top_key,$@,$(TOP_KEYS)/cts.key,Routing and finishing)
+	$(call top_key,$@,$(TOP_KEYS)/cts.key $(TOP_ROUTE_FILES),Routing and finishing)
+
+$(TOP_KEYS)/final.key: $(TOP_RESULTS)/5_route.odb FORCE
+	$(call top_key,$@,$(TOP_KEYS)/route.key $(TOP_FINAL_FILES),Routing and finishing)
 
 .PHONY: FORCE
 FORCE:
@@ -80,12 +85,13 @@ FORCE:
 # ==============================================================================
 # Stages
 # ==============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 
 top-synth:     $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place:     $(TOP_RESULTS)/3_place.odb
 top-cts:       $(TOP_RESULTS)/4_cts.odb
+top-grt:       $(TOP_RESULTS)/5_1_grt.odb
 top-route:     $(TOP_RESULTS)/5_route.odb
 top-final:     $(TOP_RESULTS)/6_final.gds
 
@@ -94,6 +100,11 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_KEYS)/synth.key
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_KEYS)/floorplan.key
 	$(TOP_ORFS) do-floorplan
+
+# Sign-off's power sources, written with the floorplan's grid and committed
+.PHONY: top-bumps
+top-bumps: $(TOP_RESULTS)/2_floorplan.odb
+	cp $(TOP_WORK)/cfm_top_bumps.toml signoff/cfm_top_bumps.toml
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_KEYS)/place.key
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -104,23 +115,39 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_RESULTS)/4_cts.odb: $(TOP_KEYS)/cts.key
 	$(TOP_ORFS) do-cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_KEYS)/route.key
-	$(TOP_ORFS) do-route
+# Global routing fails on any overflow, so detailed routing starts only
+# from a clean global route.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_KEYS)/route.key
+	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key
 	$(TOP_ORFS) do-finish do-gds
+
+# Written on the way by the stages above
+$(TOP_RESULTS)/4_1_cts_tree.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 
 # ==============================================================================
 # Checks and records
 # ==============================================================================
-.PHONY: top-check top-image top-timing top-early
+.PHONY: top-check top-image top-image-routed top-timing top-early top-congestion top-lanes top-clock top-signoff
 
 # Run an OpenROAD script in the flow's environment on one database.
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
 
+# The resets have no clock and are bounded by set_max_delay alone. In shift
+# mode test_mode is released at the clock gates' test enables alone, which
+# OpenSTA passes no clock through while it holds them at 1.
+TOP_CHECK_EXCEPTIONS = CFM_CHECK_UNCLOCKED='rst_n aresetn'
+
 top-check: $(TOP_RESULTS)/3_place.odb
-	$(call top_run,flow/check_placed.tcl,check_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_LEGAL=1
-	$(call top_run,flow/check_placed.tcl,check_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_LEGAL=1
+	$(call top_run,flow/check_placed.tcl,check_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_LEGAL=1 \
+	  $(TOP_CHECK_EXCEPTIONS)
+	$(call top_run,flow/check_placed.tcl,check_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_LEGAL=1 \
+	  $(TOP_CHECK_EXCEPTIONS) CFM_CHECK_GATE_TEST=test_mode
 
 top-image: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/top_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=300
@@ -128,6 +155,39 @@ top-image: $(TOP_RESULTS)/3_place.odb
 top-timing: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/report_timing.tcl,3_place_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_TREE=0
 	$(call top_run,flow/report_timing.tcl,3_place_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_TREE=0
+
+top-image-routed: $(TOP_RESULTS)/6_final.odb
+	$(call top_run,flow/top_routed_image.tcl,save_image_routed,$<) CFM_IMAGE=$(abspath runs/cfm_top_routed.png) CFM_IMAGE_WIDTH=300
+
+# Clock arrival by register group, of the tree before repair or of a later
+# stage (extracted at the final one): make top-clock TOP_CLOCK_STAGE=6_final
+TOP_CLOCK_STAGE ?= 4_1_cts_tree
+
+top-clock: $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).odb
+	$(call top_run,flow/top_report_clock.tcl,$(TOP_CLOCK_STAGE)_clock,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc \
+	  CFM_CHECK_SPEF=$(abspath $(TOP_RESULTS)/$(TOP_CLOCK_STAGE).spef)
+
+# Global-route overflow by channel, strip and spine, of the database routed
+# globally or of an earlier one: make top-congestion TOP_ROUTE_STAGE=4_cts
+TOP_ROUTE_STAGE ?= 5_1_grt
+TOP_CONGESTION_ITERATIONS ?= 30
+
+top-congestion: $(TOP_RESULTS)/$(TOP_ROUTE_STAGE).odb
+	$(call top_run,flow/top_report_congestion.tcl,$(TOP_ROUTE_STAGE)_congestion,$<) \
+	  CFM_CONGESTION_ITERATIONS=$(TOP_CONGESTION_ITERATIONS)
+
+# Lane port slack in func mode, placed and routed
+top-lanes: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
+	$(call top_run,flow/top_report_lanes.tcl,3_place_lanes,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_TREE=0
+	$(call top_run,flow/top_report_lanes.tcl,6_final_lanes,$(TOP_RESULTS)/6_final.odb) CFM_CHECK_SDC=constraints/cfm_top_func.sdc \
+	  CFM_CHECK_TREE=1 CFM_CHECK_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef)
+
+# Sign-off of the finished top. Its power sources are the bumps, whose list
+# the floorplan writes.
+$(TOP_WORK)/cfm_top_bumps.toml: $(TOP_RESULTS)/2_floorplan.odb
+
+top-signoff: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/cfm_top_bumps.toml
+	signoff run signoff/cfm_top.toml -j 6 --out build/signoff/cfm_top
 
 # Constraints of both modes on the synthesized netlist, as CI runs them
 top-early: $(TOP_RESULTS)/1_synth.odb

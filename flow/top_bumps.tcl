@@ -86,6 +86,7 @@ for { set row 0 } { $row < [llength $rows] } { incr row } {
 set path [file join $::env(WORK_HOME) cfm_top_bumps.toml]
 set file [open $path w]
 puts $file "# Supply bumps of cfm_top, each rail every $bump_pitch um, $pad_size um pads on M9"
+puts $file "# Written by flow/top_bumps.tcl at the floorplan stage and copied by make top-bumps"
 puts $file "\[power\]"
 foreach net_name {VDD VSS} {
   puts $file "sources.$net_name = \["

@@ -35,8 +35,11 @@ overflow of run 3 is the global placer's final overflow, since no routing
 has been run.
 
 The top level's runs are listed below, with the same columns. Its timing
-is before the clock tree, on the bank's Liberty model and the MA macros'
-typical view, and is an estimate. The overflow is the global placer's.
+is on the bank's Liberty model and the MA macros' typical view, and is an
+estimate: before the tree up to run 3, and on placement parasitics with
+the built tree from run 4. For runs that were stopped during the tree's
+repair, WNS is before repair. The overflow is the global placer's up to
+run 3, and the global router's total after its first routing in run 7.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
@@ -44,4 +47,11 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 1    synthesis            38,189       --         --        --        --        --      5,381.5 um2 spine cells          top_synth_1.rst
 2    placement            43,269       -62.1      -10,860   -5.9      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
 3    placement            43,248       -141.5     -27,585   -8.7      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
+4    clock tree, stopped  --           -542.1     --        --        --        --      --                               top_cts_1.rst
+5    clock tree, stopped  --           -592.3     --        --        --        --      --                               top_cts_1.rst
+6    clock tree           56,657       -199.4     -70,385   -3.5      --        --      9,350.8 um2 cells                top_cts_1.rst
+7    global route,        56,657       --         --        --        462,816   --      --                               top_route_1.rst
+     stopped
+8    clock tree, stopped  --           -561.3     --        --        --        --      --                               top_cts_1.rst
+9    clock tree           56,657       -199.4     -70,385   -3.5      --        --      9,350.8 um2 cells                top_cts_1.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

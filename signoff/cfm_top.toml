@@ -2,7 +2,10 @@
 # cfm_top.toml
 # Sign-off configuration of the top level
 # ------------------------------------------------------------------------------
-include  = "signoff/cfm_top.limits.toml"
+# The bumps are power's sources. The floorplan writes their list from the
+# grid's M9 straps (flow/top_bumps.tcl), and make top-bumps copies it here,
+# so that a checkout without a floorplan reads the same sources.
+include  = ["signoff/cfm_top.limits.toml", "signoff/cfm_top_bumps.toml"]
 design   = "design.json"
 patience = 4
 
@@ -94,3 +97,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added after synthesis"
+
+# ------------------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------------------
+[[rebuilt]]
+committed = "signoff/cfm_top_bumps.toml"
+built     = "build/cfm_top/cfm_top_bumps.toml"

@@ -99,11 +99,42 @@ export POST_DETAIL_PLACE_TCL = flow/top_place_repair.tcl
 # ==============================================================================
 # Clock tree
 # ==============================================================================
+# The hook puts a leaf driver at every cluster of registers and at each MA
+# macro. The tree builder is given the root nets alone, so it balances the
+# leaf drivers and the banks' clock pins, and builds nothing below them.
+# After it, short branches get their missing levels and aclk is delayed to
+# clk's mean arrival (top_post_cts.tcl).
+export PRE_CTS_TCL            = flow/top_cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+                                -clk_nets {clk aclk} -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = flow/post_cts.tcl
+export POST_CTS_TCL           = flow/top_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
+
+# The flow passes the placement's legalization reach to no later stage.
+export CFM_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+
+# Setup repair after the tree and at global route takes the worst 30% of
+# the violating endpoints, as the placement repair did, to bound its time.
+export TNS_END_PERCENT        = 30
 
 # ==============================================================================
 # Routing and finishing
 # ==============================================================================
-export SKIP_REPORT_METRICS = 1
+# Global route. The router stops with an error on any overflow, so that
+# detailed routing starts only from an uncongested global route.
+export PRE_GLOBAL_ROUTE_TCL    = flow/top_grt.tcl
+export CFM_GRT_TNS_END_PERCENT = 5
+export SKIP_REPORT_METRICS     = 1
+
+# Detailed route. The kit's LEF has no antenna rules, so the repair after
+# routing finds nothing, as on the bank.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill and finishing. Decap cells put in after routing can break spacing to
+# the wires, so the rows take plain fillers of each threshold voltage. The
+# platform appends decap cells to the list, hence the override.
+override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
+                             FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
+                             FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+export PRE_FINAL_REPORT_TCL = flow/top_final.tcl

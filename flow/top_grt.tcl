@@ -1,0 +1,11 @@
+# ==============================================================================
+# top_grt.tcl
+# Legalization reach for the repairs at global route
+# ==============================================================================
+# The repairs after global routing legalize their buffers with the flow's
+# own detailed_placement, which must reach a row from over a bank.
+source [file join [file dirname [info script]] top_reach.tcl]
+
+# Setup repair here works on the global routes' parasitics and is slow at
+# this size, so it takes fewer endpoints than after the tree.
+set ::env(TNS_END_PERCENT) $::env(CFM_GRT_TNS_END_PERCENT)

@@ -1,0 +1,181 @@
+# ==============================================================================
+# top_post_cts.tcl
+# Banks and aclk balanced against clk, then repair
+# ==============================================================================
+set block  [ord::get_db_block]
+set db     [ord::get_db]
+set vt_tag $::env(PRIMARY_VT_TAG)
+
+proc new_clock_net { name } {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# ==============================================================================
+# Timing of the tree
+# ==============================================================================
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ==============================================================================
+# Banks against the registers around them
+# ==============================================================================
+# A bank's registers see the clock later than its pin by the clock tree
+# path of its slow view. The tree builder allowed for less of it, and left
+# the banks' registers 135 ps after the top's mean at the slow corner. Each
+# bank's clock pin is moved up the tree by the number of levels that
+# brings its registers nearest the top's mean arrival.
+set view [open $::env(CFM_BANK_SLOW)]
+if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> bank_latency] } {
+  utl::error FLW 963 "No clock tree path in [file tail $::env(CFM_BANK_SLOW)]."
+}
+close $view
+
+set banks {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "cfm_bank" } {
+    lappend banks $inst
+  }
+}
+
+proc bank_lag { bank mean latency } {
+  set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
+  return [expr { $arrival + $latency - $mean }]
+}
+
+# The levels are chosen from the timing before any move, since a move
+# leaves the timer's arrivals stale until the next full update. The time
+# skipped by a move is the pin's arrival less that at the new driver's
+# input, wires included, which are long on the trunk.
+set mean  [mean_clock_arrival clk slow]
+set moves {}
+foreach bank $banks {
+  set pin  [$bank findITerm clk]
+  set lag  [bank_lag $bank $mean $bank_latency]
+  set best [list [expr { abs($lag) }] [$pin getNet] 0]
+  set net  [$pin getNet]
+  set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
+  set levels 0
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || [$driver findITerm A] == "NULL" } break
+    set skipped [expr { $arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
+    set net [[$driver findITerm A] getNet]
+    incr levels
+    if { abs($lag - $skipped) < [lindex $best 0] } {
+      set best [list [expr { abs($lag - $skipped) }] $net $levels]
+    }
+  }
+  lappend moves $bank [lindex $best 1] [lindex $best 2] $lag
+}
+foreach {bank net levels lag} $moves {
+  if { $levels == 0 } continue
+  set pin [$bank findITerm clk]
+  $pin disconnect
+  $pin connect $net
+}
+estimate_parasitics -placement
+set mean [mean_clock_arrival clk slow]
+foreach {bank net levels lag} $moves {
+  puts [format "Clock: %s registers %+.1f ps from the top's mean at the slow corner, %+.1f after %d levels up" \
+    [$bank getName] $lag [bank_lag $bank $mean $bank_latency] $levels]
+}
+
+# ==============================================================================
+# aclk against clk
+# ==============================================================================
+# aclk's tree is small and near its port, while clk's reaches the south
+# end, so aclk arrives early by most of clk's insertion delay, which every
+# path between the domains pays. Buffers in front of aclk's tree bring its
+# mean arrival at the registers to clk's, at the slow corner.
+proc domain_gap { } {
+  return [expr { [mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow] }]
+}
+
+# Hooks are sourced inside a procedure, so what delay_aclk shares is global.
+set ::delay_master [$db findMaster BUFx4_ASAP7_75t_$vt_tag]
+set ::aclk_port    [$block findBTerm aclk]
+set ::aclk_delays  0
+
+# Puts count buffers between the aclk port and its tree, or takes -count
+# of them out again, nearest the port first.
+proc delay_aclk { count } {
+  set block    [ord::get_db_block]
+  set port     $::aclk_port
+  set port_box [$port getBBox]
+  for { set index 0 } { $index < $count } { incr index } {
+    set root   [$port getNet]
+    set buffer [odb::dbInst_create $block $::delay_master clkbuf_aclk_delay_$::aclk_delays]
+    set net    [new_clock_net clknet_aclk_delay_$::aclk_delays]
+    foreach iterm [$root getITerms] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [$port_box xMin] [expr { [$port_box yMin] - [ord::microns_to_dbu 3] }]
+    $buffer setPlacementStatus PLACED
+    incr ::aclk_delays
+  }
+  for { set index 0 } { $index < -$count && $::aclk_delays > 0 } { incr index } {
+    set root   [$port getNet]
+    set buffer [[lindex [$root getITerms] 0] getInst]
+    set net    [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $root
+    }
+    odb::dbNet_destroy $net
+    incr ::aclk_delays -1
+  }
+  estimate_parasitics -placement
+}
+
+# Each measurement walks every register, so the chain is sized from the
+# mean delay of the buffers so far, and corrected twice at most.
+set gap [domain_gap]
+puts "Clock: aclk [format %.1f $gap] ps ahead of clk before balancing"
+set start $gap
+if { $gap > 0 } {
+  delay_aclk 1
+  for { set round 0 } { $round < 3 } { incr round } {
+    set gap  [domain_gap]
+    set step [expr { ($start - $gap) / $::aclk_delays }]
+    if { $step <= 0 } {
+      utl::error FLW 962 "Buffers in front of aclk's tree delayed it by [format %.1f $step] ps each."
+    }
+    set change [expr { round($gap / $step) }]
+    if { $change == 0 } break
+    delay_aclk $change
+  }
+  set gap [domain_gap]
+}
+puts "Clock: $::aclk_delays buffers in front of aclk, which arrives [format %.1f $gap] ps ahead of clk"
+global_connect
+
+# ==============================================================================
+# Budgets and repair
+# ==============================================================================
+# The tree before repair is kept for the clock reports.
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Each clock gate's enable now drives all its copies, up to 85 fF and 580 ps
+# of slew on one gate, which repair_design buffers ahead of timing repair.
+estimate_parasitics -placement
+repair_design_helper
+source [file join [file dirname [info script]] post_cts.tcl]
+
+# ==============================================================================
+# Tree figures
+# ==============================================================================
+report_clock_skew -digits 1 > $::env(REPORTS_DIR)/4_cts_clock_skew.rpt
+report_clock_latency -digits 1 > $::env(REPORTS_DIR)/4_cts_clock_latency.rpt
