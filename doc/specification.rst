@@ -121,32 +121,47 @@ Edge   Stage                                      Unit
 =====  =========================================  =======================
 E0     Lane input register                        ``cfm_lane_front``
 E1     MA table read                              ``cfm_ma_table``
-E2     Classified request register                ``cfm_lane_front``
-E3     Reservation register                       ``cfm_scheduler``
-E4     Fan-out register at the bank's row         ``cfm_request_fanout``
-E5     Bank input register                        ``cfm_bank_queue``
-E6     Macro read at slot ``s``                   ``cfm_bank_issue``
-E7     Read data register                         ``cfm_rmw``
-E8     Macro write, bank response register        ``cfm_rmw``
-E9     Spine return register at the bank's row    ``cfm_response_crossbar``
-E10    Lane output register                       ``cfm_response_crossbar``
+E2     MA entry register                          ``cfm_lane_front``
+E3     Classified request register                ``cfm_lane_front``
+E4     Reservation register                       ``cfm_scheduler``
+E5     Fan-out register at the bank's row         ``cfm_request_fanout``
+E6     Bank input register                        ``cfm_bank_queue``
+E7     Macro read at slot ``s``                   ``cfm_bank_issue``
+E8     Read data register                         ``cfm_rmw``
+E9     Macro write, bank response register        ``cfm_rmw``
+E10    Spine return register at the bank's row    ``cfm_response_crossbar``
+E11    Lane output register                       ``cfm_response_crossbar``
 =====  =========================================  =======================
 
-The latency is counted from E0 to E10, 10 cycles when the earliest slot
-``s = E3 + 3`` is free. A testbench that samples the ports at the rising edge
-sees the acceptance at edge ``a`` and the response at edge ``a + L + 1`` for a
-latency ``L``. The same stages serve every bank.
+The latency is counted from E0 to E11, 11 cycles when the earliest slot
+``s = E4 + 3`` is free, and 12 at the 3 of 128 arrival phases at which that
+slot meets the sweeper's read or write. A testbench that samples the ports at
+the rising edge sees the acceptance at edge ``a`` and the response at edge
+``a + L + 1`` for a latency ``L``. The same stages serve every bank.
+
+The MA entry register (E2) is one of the two spare stages that the latency
+limit of 13 leaves. It was added after the first placement of the top, where
+the macro read, the entry select, the classifier and the buffer write did
+not fit in one period. The other spare stage is unused.
+
+The select of each lane output is known one cycle ahead from the lane's map.
+The scheduler sends it one cycle early, and the crossbar registers it as a
+one-hot select for every group of 32 output bits.
 
 3.2 Lane front
 --------------
 
-The lane front never stalls between E0 and E2, and captures the MA entry at
+The lane front never stalls between E0 and E3, and captures the MA entry at
 E2 in every cycle that carries a descriptor. The classified request enters an
 elastic buffer of eight entries, which is bypassed when empty. ``ready`` is a
 register. It is 1 at an edge only if the buffer can take every descriptor in
-E0 to E2 plus the one accepted at that edge. ``ready`` is also 0 while the
-asynchronous reset is asserted, before the clear walk ends, and while the
-indirect engine holds the lane for an MA access.
+E0 to E3 plus the one accepted at that edge, with no pop counted at that
+edge. ``ready`` is also 0 while the asynchronous reset is asserted, before
+the clear walk ends, and while the indirect engine holds the lane for an MA
+access.
+
+Each buffer entry also holds the request's bank decoded to one-hot, so that
+the scheduler's bank requests start from the head register.
 
 3.3 Scheduler
 -------------
@@ -179,10 +194,17 @@ sweeper's read and write, and the scheduler never reserves them. A lane never
 has two responses in one slot, so the crossbar never meets two responses for
 one lane.
 
+The reservation register (E4) holds each lane's request with the slot found
+at its head's bank, and each bank's grant as one bit per lane. The fan-out
+register at the bank's row selects the granted lane's request. The indirect
+engine's request is registered at the scheduler before the search, and the
+grant is registered on its way back. A granted request is not seen again
+until its registered copy has fallen.
+
 3.4 Bank
 --------
 
-The bank input register (E5) holds at most one new request per cycle. Each
+The bank input register (E6) holds at most one new request per cycle. Each
 lane's request waits in that lane's queue of ``QUEUE_DEPTH`` entries until
 the tick equals its slot. The queue head whose slot is the current tick is
 issued. A head whose slot has passed (``slot - tick`` modulo 32 from 17 to
@@ -311,8 +333,8 @@ path is 356 ps, inputs and outputs alike.
 5.3 Paths that bind
 -------------------
 
-The paths planned to bind are the MA macro read into the classified request
-register, the scheduler's reservation, the one-cycle counter update from the
+The paths planned to bind are the MA macro read into the MA entry register,
+the scheduler's reservation, the one-cycle counter update from the
 read data register to the macro write port, the fan-out and return stages of
 up to about 300 um, and the lane ports across a channel. The placed bank's
 worst path runs from the tick counter through the queue slot compare, the

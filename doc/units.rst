@@ -50,6 +50,7 @@ Port                Dir    Width  Function
 ``lookup_rdata``    in     128    MA macro output, valid after E1
 ``head_valid``      out    1      Elastic buffer head valid
 ``head_data``       out    86     Classified request
+``head_bank``       out    8      Bank of the head, one-hot, registered
 ``head_pop``        in     1      Scheduler takes the head this cycle
 ==================  =====  =====  ===============================================
 
@@ -78,61 +79,65 @@ Port                Dir    Width  Function
 ``rst_n`` comes from the reset stage at the spine centre. The scheduler adds
 two register stages of its own, so that its tick is equal to every bank's.
 
-==================  =====  ========  ================================================
-Port                Dir    Width     Function
-==================  =====  ========  ================================================
-``clk``             in     1
-``rst_n``           in     1         Reset from the centre stage
-``tick``            out    7         Tick counter, registered
-``walk_done``       out    1         Set at tick 260 after release, registered
-``head_valid``      in     4         Per lane
-``head_data``       in     4 x 86
-``head_pop``        out    4
-``ind_valid``       in     1         Indirect bank access waiting
-``ind_bank``        in     3
-``ind_cfg``         in     140       Indirect access bits [144:5]
-``ind_grant``       out    1         Reserved this cycle
-``bank_req_valid``  out    8         E3, registered
-``bank_req_lane``   out    8 x 2     E3, registered
-``bank_req_data``   out    8 x 77    E3, registered
-``cfg_valid``       out    8         E3, registered
-``cfg_data``        out    145       E3, registered, shared by all banks
-``lo_push``         out    4         Lane-only response reserved, registered
-``lo_data``         out    4 x 32    Tag [7:0], action [9:8], MEP [21:10],
-                                     flags [31:22]
-``sel_valid``       out    4         Crossbar select for the cycle that ends at E10
-``sel_source``      out    4 x 4     0 to 7 bank, 8 + k lane-only entry k
-==================  =====  ========  ================================================
+====================  =====  ========  ================================================
+Port                  Dir    Width     Function
+====================  =====  ========  ================================================
+``clk``               in     1
+``rst_n``             in     1         Reset from the centre stage
+``tick``              out    7         Tick counter, registered
+``walk_done``         out    1         Set at tick 260 after release, registered
+``head_valid``        in     4         Per lane
+``head_data``         in     4 x 86
+``head_bank``         in     4 x 8     One-hot bank of each head
+``head_pop``          out    4
+``ind_valid``         in     1         Indirect bank access waiting, registered here
+``ind_bank``          in     3         Registered here
+``ind_cfg``           in     140       Indirect access bits [144:5]
+``ind_grant``         out    1         Reserved in the previous cycle, registered
+``bank_grant``        out    8 x 4     E4, registered, lane of each bank's request
+``lane_request``      out    4 x 77    E4, registered, each lane's request with
+                                       the slot at its head's bank
+``cfg_valid``         out    8         E4, registered
+``cfg_data``          out    145       E4, registered, shared by all banks
+``lo_push``           out    4         Lane-only response reserved, registered
+``lo_data``           out    4 x 32    Tag [7:0], action [9:8], MEP [21:10],
+                                       flags [31:22]
+``next_sel_valid``    out    4         Crossbar select for the cycle that ends at
+                                       E11, registered, one cycle early
+``next_sel_source``   out    4 x 4     0 to 7 bank, 8 + k lane-only entry k
+====================  =====  ========  ================================================
 
 5. ``cfm_request_fanout``
 =========================
 
 One instance (``u_fanout_R``) serves row R, banks ``2R`` and ``2R + 1``. It
-holds the E4 registers and the row's reset stage.
+holds the E5 registers and the row's reset stage, and selects the granted
+lane's request for each bank.
 
-==================  =====  ========  ================================================
-Port                Dir    Width     Function
-==================  =====  ========  ================================================
-``clk``             in     1
-``rst_n``           in     1         From the centre stage
-``in_req_valid``    in     2         Banks of the row
-``in_req_lane``     in     2 x 2
-``in_req_data``     in     2 x 77
-``in_cfg_valid``    in     2
-``in_cfg_data``     in     145
-``bank_rst_n``      out    2         To each bank's ``rst_n``, registered
-``bank_req_valid``  out    2 x 4     To ``req0_valid`` ... ``req3_valid``
-``bank_req_data``   out    2 x 77    To every ``reqN_data`` of the bank
-``bank_cfg_valid``  out    2
-``bank_cfg_data``   out    2 x 145
-==================  =====  ========  ================================================
+====================  =====  ========  ================================================
+Port                  Dir    Width     Function
+====================  =====  ========  ================================================
+``clk``               in     1
+``rst_n``             in     1         From the centre stage
+``in_grant``          in     2 x 4     Grant of each bank of the row, one bit per lane
+``in_lane_request``   in     4 x 77    Every lane's request
+``in_cfg_valid``      in     2
+``in_cfg_data``       in     145
+``bank_rst_n``        out    2         To each bank's ``rst_n``, registered
+``bank_req_valid``    out    2 x 4     To ``req0_valid`` ... ``req3_valid``
+``bank_req_data``     out    2 x 77    To every ``reqN_data`` of the bank
+``bank_cfg_valid``    out    2
+``bank_cfg_data``     out    2 x 145
+====================  =====  ========  ================================================
 
 6. ``cfm_response_crossbar``
 ============================
 
-The crossbar holds the return registers (E9) of all eight banks and the lane
-output registers (E10). It fills the bank number into MEP bits [11:9], and
-passes indirect answers and defect events on from the return registers.
+The crossbar holds the return registers (E10) of all eight banks, the
+select registers and the lane output registers (E11). It fills the bank
+number into MEP bits [11:9], and passes indirect answers and defect events
+on from the return registers. The lane output registers hold the response
+inverted, so that each port is driven by a flop's inverting output alone.
 
 =====================  =====  ========  ================================================
 Port                   Dir    Width     Function
@@ -147,8 +152,8 @@ Port                   Dir    Width     Function
 ``bank_defect_data``   in     8 x 12
 ``lo_push``            in     4         From the scheduler
 ``lo_data``            in     4 x 32
-``sel_valid``          in     4
-``sel_source``         in     4 x 4
+``next_sel_valid``     in     4         Select one cycle early
+``next_sel_source``    in     4 x 4
 ``lane_rsp_valid``     out    4         Lane ports, registered
 ``lane_rsp_data``      out    4 x 128   Lane ports, registered
 ``ind_rsp_valid``      out    1         Indirect answer, registered

@@ -32,6 +32,8 @@ RESPONSE_DELAY     = 4
 SLOT_MODULO        = 32
 SLOT_PASSED        = range(17, 32)
 LANE_ONLY_WAITING  = 4
+FRONT_STAGES       = 4
+UNCONTENDED        = 11
 RELEASE_TICK       = 260
 
 QUEUE_DEPTH        = 8
@@ -96,26 +98,28 @@ class LaneFront:
 
     def __init__(self, depth):
         self.depth = depth
-        self.stages = [None, None, None]
+        self.stages = [None] * FRONT_STAGES
         self.buffer = deque()
         self.ready = True
 
+    # E0, E1 (MA read), E2 (MA entry) and E3 (classified, the head when the
+    # buffer is empty)
     def head(self):
-        return self.buffer[0] if self.buffer else self.stages[2]
+        return self.buffer[0] if self.buffer else self.stages[-1]
 
     def advance(self, taken, accepted, classify):
         if taken:
             if self.buffer:
                 self.buffer.popleft()
             else:
-                self.stages[2] = None
-        if self.stages[2] is not None:
-            self.buffer.append(self.stages[2])
+                self.stages[-1] = None
+        if self.stages[-1] is not None:
+            self.buffer.append(self.stages[-1])
         check(len(self.buffer) <= self.depth, "elastic buffer overflow")
 
-        if self.stages[1] is not None:
-            classify(self.stages[1])
-        self.stages = [accepted, self.stages[0], self.stages[1]]
+        if self.stages[-2] is not None:
+            classify(self.stages[-2])
+        self.stages = [accepted] + self.stages[:-1]
 
         # ready registered from the count after this edge
         held = len(self.buffer) + sum(stage is not None for stage in self.stages)
@@ -564,7 +568,7 @@ def uncontended_latency(gap=21):
     system.check_state()
     maximum = max(max(banks.values()) for banks in table.values())
     spread = max(max(banks.values()) - min(banks.values()) for banks in table.values())
-    slow = sorted({phase for (phase, _), banks in table.items() if max(banks.values()) > 10})
+    slow = sorted({phase for (phase, _), banks in table.items() if max(banks.values()) > UNCONTENDED})
     return maximum, spread, slow
 
 

@@ -642,13 +642,13 @@ def scheduler_figures(expect):
         ("hot_bank_desc_per_kcycle", f"{hot:.1f}", ">= 492"),
         ("latency_uncontended_max", maximum, "<= 13"),
         ("latency_bank_spread", spread, "== 0"),
-        ("arrival phases at latency 11", " ".join(map(str, slow)), "3 of 128"),
+        ("arrival phases at latency 12", " ".join(map(str, slow)), "3 of 128"),
     ])
     expect(uniform >= 2000, f"desc_per_kcycle {uniform:.1f} below 2000")
     expect(hot >= 492, f"hot_bank_desc_per_kcycle {hot:.1f} below 492")
     expect(maximum <= 13, f"latency_uncontended_max {maximum} above 13")
     expect.equal(spread, 0, "latency_bank_spread")
-    expect.equal((maximum, len(slow)), (11, 3), "latency 11 at three phases, 10 elsewhere")
+    expect.equal((maximum, len(slow)), (12, 3), "latency 12 at three phases, 11 elsewhere")
 
 # -----------------------------------------------------------------------------
 # Run

@@ -23,13 +23,15 @@ module cfm_lane_front
   input  logic [127:0]      lookup_rdata,
   output logic              head_valid,
   output logic [HEAD_W-1:0] head_data,
+  output logic [BANKS-1:0]  head_bank,
   input  logic              head_pop
 );
 
   localparam int FIFO_DEPTH = ELASTIC_DEPTH - 1;
   localparam int COUNT_W    = $clog2(ELASTIC_DEPTH + 1);
-  localparam int FLIGHT_W   = $clog2(ELASTIC_DEPTH + 4);
+  localparam int FLIGHT_W   = $clog2(ELASTIC_DEPTH + 5);
   localparam int FLAGS_W    = RSP_W - R_FLAGS;
+  localparam int ENTRY_W    = HEAD_W + BANKS;
 
   // ---------------------------------------------------------------------------
   // Input register (E0)
@@ -129,18 +131,62 @@ module cfm_lane_front
   end
 
   // ---------------------------------------------------------------------------
-  // Entry select and classifier (E2)
+  // Entry register (E2)
   // ---------------------------------------------------------------------------
-  // The macro output is defined only in the cycle after a read, so it is used
-  // in this cycle or never.
+  // The macro output is defined only in the cycle after a read, so the
+  // selected entry is captured at every descriptor.
+  logic [31:0] ma_entry;
+  logic        e2_valid;
   logic [31:0] entry;
+  logic        e2_other;
+  logic        e2_data;
+  logic        e2_cfm;
+  logic        e2_ccm;
+  logic        e2_mip_op;
+  logic        e2_lm_op;
+  logic        e2_dir;
+  logic [7:0]  e2_level_match;
+  logic [7:0]  e2_level_above;
+  logic [31:0] e2_seq;
+  logic [16:0] e2_lm;
+  logic [7:0]  e2_tag;
 
   always_comb begin
-    entry = '0;
+    ma_entry = '0;
     for (int k = 0; k < 4; k++) begin
-      entry = entry | (lookup_rdata[32 * k +: 32] & {32{e1_word[k]}});
+      ma_entry = ma_entry | (lookup_rdata[32 * k +: 32] & {32{e1_word[k]}});
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= e1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e1_valid) begin
+      entry          <= ma_entry;
+      e2_other       <= e1_other;
+      e2_data        <= e1_data;
+      e2_cfm         <= e1_cfm;
+      e2_ccm         <= e1_ccm;
+      e2_mip_op      <= e1_mip_op;
+      e2_lm_op       <= e1_lm_op;
+      e2_dir         <= e1_dir;
+      e2_level_match <= e1_level_match;
+      e2_level_above <= e1_level_above;
+      e2_seq         <= e1_seq;
+      e2_lm          <= e1_lm;
+      e2_tag         <= e1_tag;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Classifier (E3)
+  // ---------------------------------------------------------------------------
 
   logic        mep_valid;
   logic [11:0] mep;
@@ -161,11 +207,11 @@ module cfm_lane_front
   logic mip_hit;
   logic mip_none;
 
-  assign level_at    = e1_level_match[mep_level];
-  assign level_below = e1_level_above[mep_level];
+  assign level_at    = e2_level_match[mep_level];
+  assign level_below = e2_level_above[mep_level];
   assign level_over  = !level_at && !level_below;
-  assign receive     = e1_dir ~^ mep_up;
-  assign mip_hit     = |(mip_mask & e1_level_match);
+  assign receive     = e2_dir ~^ mep_up;
+  assign mip_hit     = |(mip_mask & e2_level_match);
   assign mip_none    = !(|mip_mask);
 
   // rows of the classification table
@@ -177,13 +223,13 @@ module cfm_lane_front
   logic row_other_op;
   logic mep_at_level;
 
-  assign mep_at_level   = !e1_other && mep_valid && e1_cfm && level_at;
-  assign row_mip_copy   = !e1_other && !mep_valid && e1_cfm && e1_mip_op && mip_hit;
-  assign row_data       = !e1_other && mep_valid && (e1_data || (e1_cfm && level_over));
-  assign row_level_drop = !e1_other && mep_valid && e1_cfm && level_below;
-  assign row_ccm        = mep_at_level && e1_ccm;
-  assign row_lm         = mep_at_level && e1_lm_op;
-  assign row_other_op   = mep_at_level && !e1_ccm && !e1_lm_op;
+  assign mep_at_level   = !e2_other && mep_valid && e2_cfm && level_at;
+  assign row_mip_copy   = !e2_other && !mep_valid && e2_cfm && e2_mip_op && mip_hit;
+  assign row_data       = !e2_other && mep_valid && (e2_data || (e2_cfm && level_over));
+  assign row_level_drop = !e2_other && mep_valid && e2_cfm && level_below;
+  assign row_ccm        = mep_at_level && e2_ccm;
+  assign row_lm         = mep_at_level && e2_lm_op;
+  assign row_other_op   = mep_at_level && !e2_ccm && !e2_lm_op;
 
   logic               lane_only;
   logic [1:0]         action;
@@ -221,7 +267,9 @@ module cfm_lane_front
     flags[F_MEP_RX]    = mep_valid && receive;
   end
 
-  logic [HEAD_W-1:0] classified;
+  logic [HEAD_W-1:0]  classified;
+  logic [BANKS-1:0]   classified_bank;
+  logic [ENTRY_W-1:0] classified_entry;
 
   always_comb begin
     classified                       = '0;
@@ -229,15 +277,18 @@ module cfm_lane_front
     classified[H_BANK +: 3]          = mep[11:9] & {3{mep_valid}};
     classified[H_ENTRY +: 9]         = mep[8:0] & {9{mep_valid}};
     classified[H_OP +: 3]            = operation;
-    classified[H_TAG +: 8]           = e1_tag;
+    classified[H_TAG +: 8]           = e2_tag;
     classified[H_ACTION +: 2]        = action;
     classified[H_MEP_RX]             = mep_valid && receive;
-    classified[H_SEQ +: 32]          = e1_seq;
-    classified[H_RMEP +: 13]         = e1_lm[12:0];
-    classified[H_INTERVAL +: 3]      = e1_lm[15:13];
-    classified[H_RDI]                = e1_lm[16];
+    classified[H_SEQ +: 32]          = e2_seq;
+    classified[H_RMEP +: 13]         = e2_lm[12:0];
+    classified[H_INTERVAL +: 3]      = e2_lm[15:13];
+    classified[H_RDI]                = e2_lm[16];
     classified[H_FLAGS +: FLAGS_W]   = flags;
   end
+
+  assign classified_bank  = BANKS'(1) << classified[H_BANK +: 3];
+  assign classified_entry = {classified_bank, classified};
 
   // ---------------------------------------------------------------------------
   // Elastic buffer
@@ -245,22 +296,22 @@ module cfm_lane_front
   // The head register is the first of the ELASTIC_DEPTH entries and the rest
   // form a ring behind it. A classified request lands straight in the head
   // when the ring is empty and the head is free, so the head register is the
-  // E2 register of an uncontended descriptor and the scheduler starts from a
-  // register.
+  // E3 register of an uncontended descriptor and the scheduler starts from a
+  // register. Each entry also carries the bank decoded to one-hot.
   logic                                 head_valid_q;
-  logic [HEAD_W-1:0]                    head_data_q;
-  logic [FIFO_DEPTH-1:0][HEAD_W-1:0]    fifo_data;
+  logic [ENTRY_W-1:0]                   head_q;
+  logic [FIFO_DEPTH-1:0][ENTRY_W-1:0]   fifo_data;
   logic [FIFO_DEPTH-1:0]                fifo_write_ring;
   logic [FIFO_DEPTH-1:0]                fifo_read_ring;
   logic [COUNT_W-1:0]                   fifo_count;
 
-  logic              fifo_empty;
-  logic              head_free;
-  logic              head_fill;
-  logic              fifo_take;
-  logic              fifo_put;
-  logic [HEAD_W-1:0] fifo_head;
-  logic [HEAD_W-1:0] head_next;
+  logic               fifo_empty;
+  logic               head_free;
+  logic               head_fill;
+  logic               fifo_take;
+  logic               fifo_put;
+  logic [ENTRY_W-1:0] fifo_head;
+  logic [ENTRY_W-1:0] head_next;
 
   // head_pop comes late from the scheduler, so every update is prepared for
   // a free head and for a held head, and head_free picks one.
@@ -269,23 +320,23 @@ module cfm_lane_front
   logic [COUNT_W-1:0] count_if_held;
 
   assign fifo_empty    = fifo_count == '0;
-  assign put_if_free   = e1_valid && !fifo_empty;
-  assign count_if_free = fifo_empty ? fifo_count : fifo_count + COUNT_W'(e1_valid) - COUNT_W'(1);
-  assign count_if_held = fifo_count + COUNT_W'(e1_valid);
+  assign put_if_free   = e2_valid && !fifo_empty;
+  assign count_if_free = fifo_empty ? fifo_count : fifo_count + COUNT_W'(e2_valid) - COUNT_W'(1);
+  assign count_if_held = fifo_count + COUNT_W'(e2_valid);
 
   assign head_free = !head_valid_q || head_pop;
-  assign head_fill = head_free && (e1_valid || !fifo_empty);
+  assign head_fill = head_free && (e2_valid || !fifo_empty);
   assign fifo_take = head_free && !fifo_empty;
-  assign fifo_put  = head_free ? put_if_free : e1_valid;
+  assign fifo_put  = head_free ? put_if_free : e2_valid;
 
   always_comb begin
     fifo_head = '0;
     for (int i = 0; i < FIFO_DEPTH; i++) begin
-      fifo_head = fifo_head | (fifo_data[i] & {HEAD_W{fifo_read_ring[i]}});
+      fifo_head = fifo_head | (fifo_data[i] & {ENTRY_W{fifo_read_ring[i]}});
     end
   end
 
-  assign head_next = fifo_empty ? classified : fifo_head;
+  assign head_next = fifo_empty ? classified_entry : fifo_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,7 +346,7 @@ module cfm_lane_front
       fifo_read_ring  <= FIFO_DEPTH'(1);
     end else begin
       if (head_free) begin
-        head_valid_q <= e1_valid || !fifo_empty;
+        head_valid_q <= e2_valid || !fifo_empty;
       end
       fifo_count <= head_free ? count_if_free : count_if_held;
       if (fifo_put) begin
@@ -318,36 +369,42 @@ module cfm_lane_front
   );
 
   always_ff @(posedge head_clock) begin
-    head_data_q <= head_next;
+    head_q <= head_next;
   end
 
   // ring entries, gated
+  //
+  // Every arriving request is written at the write position, and the
+  // position moves on only when the request stays in the ring. The entry
+  // there is always free when a request arrives, because ready leaves room
+  // for every request in flight, so head_pop stays off the gate enables.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
-    logic              entry_clock;
-    logic [HEAD_W-1:0] entry_q;
+    logic               entry_clock;
+    logic [ENTRY_W-1:0] entry_q;
 
     cfm_clock_gate u_entry_gate (
       .clk     (clk),
-      .en      ((fifo_put && fifo_write_ring[i]) || !rst_n),
+      .en      ((e2_valid && fifo_write_ring[i]) || !rst_n),
       .test_en (test_mode),
       .gclk    (entry_clock)
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_q <= classified;
+      entry_q <= classified_entry;
     end
 
     assign fifo_data[i] = entry_q;
   end
 
   assign head_valid = head_valid_q;
-  assign head_data  = head_data_q;
+  assign head_data  = head_q[HEAD_W-1:0];
+  assign head_bank  = head_q[HEAD_W +: BANKS];
 
   // ---------------------------------------------------------------------------
   // Ready and MA drain
   // ---------------------------------------------------------------------------
-  // Ready at the next edge needs room for E0, E1, the request landing now,
-  // the one accepted now and one more. A pop in this cycle is not counted,
+  // Ready at the next edge needs room for E0, E1, E2, the request landing
+  // now, the one accepted now and one more. A pop in this cycle is not counted,
   // so head_pop stays off this path.
   logic [FLIGHT_W-1:0] in_flight;
   logic                room_after_accept;
@@ -357,7 +414,7 @@ module cfm_lane_front
   logic                ready_q;
   logic                drained_q;
 
-  assign in_flight = FLIGHT_W'(head_valid_q) + FLIGHT_W'(fifo_count) + FLIGHT_W'(e0_valid) + FLIGHT_W'(e1_valid);
+  assign in_flight = FLIGHT_W'(head_valid_q) + FLIGHT_W'(fifo_count) + FLIGHT_W'(e0_valid) + FLIGHT_W'(e1_valid) + FLIGHT_W'(e2_valid);
   assign room_after_accept   = in_flight + FLIGHT_W'(2) <= FLIGHT_W'(ELASTIC_DEPTH);
   assign room_without_accept = in_flight + FLIGHT_W'(1) <= FLIGHT_W'(ELASTIC_DEPTH);
   assign ready_next = rst_n && walk_done && !ma_hold && (accept ? room_after_accept : room_without_accept);

@@ -18,8 +18,8 @@ module cfm_response_crossbar
   input  logic [BANKS-1:0][DEFECT_W-1:0]  bank_defect_data,
   input  logic [LANES-1:0]                lo_push,
   input  logic [LANES-1:0][LO_W-1:0]      lo_data,
-  input  logic [LANES-1:0]                sel_valid,
-  input  logic [LANES-1:0][3:0]           sel_source,
+  input  logic [LANES-1:0]                next_sel_valid,
+  input  logic [LANES-1:0][3:0]           next_sel_source,
   output logic [LANES-1:0]                lane_rsp_valid,
   output logic [LANES-1:0][RSP_W-1:0]     lane_rsp_data,
   output logic                            ind_rsp_valid,
@@ -31,9 +31,12 @@ module cfm_response_crossbar
   localparam int BANK_W  = $clog2(BANKS);
   localparam int PTR_W   = $clog2(LANE_ONLY_DEPTH);
   localparam int FLAGS_W = RSP_W - R_FLAGS;
+  localparam int SOURCES = BANKS + LANE_ONLY_DEPTH;
+  localparam int GROUP_W = 32;
+  localparam int GROUPS  = RSP_W / GROUP_W;
 
   // ---------------------------------------------------------------------------
-  // Return registers (E9)
+  // Return registers (E10)
   // ---------------------------------------------------------------------------
   logic [BANKS-1:0][RSP_W-1:0]    return_data;
   logic [BANKS-1:0]               return_cfg;
@@ -109,20 +112,30 @@ module cfm_response_crossbar
   end
 
   // ---------------------------------------------------------------------------
-  // Lane-only buffers, lane selection and output registers (E10)
+  // Lane-only buffers, lane selection and output registers (E11)
   // ---------------------------------------------------------------------------
   // Lane-only answers are written in turn and read from the entry that the
   // select names (source 8 + k), because they can leave out of order. The
   // scheduler reserves an entry only when its last answer has been selected.
-  logic [LANES-1:0]            lane_valid_q;
-  logic [LANES-1:0][RSP_W-1:0] lane_data_q;
+  //
+  // The scheduler sends each select one cycle ahead. It is decoded here into
+  // a one-hot register for every group of 32 output bits, so no select net
+  // reaches more than one group.
+  //
+  // The output registers hold the response inverted. The flops have an
+  // inverting output only, so the port is then driven by that output with no
+  // inverter between the register and the pin.
+  logic [LANES-1:0]            lane_valid_n_q;
+  logic [LANES-1:0][RSP_W-1:0] lane_data_n_q;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [LANE_ONLY_DEPTH-1:0][LO_W-1:0] lo_entry;
-    logic [PTR_W-1:0]                     lo_write_ptr;
-    logic [LO_W-1:0]                      lo_head;
-    logic [RSP_W-1:0]                     lo_response;
-    logic [RSP_W-1:0]                     lane_next;
+    logic [LANE_ONLY_DEPTH-1:0][LO_W-1:0]  lo_entry;
+    logic [PTR_W-1:0]                      lo_write_ptr;
+    logic [LANE_ONLY_DEPTH-1:0][RSP_W-1:0] lo_response;
+    logic [SOURCES-1:0]                    source_hot;
+    logic                                  sel_valid_q;
+    logic [GROUPS-1:0][SOURCES-1:0]        sel_hot_q;
+    logic [RSP_W-1:0]                      lane_next;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -139,38 +152,69 @@ module cfm_response_crossbar
     end
 
     // a lane-only response has zero counters and sequence
-    always_comb begin
-      lo_head                           = lo_entry[sel_source[l][PTR_W-1:0]];
-      lo_response                       = '0;
-      lo_response[R_TAG +: 8]           = lo_head[L_TAG +: 8];
-      lo_response[R_ACTION +: 2]        = lo_head[L_ACTION +: 2];
-      lo_response[R_MEP +: 12]          = lo_head[L_MEP +: 12];
-      lo_response[R_FLAGS +: FLAGS_W]   = lo_head[L_FLAGS +: FLAGS_W];
+    for (genvar k = 0; k < LANE_ONLY_DEPTH; k++) begin : g_lo_response
+      always_comb begin
+        lo_response[k]                     = '0;
+        lo_response[k][R_TAG +: 8]         = lo_entry[k][L_TAG +: 8];
+        lo_response[k][R_ACTION +: 2]      = lo_entry[k][L_ACTION +: 2];
+        lo_response[k][R_MEP +: 12]        = lo_entry[k][L_MEP +: 12];
+        lo_response[k][R_FLAGS +: FLAGS_W] = lo_entry[k][L_FLAGS +: FLAGS_W];
+      end
     end
 
-    always_comb begin
-      lane_next = lo_response & {RSP_W{sel_source[l][3]}};
-      for (int b = 0; b < BANKS; b++) begin
-        lane_next = lane_next | (bank_response[b] & {RSP_W{sel_source[l] == 4'(b)}});
+    // select registers
+    assign source_hot = SOURCES'(1) << next_sel_source[l];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sel_valid_q <= 1'b0;
+      end else begin
+        sel_valid_q <= next_sel_valid[l];
       end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [SOURCES-1:0][GROUP_W-1:0] term;
+      logic [GROUP_W-1:0]              group_next;
+
+      always_ff @(posedge clk) begin
+        sel_hot_q[g] <= source_hot;
+      end
+
+      for (genvar b = 0; b < BANKS; b++) begin : g_bank
+        assign term[b] = bank_response[b][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_hot_q[g][b]}};
+      end
+
+      for (genvar k = 0; k < LANE_ONLY_DEPTH; k++) begin : g_lane_only
+        assign term[BANKS + k] = lo_response[k][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_hot_q[g][BANKS + k]}};
+      end
+
+      always_comb begin
+        group_next = '0;
+        for (int i = 0; i < SOURCES; i++) begin
+          group_next = group_next | term[i];
+        end
+      end
+
+      assign lane_next[g * GROUP_W +: GROUP_W] = group_next;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        lane_valid_q[l] <= 1'b0;
+        lane_valid_n_q[l] <= 1'b1;
       end else begin
-        lane_valid_q[l] <= sel_valid[l];
+        lane_valid_n_q[l] <= !sel_valid_q;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (sel_valid[l]) begin
-        lane_data_q[l] <= lane_next;
+      if (sel_valid_q) begin
+        lane_data_n_q[l] <= ~lane_next;
       end
     end
   end
 
-  assign lane_rsp_valid = lane_valid_q;
-  assign lane_rsp_data  = lane_data_q;
+  assign lane_rsp_valid = ~lane_valid_n_q;
+  assign lane_rsp_data  = ~lane_data_n_q;
 
 endmodule

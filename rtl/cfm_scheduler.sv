@@ -11,20 +11,20 @@ module cfm_scheduler
   output logic                               walk_done,
   input  logic [LANES-1:0]                   head_valid,
   input  logic [LANES-1:0][HEAD_W-1:0]       head_data,
+  input  logic [LANES-1:0][BANKS-1:0]        head_bank,
   output logic [LANES-1:0]                   head_pop,
   input  logic                               ind_valid,
   input  logic [2:0]                         ind_bank,
   input  logic [CFG_W-C_ENTRY-1:0]           ind_cfg,
   output logic                               ind_grant,
-  output logic [BANKS-1:0]                   bank_req_valid,
-  output logic [BANKS-1:0][1:0]              bank_req_lane,
-  output logic [BANKS-1:0][REQ_W-1:0]        bank_req_data,
+  output logic [BANKS-1:0][LANES-1:0]        bank_grant,
+  output logic [LANES-1:0][REQ_W-1:0]        lane_request,
   output logic [BANKS-1:0]                   cfg_valid,
   output logic [CFG_W-1:0]                   cfg_data,
   output logic [LANES-1:0]                   lo_push,
   output logic [LANES-1:0][LO_W-1:0]         lo_data,
-  output logic [LANES-1:0]                   sel_valid,
-  output logic [LANES-1:0][3:0]              sel_source
+  output logic [LANES-1:0]                   next_sel_valid,
+  output logic [LANES-1:0][3:0]              next_sel_source
 );
 
   // ---------------------------------------------------------------------------
@@ -32,11 +32,12 @@ module cfm_scheduler
   // ---------------------------------------------------------------------------
   // Map positions are ticks relative to now. A bank map runs from the first
   // searched slot to the write of the last one. A lane map runs down to
-  // now - RSP_DELAY, where the entry is the crossbar select for this cycle.
+  // now - RSP_DELAY + 1, where the entry is the crossbar select for the next
+  // cycle, which the crossbar registers.
   localparam int FIRST      = SLOT_MIN;
   localparam int LAST       = SLOT_MIN + WINDOW - 1;
   localparam int BANK_TOP   = LAST + 2;
-  localparam int LANE_LOW   = -RSP_DELAY;
+  localparam int LANE_LOW   = 1 - RSP_DELAY;
   localparam int BANK_SPAN  = BANK_TOP - FIRST + 1;
   localparam int LANE_SPAN  = LAST - LANE_LOW + 1;
   localparam int BANK_W     = $clog2(BANKS);
@@ -124,15 +125,15 @@ module cfm_scheduler
   // ---------------------------------------------------------------------------
   // Head decode
   // ---------------------------------------------------------------------------
+  // The lane front keeps the head's bank decoded to one-hot, so no decoder
+  // sits between the head register and the bank requests.
   logic [LANES-1:0]              lane_only;
   logic [LANES-1:0][BANK_W-1:0]  head_bank_id;
-  logic [LANES-1:0][BANKS-1:0]   head_bank;
   logic [LANES-1:0][3:0]         head_source;
 
   for (genvar l = 0; l < LANES; l++) begin : g_head
     assign lane_only[l]    = head_data[l][H_LANE_ONLY];
     assign head_bank_id[l] = head_data[l][H_BANK +: BANK_W];
-    assign head_bank[l]    = BANKS'(1) << head_bank_id[l];
     assign head_source[l]  = lane_only[l] ? SOURCE_LANE_ONLY + 4'(lo_next_entry[l]) : 4'(head_bank_id[l]);
   end
 
@@ -233,12 +234,43 @@ module cfm_scheduler
   end
 
   // indirect access, bank map alone
+  //
+  // The engine's request is registered here and the grant is registered on
+  // its way back, so neither crosses the spine in the cycle of the search.
+  // A request stays seen until its registered copy falls, which happens two
+  // cycles after the grant, so one request is never granted twice.
+  logic              ind_valid_q;
   logic [BANKS-1:0]  ind_hit;
+  logic              ind_taken_q;
+  logic              ind_request;
+  logic              ind_accept;
+  logic              ind_grant_q;
   logic [WINDOW-1:0] ind_port_free;
   logic [WINDOW-1:0] ind_pick;
   logic [BANKS-1:0]  ind_takes;
 
-  assign ind_hit = BANKS'(1) << ind_bank;
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ind_valid_q <= 1'b0;
+    end else begin
+      ind_valid_q <= ind_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ind_hit <= BANKS'(1) << ind_bank;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      ind_taken_q <= 1'b0;
+      ind_grant_q <= 1'b0;
+    end else begin
+      ind_taken_q <= ind_accept || (ind_taken_q && ind_valid_q);
+      ind_grant_q <= ind_accept;
+    end
+  end
+
 
   always_comb begin
     ind_port_free = '0;
@@ -252,8 +284,10 @@ module cfm_scheduler
   // An indirect request takes its bank even when it finds no slot, because a
   // lane then finds none there either. This keeps the slot search off the
   // lanes' path.
-  assign ind_takes = ind_hit & {BANKS{walk_done_q && ind_valid}};
-  assign ind_grant = walk_done_q && ind_valid && (|ind_port_free);
+  assign ind_request = walk_done_q && ind_valid_q && !ind_taken_q;
+  assign ind_takes   = ind_hit & {BANKS{ind_request}};
+  assign ind_accept  = ind_request && (|ind_port_free);
+  assign ind_grant   = ind_grant_q;
 
   // ---------------------------------------------------------------------------
   // Requests and per-bank arbitration
@@ -309,7 +343,7 @@ module cfm_scheduler
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_next
     always_comb begin
-      bank_new[b] = ind_pick & {WINDOW{ind_grant && ind_hit[b]}};
+      bank_new[b] = ind_pick & {WINDOW{ind_accept && ind_hit[b]}};
       for (int l = 0; l < LANES; l++) begin
         bank_new[b] = bank_new[b] | (bank_pick[l] & {WINDOW{grant[b][l]}});
       end
@@ -402,8 +436,8 @@ module cfm_scheduler
     logic [LANE_ONLY_DEPTH-1:0] entry_freed;
 
     assign source_now[l]     = lane_source[l][0];
-    assign source_leaving[l] = lane_source[l][LANE_LOW + 1];
-    assign lo_leaving[l]     = lane_busy[l][LANE_LOW + 1] && source_leaving[l][3];
+    assign source_leaving[l] = lane_source[l][LANE_LOW];
+    assign lo_leaving[l]     = lane_busy[l][LANE_LOW] && source_leaving[l][3];
     assign entry_taken       = LANE_ONLY_DEPTH'(lo_request[l]) << lo_next_entry[l];
     assign entry_freed       = LANE_ONLY_DEPTH'(lo_leaving[l]) << source_leaving[l][ENTRY_W-1:0];
 
@@ -446,65 +480,51 @@ module cfm_scheduler
   end
 
   // ---------------------------------------------------------------------------
-  // Reservation registers (E3)
+  // Reservation registers (E4)
   // ---------------------------------------------------------------------------
+  // Each lane's request is registered with the slot at its head's bank,
+  // whether or not it is granted, and each bank's grant names the lane. The
+  // fan-out register at the bank's row selects the granted lane's request,
+  // so the slot search and the arbitration end at separate registers.
   logic [LANES-1:0][4:0]          lane_slot;
-  logic [LANES-1:0][REQ_W-1:0]    lane_request;
   logic [4:0]                     ind_slot;
-  logic [BANKS-1:0][REQ_W-1:0]    request_next;
-  logic [BANKS-1:0][1:0]          lane_next_id;
-  logic [BANKS-1:0]               bank_req_valid_q;
-  logic [BANKS-1:0][1:0]          bank_req_lane_q;
-  logic [BANKS-1:0][REQ_W-1:0]    bank_req_data_q;
+  logic [BANKS-1:0][LANES-1:0]    bank_grant_q;
+  logic [LANES-1:0][REQ_W-1:0]    lane_request_q;
   logic [BANKS-1:0]               cfg_valid_q;
   logic [CFG_W-1:0]               cfg_data_q;
 
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      bank_grant_q <= '0;
+      cfg_valid_q  <= '0;
+    end else begin
+      bank_grant_q <= grant;
+      cfg_valid_q  <= ind_hit & {BANKS{ind_accept}};
+    end
+  end
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane_request
-    assign lane_slot[l]    = slot_of(bank_pick[l], slot_number);
-    assign lane_request[l] = {head_data[l][H_ENTRY +: FIELDS_W], lane_slot[l]};
+    assign lane_slot[l] = slot_of(bank_pick[l], slot_number);
+
+    always_ff @(posedge clk) begin
+      if (head_valid[l]) begin
+        lane_request_q[l] <= {head_data[l][H_ENTRY +: FIELDS_W], lane_slot[l]};
+      end
+    end
   end
 
   assign ind_slot = slot_of(ind_pick, slot_number);
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_reservation
-    always_comb begin
-      request_next[b] = '0;
-      lane_next_id[b] = '0;
-      for (int l = 0; l < LANES; l++) begin
-        request_next[b] = request_next[b] | (lane_request[l] & {REQ_W{grant[b][l]}});
-        lane_next_id[b] = lane_next_id[b] | (2'(l) & {2{grant[b][l]}});
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!srst_n) begin
-        bank_req_valid_q[b] <= 1'b0;
-        cfg_valid_q[b]      <= 1'b0;
-      end else begin
-        bank_req_valid_q[b] <= |grant[b];
-        cfg_valid_q[b]      <= ind_grant && ind_hit[b];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (|grant[b]) begin
-        bank_req_lane_q[b] <= lane_next_id[b];
-        bank_req_data_q[b] <= request_next[b];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (ind_grant) begin
+    if (ind_accept) begin
       cfg_data_q <= {ind_cfg, ind_slot};
     end
   end
 
-  assign bank_req_valid = bank_req_valid_q;
-  assign bank_req_lane  = bank_req_lane_q;
-  assign bank_req_data  = bank_req_data_q;
-  assign cfg_valid      = cfg_valid_q;
-  assign cfg_data       = cfg_data_q;
+  assign bank_grant   = bank_grant_q;
+  assign lane_request = lane_request_q;
+  assign cfg_valid    = cfg_valid_q;
+  assign cfg_data     = cfg_data_q;
 
   // ---------------------------------------------------------------------------
   // Lane-only responses and crossbar select
@@ -531,8 +551,8 @@ module cfm_scheduler
       end
     end
 
-    assign sel_valid[l]  = lane_busy[l][LANE_LOW];
-    assign sel_source[l] = lane_source[l][LANE_LOW];
+    assign next_sel_valid[l]  = lane_busy[l][LANE_LOW];
+    assign next_sel_source[l] = lane_source[l][LANE_LOW];
   end
 
   assign lo_push = lo_push_q;

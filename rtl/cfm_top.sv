@@ -125,6 +125,7 @@ module cfm_top
   logic [127:0]                    ma_wdata;
   logic [LANES-1:0]                head_valid;
   logic [LANES-1:0][HEAD_W-1:0]    head_data;
+  logic [LANES-1:0][BANKS-1:0]     head_bank;
   logic [LANES-1:0]                head_pop;
 
   cfm_lane_front u_lane_front_0 (
@@ -143,6 +144,7 @@ module cfm_top
     .lookup_rdata (ma_rdata[0]),
     .head_valid   (head_valid[0]),
     .head_data    (head_data[0]),
+    .head_bank    (head_bank[0]),
     .head_pop     (head_pop[0])
   );
 
@@ -174,6 +176,7 @@ module cfm_top
     .lookup_rdata (ma_rdata[1]),
     .head_valid   (head_valid[1]),
     .head_data    (head_data[1]),
+    .head_bank    (head_bank[1]),
     .head_pop     (head_pop[1])
   );
 
@@ -205,6 +208,7 @@ module cfm_top
     .lookup_rdata (ma_rdata[2]),
     .head_valid   (head_valid[2]),
     .head_data    (head_data[2]),
+    .head_bank    (head_bank[2]),
     .head_pop     (head_pop[2])
   );
 
@@ -236,6 +240,7 @@ module cfm_top
     .lookup_rdata (ma_rdata[3]),
     .head_valid   (head_valid[3]),
     .head_data    (head_data[3]),
+    .head_bank    (head_bank[3]),
     .head_pop     (head_pop[3])
   );
 
@@ -261,37 +266,36 @@ module cfm_top
   logic [2:0]                      ind_bank;
   logic [CFG_W-C_ENTRY-1:0]        ind_cfg;
   logic                            ind_grant;
-  logic [BANKS-1:0]                bank_req_valid;
-  logic [BANKS-1:0][1:0]           bank_req_lane;
-  logic [BANKS-1:0][REQ_W-1:0]     bank_req_data;
+  logic [BANKS-1:0][LANES-1:0]     bank_grant;
+  logic [LANES-1:0][REQ_W-1:0]     lane_request;
   logic [BANKS-1:0]                cfg_valid;
   logic [CFG_W-1:0]                cfg_data;
   logic [LANES-1:0]                lo_push;
   logic [LANES-1:0][LO_W-1:0]      lo_data;
-  logic [LANES-1:0]                sel_valid;
-  logic [LANES-1:0][3:0]           sel_source;
+  logic [LANES-1:0]                next_sel_valid;
+  logic [LANES-1:0][3:0]           next_sel_source;
 
   cfm_scheduler u_scheduler (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .tick           (tick),
-    .walk_done      (walk_done),
-    .head_valid     (head_valid),
-    .head_data      (head_data),
-    .head_pop       (head_pop),
-    .ind_valid      (ind_valid),
-    .ind_bank       (ind_bank),
-    .ind_cfg        (ind_cfg),
-    .ind_grant      (ind_grant),
-    .bank_req_valid (bank_req_valid),
-    .bank_req_lane  (bank_req_lane),
-    .bank_req_data  (bank_req_data),
-    .cfg_valid      (cfg_valid),
-    .cfg_data       (cfg_data),
-    .lo_push        (lo_push),
-    .lo_data        (lo_data),
-    .sel_valid      (sel_valid),
-    .sel_source     (sel_source)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .tick            (tick),
+    .walk_done       (walk_done),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .head_bank       (head_bank),
+    .head_pop        (head_pop),
+    .ind_valid       (ind_valid),
+    .ind_bank        (ind_bank),
+    .ind_cfg         (ind_cfg),
+    .ind_grant       (ind_grant),
+    .bank_grant      (bank_grant),
+    .lane_request    (lane_request),
+    .cfg_valid       (cfg_valid),
+    .cfg_data        (cfg_data),
+    .lo_push         (lo_push),
+    .lo_data         (lo_data),
+    .next_sel_valid  (next_sel_valid),
+    .next_sel_source (next_sel_source)
   );
 
   // ---------------------------------------------------------------------------
@@ -304,63 +308,59 @@ module cfm_top
   logic [BANKS-1:0][CFG_W-1:0]     bank_cfg_data;
 
   cfm_request_fanout u_fanout_0 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .in_req_valid   (bank_req_valid[1:0]),
-    .in_req_lane    (bank_req_lane[1:0]),
-    .in_req_data    (bank_req_data[1:0]),
-    .in_cfg_valid   (cfg_valid[1:0]),
-    .in_cfg_data    (cfg_data),
-    .bank_rst_n     (bank_rst_n[1:0]),
-    .bank_req_valid (bank_in_valid[1:0]),
-    .bank_req_data  (bank_in_data[1:0]),
-    .bank_cfg_valid (bank_cfg_valid[1:0]),
-    .bank_cfg_data  (bank_cfg_data[1:0])
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .in_grant        (bank_grant[1:0]),
+    .in_lane_request (lane_request),
+    .in_cfg_valid    (cfg_valid[1:0]),
+    .in_cfg_data     (cfg_data),
+    .bank_rst_n      (bank_rst_n[1:0]),
+    .bank_req_valid  (bank_in_valid[1:0]),
+    .bank_req_data   (bank_in_data[1:0]),
+    .bank_cfg_valid  (bank_cfg_valid[1:0]),
+    .bank_cfg_data   (bank_cfg_data[1:0])
   );
 
   cfm_request_fanout u_fanout_1 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .in_req_valid   (bank_req_valid[3:2]),
-    .in_req_lane    (bank_req_lane[3:2]),
-    .in_req_data    (bank_req_data[3:2]),
-    .in_cfg_valid   (cfg_valid[3:2]),
-    .in_cfg_data    (cfg_data),
-    .bank_rst_n     (bank_rst_n[3:2]),
-    .bank_req_valid (bank_in_valid[3:2]),
-    .bank_req_data  (bank_in_data[3:2]),
-    .bank_cfg_valid (bank_cfg_valid[3:2]),
-    .bank_cfg_data  (bank_cfg_data[3:2])
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .in_grant        (bank_grant[3:2]),
+    .in_lane_request (lane_request),
+    .in_cfg_valid    (cfg_valid[3:2]),
+    .in_cfg_data     (cfg_data),
+    .bank_rst_n      (bank_rst_n[3:2]),
+    .bank_req_valid  (bank_in_valid[3:2]),
+    .bank_req_data   (bank_in_data[3:2]),
+    .bank_cfg_valid  (bank_cfg_valid[3:2]),
+    .bank_cfg_data   (bank_cfg_data[3:2])
   );
 
   cfm_request_fanout u_fanout_2 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .in_req_valid   (bank_req_valid[5:4]),
-    .in_req_lane    (bank_req_lane[5:4]),
-    .in_req_data    (bank_req_data[5:4]),
-    .in_cfg_valid   (cfg_valid[5:4]),
-    .in_cfg_data    (cfg_data),
-    .bank_rst_n     (bank_rst_n[5:4]),
-    .bank_req_valid (bank_in_valid[5:4]),
-    .bank_req_data  (bank_in_data[5:4]),
-    .bank_cfg_valid (bank_cfg_valid[5:4]),
-    .bank_cfg_data  (bank_cfg_data[5:4])
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .in_grant        (bank_grant[5:4]),
+    .in_lane_request (lane_request),
+    .in_cfg_valid    (cfg_valid[5:4]),
+    .in_cfg_data     (cfg_data),
+    .bank_rst_n      (bank_rst_n[5:4]),
+    .bank_req_valid  (bank_in_valid[5:4]),
+    .bank_req_data   (bank_in_data[5:4]),
+    .bank_cfg_valid  (bank_cfg_valid[5:4]),
+    .bank_cfg_data   (bank_cfg_data[5:4])
   );
 
   cfm_request_fanout u_fanout_3 (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .in_req_valid   (bank_req_valid[7:6]),
-    .in_req_lane    (bank_req_lane[7:6]),
-    .in_req_data    (bank_req_data[7:6]),
-    .in_cfg_valid   (cfg_valid[7:6]),
-    .in_cfg_data    (cfg_data),
-    .bank_rst_n     (bank_rst_n[7:6]),
-    .bank_req_valid (bank_in_valid[7:6]),
-    .bank_req_data  (bank_in_data[7:6]),
-    .bank_cfg_valid (bank_cfg_valid[7:6]),
-    .bank_cfg_data  (bank_cfg_data[7:6])
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .in_grant        (bank_grant[7:6]),
+    .in_lane_request (lane_request),
+    .in_cfg_valid    (cfg_valid[7:6]),
+    .in_cfg_data     (cfg_data),
+    .bank_rst_n      (bank_rst_n[7:6]),
+    .bank_req_valid  (bank_in_valid[7:6]),
+    .bank_req_data   (bank_in_data[7:6]),
+    .bank_cfg_valid  (bank_cfg_valid[7:6]),
+    .bank_cfg_data   (bank_cfg_data[7:6])
   );
   // ---------------------------------------------------------------------------
   // Banks
@@ -609,8 +609,8 @@ module cfm_top
     .bank_defect_data  (bank_defect_data),
     .lo_push           (lo_push),
     .lo_data           (lo_data),
-    .sel_valid         (sel_valid),
-    .sel_source        (sel_source),
+    .next_sel_valid    (next_sel_valid),
+    .next_sel_source   (next_sel_source),
     .lane_rsp_valid    (lane_rsp_valid),
     .lane_rsp_data     (lane_rsp_data),
     .ind_rsp_valid     (ind_rsp_valid),

@@ -13,7 +13,7 @@ package cfm_tb_pkg;
   localparam int HANDLES      = 1024;
   localparam int BANK_ENTRIES = 512;
 
-  localparam int LATENCY_UNCONTENDED = 10;
+  localparam int LATENCY_UNCONTENDED = 11;
   localparam int SLOT_TO_PORT        = 5;
   localparam int TICKS               = 128;
   localparam int SWEEP_SLOT          = 64;
