@@ -65,6 +65,25 @@ module cfm_indirect
   end
 
   // ---------------------------------------------------------------------------
+  // Command from the register file
+  // ---------------------------------------------------------------------------
+  // The command's valid and sequence number are registered here before the
+  // start decision, because the register file sits at the north end. The
+  // rest of the command is held by the register file while it is valid.
+  logic                 cmd_valid_q;
+  logic [IND_SEQ_W-1:0] cmd_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      cmd_valid_q <= 1'b0;
+      cmd_seq_q   <= '0;
+    end else begin
+      cmd_valid_q <= cmd_valid;
+      cmd_seq_q   <= cmd_seq;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Command sequencing
   // ---------------------------------------------------------------------------
   typedef enum logic [2:0] {
@@ -103,8 +122,8 @@ module cfm_indirect
 
   assign start = state_q == ST_IDLE
                & walk_done_q
-               & cmd_valid
-               & cmd_seq != rsp_seq_q
+               & cmd_valid_q
+               & cmd_seq_q != rsp_seq_q
                & ~axi_reset;
 
   assign start_ma     = start & cmd_kind == KIND_MA;
@@ -147,7 +166,7 @@ module cfm_indirect
 
   always_ff @(posedge clk) begin
     if (start) begin
-      seq_q   <= cmd_seq;
+      seq_q   <= cmd_seq_q;
       read_q  <= cmd_op == IND_READ;
       lane_q  <= cmd_index[11:10];
       entry_q <= cmd_index[1:0];
