@@ -44,4 +44,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 1    synthesis            38,189       --         --        --        --        --      5,381.5 um2 spine cells          top_synth_1.rst
 2    placement            43,269       -62.1      -10,860   -5.9      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
 3    placement            43,248       -141.5     -27,585   -8.7      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_1.rst
+4    placement            39,898       -34.1      -110.6    -9.2      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_2.rst
+5    placement            40,416       -7.5       -45.6     -6.9      0.10      --      214.8 x 798.1 um die, 75.5%      top_place_2.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
