@@ -38,7 +38,7 @@ DR-6    medium     The descriptor does not say which way the     Direction bit, 
                    frame travels                                 the opcode
 DR-7    medium     A descriptor with no endpoint has no          Lane-only slot and answer entries in the      ``test=review``
                    response path                                 crossbar as a ninth source
-DR-8    medium     The sweeper adds a cycle at 3 of 128 arrival  Budget 11 of 13, all 128 phases tested in     ``test=latency``
+DR-8    medium     The sweeper adds a cycle at 3 of 128 arrival  Budget 12 of 13, all 128 phases tested in     ``test=latency``
                    phases                                        every bank
 DR-9    medium     A reset of one domain alone strands or        Reset state passed between domains, SLVERR,   ``test=resets``, ``test=handover``
                    misdirects an indirect access                 sequence number, minimum aresetn length

@@ -54,4 +54,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
      stopped
 8    clock tree, stopped  --           -561.3     --        --        --        --      --                               top_cts_1.rst
 9    clock tree           56,657       -199.4     -70,385   -3.5      --        --      9,350.8 um2 cells                top_cts_1.rst
+10   placement            39,898       -34.1      -110.6    -9.2      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_2.rst
+11   placement            40,416       -7.5       -45.6     -6.9      0.10      --      214.8 x 798.1 um die, 75.5%      top_place_2.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
