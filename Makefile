@@ -201,3 +201,5 @@ bank-timing: $(BANK_RESULTS)/$(BANK_STAGE).odb
 # ==============================================================================
 -include flow/top.mk
 -include flow/ci.mk
+-include flow/scan.mk
+-include flow/signoff.mk

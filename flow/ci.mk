@@ -2,7 +2,7 @@
 # ci.mk
 # Continuous integration and sign-off targets
 # ==============================================================================
-.PHONY: ci ci-bench ci-early-bank ci-early-top ci-fourstate signoff
+.PHONY: ci ci-bench ci-early-bank ci-early-top ci-fourstate
 
 CI_VIEWS   := build/cfm_bank_early
 CI_TOP     := build/cfm_top_ci
@@ -27,14 +27,6 @@ ci-early-top: $(CI_TOP_RES)/1_2_yosys.v $(CI_VIEWS)/cfm_bank_typical.lib
 
 ci-fourstate:
 	scripts/fourstate.sh
-
-# ------------------------------------------------------------------------------
-# Sign-off of every level
-# ------------------------------------------------------------------------------
-signoff: bank-final bank-views ci-fourstate
-	signoff run signoff/cfm_bank.toml -j 6
-	$(MAKE) top-final
-	signoff run signoff/cfm_top.toml -j 6
 
 # ------------------------------------------------------------------------------
 # Early views of the bank and synthesis of the top for CI

@@ -59,9 +59,9 @@ always free when a request arrives.
 ======================
 
 The final RTL was run through ``signoff run signoff/cfm_top.toml --only
-lock,design,bench,coverage,mutants -j 4``::
+lock,design,bench,coverage,mutants -j 4``. The lock item had no locked
+limits to compare in that checkout and gave N/A::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 1 s
     PASS  bench        16 of 16 items passed, 85 s
     PASS  coverage     3 of 3 items passed, 87 s
