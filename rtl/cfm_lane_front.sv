@@ -358,19 +358,18 @@ module cfm_lane_front
     end
   end
 
-  // head entry
-  //
-  // The head keeps an enable mux and no clock gate. head_fill follows
-  // head_pop, which comes late from the scheduler, and a gate's enable must
-  // settle a setup time ahead of the gate's clock, which the tree brings
-  // earlier than the registers' own. The reset has priority over the
-  // enable, so synthesis does not turn the mux into a gate.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_q <= '0;
-    end else if (head_fill) begin
-      head_q <= head_next;
-    end
+  // head entry, gated
+  logic head_clock;
+
+  cfm_clock_gate u_head_gate (
+    .clk     (clk),
+    .en      (head_fill || !rst_n),
+    .test_en (test_mode),
+    .gclk    (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_q <= head_next;
   end
 
   // ring entries, gated
