@@ -8,8 +8,9 @@ below keeps every fault that was shown with a failing case, its severity, the
 fix that the design carries, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=...``) and are listed in
 ``design.json``. Flow runs are recorded in ``runs/``. DR-15 to DR-17 came
-from a later reading of the plan, and DR-18 and DR-19 from the reference
-model, after design work had begun.
+from a later reading of the plan, DR-18 and DR-19 from the reference
+model after design work had begun, and DR-20 from the top's first global
+route.
 
 1. Findings
 ===========
@@ -30,8 +31,12 @@ DR-3    high       The kit's macro model ORs writes and holds    Own macro model
                    no read data after an idle cycle              read data valid only after a read; read data
                                                                  always captured
 DR-4    high       Memories are undefined after reset, so the    Clear walk of all 36 macros, lanes and        Four-state run (fourstate run 1);
-                   sweeper raises a false defect and an          sweeper wait, interval code 0 disables,       gate simulation from random and
-                   unwritten MA row points at a random endpoint  thresholds reset                              all-ones starts not run yet
+                   sweeper raises a false defect and an          sweeper wait, interval code 0 disables,       ``signoff`` gate simulation from
+                   unwritten MA row points at a random endpoint  thresholds reset                              random and all-ones starts on the
+                                                                                                               bank's netlists (bank run 15) and
+                                                                                                               the top's synthesized netlist (top
+                                                                                                               sign-off 1); top final netlist
+                                                                                                               open
 DR-5    medium     In-order responses leave about 2.1            Tagged responses, a map per lane, in order    ``test=workload``, model self-test
                    descriptors per cycle against 2.0             per lane and endpoint
 DR-6    medium     The descriptor does not say which way the     Direction bit, used with the up/down bit and  ``test=review``
@@ -42,15 +47,20 @@ DR-8    medium     The sweeper adds a cycle at 3 of 128 arrival  Budget 12 of 13
                    phases                                        every bank
 DR-9    medium     A reset of one domain alone strands or        Reset state passed between domains, SLVERR,   ``test=resets``, ``test=handover``
                    misdirects an indirect access                 sequence number, minimum aresetn length
-DR-10   medium     ready stays high for several edges after      Ready outputs forced low by the asynchronous  ``test=resets``, four-state run
-                   rst_n falls                                   reset
-DR-11   medium     A synchronous reset does not pass a closed    Every clock gate's enable includes the        ``test=resets`` (full queues);
-                   clock gate, so a queued request survives      reset; synthesis gates no register whose      netlist runs not yet
-                   reset                                         reset has priority
+DR-10   medium     ready stays high for several edges after      Ready outputs forced low by the asynchronous  ``test=resets`` on RTL and in the
+                   rst_n falls                                   reset                                         gate simulations of DR-4,
+                                                                                                               four-state run
+DR-11   medium     A synchronous reset does not pass a closed    Every clock gate's enable includes the        ``test=resets`` (full queues) on
+                   clock gate, so a queued request survives      reset; synthesis gates no register whose      RTL and in the gate simulations
+                   reset                                         reset has priority                            of DR-4, four-state run
 DR-12   medium     Slot arithmetic fails at the window's edge    Bank maps of 18 cycles, 5-bit slots modulo    ``test=review``
                                                                  32, late head flag
-DR-13   medium     Channels and lane port paths are too narrow   Lane channels 12 um, MA macros clear of the   Top global route per channel and
-                   and too long                                  mouths, lane registers split by channel       top port slack, not run yet
+DR-13   medium     Channels and lane port paths are too narrow   Lane channels 12 um, MA macros clear of the   Top run 7 (global route by
+                   and too long                                  mouths, lane registers split by channel       channel: channels 0 and 2 clear,
+                                                                                                               channel 1 833 tracks over after
+                                                                                                               the tree); lane port slack
+                                                                                                               -101.7 ps placed, -119.0 ps after
+                                                                                                               the tree (top sign-off 1); open
 DR-14   low        Unit and latency tables disagree on stage     One spine stage each way at each row          ``test=latency``
                    counts
 DR-15   high       The asynchronous reset edge reaches           Two plain registers after the synchronizer    ``test=handover`` (each reset at
@@ -59,15 +69,19 @@ DR-15   high       The asynchronous reset edge reaches           Two plain regis
 DR-16   medium     A second loss-of-continuity defect in one     Acknowledge bit per session; the sweeper      ``test=indirect``, model self-test
                    bank is never reported after the first is     resends the event of every unacknowledged
                    handled                                       defect at each visit
-DR-17   medium     Lane wires cannot reach the neighbouring      Strip of 8 um outside the banks on both long  Top floorplan; global route not
-                   channels over the banks, since M7 is the      edges for the lanes' vertical runs, port      run yet
-                   only free layer there                         paths timed over that length
+DR-17   medium     Lane wires cannot reach the neighbouring      Strip of 8 um outside the banks on both long  Top run 7 (global route: both
+                   channels over the banks, since M7 is the      edges for the lanes' vertical runs, port      strips clear); port paths open
+                   only free layer there                         paths timed over that length                  with DR-13
 DR-18   medium     The first classification rule made a down     Receive side is dir XNOR up                   All bench runs, model self-test
                    MEP count a frame from the wire as
                    transmitted
 DR-19   medium     A lane-only descriptor naming a MEP could     Lane-only slot after every slot its lane      Model cycle model, bench order
                    overtake an earlier bank answer of the same   holds at that bank; crossbar answer entries   check
                    endpoint                                      named by the select
+DR-20   high       The spine's middle band cannot be routed:     None yet. Planned: give the band vertical     Top run 7 (global route, 373,669
+                   the MA macros block M1 to M4 over 33 of its   room by widening the spine there or moving    tracks over on the placed top,
+                   48 um, and about 2,125 nets cross it against  the MA macro pairs beside rows 0 and 3, then  76,088 of them listed in the
+                   about 2,150 vertical tracks on M3, M5 and M7  review the changed floorplan                  spine); open
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

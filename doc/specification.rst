@@ -257,10 +257,17 @@ Level          First synthesis     Now                Estimate         Run
 =============  ==================  =================  ===============  ======================
 ``cfm_bank``   9,832 (depth 4)     14,210 placed      24,000           bank runs 1 and 7
                                    (depth 8)
+Spine          38,189              34,462             17,000           top runs 1 and 11
+                                   synthesized
 =============  ==================  =================  ===============  ======================
 
 The bank's count moves by about 1,050 cells for each step of
 ``QUEUE_DEPTH`` (7,704 at depth 2, 14,240 at depth 8, bank run 5).
+
+The spine is twice its estimate. Most of it is the scheduler's slot maps
+and search (8,677 cells), the crossbar (6,927) and the four lane fronts
+with their elastic buffers (about 2,190 each), none of which can shrink
+without a change of function.
 
 4.2 Bank outline
 ----------------
@@ -278,6 +285,14 @@ height is rounded to a multiple of eight rows and the core starts 2.16 um
 inside the die, so that the macros, which stand flush with the core, have
 every M4 pin on the M4 track grid at both ends of the bank (bank run 12).
 The bank's outline is 75.4 x 187.9 um.
+
+Utilization is held to 52% within 0.65 points. One group of eight rows of
+core height (2.16 of 183.6 um) moves it by 0.61 points and one site column
+(0.054 of 71.1 um) by 0.04 points, so the band is the smallest that one
+outline on the row grid can always reach. The present outline gives 51.08%
+(own checks run 1, on bank run 15's placement). One group of rows less
+gives about 51.7%, and that outline (75.4 x 185.8 um) is the one to be set
+at RTL freeze.
 
 Inside the east copy, the two counter macros stand in a column at the east
 (outer) edge with their pins facing west. The two session macros stand at
@@ -337,6 +352,13 @@ Every bank port is registered on both sides of the boundary. Each gets 60% of
 the period (533 ps) for the top's side, so the bank's own side of every port
 path is 356 ps, inputs and outputs alike.
 
+Both sides close their budget from their own mean clock arrival with the
+full uncertainty. A port path that meets both budgets therefore keeps 27 ps
+of setup and 8 ps of hold in flat timing only while a bank's port
+registers and the spine registers that face them have mean clock arrivals
+within 8 ps of each other. That offset is held at every corner, and since
+ports run in both directions it binds either way.
+
 5.3 Paths that bind
 -------------------
 
@@ -351,13 +373,23 @@ grant and the address select to a session macro's address pins
 6. Scan and test
 ================
 
-Every flop except the reset synchronizers' asynchronous stages is a scan
-flop. The flow swaps plain flops for ``SDFH`` scan flops and stitches the
-chains by location. The bank has four chains. The top has nine: chains 0 to
-3 run through the spine's ``clk`` flops and then bank chain ``k`` of
-``u_bank_0``, ``u_bank_2``, ``u_bank_4`` and ``u_bank_6``, chains 4 to 7 do
-the same through the west banks, and chain 8 holds the spine's ``aclk``
-flops. No chain ends on a synchronizer's first stage.
+Every flop is a scan flop except the flops that an asynchronous reset
+clears: the two asynchronous stages of each reset synchronizer and the lane
+``ready`` registers. The top has 16 of them (the core and AXI
+synchronizers, one synchronizer for each lane's ``ready`` and the four
+``ready`` registers), and the bank none. The flow swaps plain flops for
+``SDFH`` scan flops and stitches the chains by location. Each stage inverts,
+because ``SDFH`` has only ``QN``, and a chain of odd length ends on an
+inverter. Every ``scan_out`` is driven by a buffer of its own.
+
+The bank has four chains of about 980 flops. The top has nine. Chain ``k``
+(0 to 3) starts at ``scan_in[k]``, passes through bank chain ``k`` of
+``u_bank_0``, ``u_bank_2``, ``u_bank_4`` and ``u_bank_6`` in turn, then
+climbs the spine's eastern ``clk`` flops to ``scan_out[k]`` on the north
+edge. Chains 4 to 7 do the same through the west banks and the spine's
+western flops. Each of these holds about 5,050 flops. Chain 8 holds the
+376 ``aclk`` flops of the spine, from and back to the north edge (scan flush
+run 1). No chain ends on a synchronizer's first stage.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` opens
 every clock gate and makes both reset synchronizers follow their reset pins,
@@ -445,28 +477,34 @@ The north edge carries, from west to east within the spine, ``scan_in``,
 ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, the
 AXI4-Lite ports, ``irq`` and ``scan_out``, on M5.
 
-8.5 Placement regions
----------------------
+8.5 Placement guides
+--------------------
 
-Placement regions hold the registers whose place the timing plan fixes.
-Global placement keeps other cells out of them, so they cover little more
-than their members need.
+The registers whose place the timing plan fixes are moved into guide boxes
+after a free global placement, and detailed placement legalizes them there.
+The same boxes as placement regions made global placement diverge, because
+its wire length grew tenfold once the regions had converged.
 
 ===============  =======================================  =================================
-Region           Members                                  Area
+Guide            Members                                  Boxes
 ===============  =======================================  =================================
-North            AXI4-Lite slave, indirect engine,        Full spine width at the north end,
-                 defect interrupt, both reset             as deep as the cells' area at 50%
-                 synchronizers                            density
-Row ``r``        ``u_fanout_r`` and the return            8 um strips along both spine edges
-                 registers of banks ``2r`` and ``2r+1``   beside row ``r``, less the mouths
-Mouth ``k``      Lane input and output registers of the   12 x 24 um at each end of channel
-                 pins that use channel ``k``              ``k``, on the lanes' side
+North            AXI4-Lite slave and both reset           Full spine width at the north end,
+                 synchronizers                            as deep as the cells' area at 50%
+                                                          density
+Row ``r``        ``u_fanout_r`` and the registers within  8 um strips along both spine edges
+                 four cells of the outputs of banks       beside row ``r``, 8 um short of each
+                 ``2r`` and ``2r+1``                      channel
+Mouth ``k``      Lane input and output registers of the   12 um deep and 24 um high at each
+                 pins that use channel ``k``              end of channel ``k``
 ===============  =======================================  =================================
 
 The lane fronts, the scheduler and the crossbar's selection logic are
-placed freely, and settle in the middle of the spine around the MA
-macros.
+placed freely, and settle in the middle of the spine around the MA macros.
+The indirect engine and the defect interrupt logic are placed freely too,
+unlike the architecture's plan of the north end. The engine's MA row access
+and the defect events from the rows are not registered for a run of up to
+700 um, so at the north end they missed the period by 165 to 807 ps (top
+run 3's trials).
 
 8.6 Power grid
 --------------

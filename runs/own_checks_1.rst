@@ -193,6 +193,12 @@ banks::
 
     RESULT PASS latency 10 to 11 cycles in 8 banks, spread 0
 
+The committed table was made again from the bench on the RTL of top run 11,
+whose MA entry stage adds a cycle: every bank answers in 11 cycles, and in
+12 at phases 62, 64 and 66, with no difference between banks::
+
+    bank-latency                 PASS  latency 11 to 12 cycles in 8 banks, spread 0
+
 8. Preview after the top's clock tree
 =====================================
 

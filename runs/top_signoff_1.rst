@@ -41,11 +41,12 @@ The one failing item is listed in ``signoff/pending``
 (``cfm_top:gatesim:final/build``). The logic, timing, layout, decks and
 project groups need the final database and were not run.
 
-The configuration now takes the bumps as power's sources: it includes
-``build/cfm_top/cfm_top_bumps.toml``, which the floorplan stage writes from
-the grid's M9 straps (384 points a rail), and ``make top-signoff`` runs the
-full sign-off once the GDS exists. ``signoff validate`` reads the
-configuration without error. The drop analysis itself has not run.
+The configuration now takes the bumps as power's sources. The floorplan
+stage writes their list from the grid's M9 straps (384 points a rail) into
+the build folder, ``make top-bumps`` copies it to ``signoff/cfm_top_bumps.toml``,
+which the configuration includes, and a ``[[rebuilt]]`` entry holds the two
+equal. ``signoff validate`` reads the configuration without error. The drop
+analysis itself has not run.
 
 2. Placed-database check
 ========================
