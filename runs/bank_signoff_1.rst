@@ -124,7 +124,29 @@ would get the same treatment (``cfg_arrival_due``). The compare then sits
 on the input port path, which had more than 200 ps of slack, and the path
 to the macros starts at a register. No cycle of latency changes.
 
-6. Not checked
+6. Run 16: the same database under the current spine
+======================================================
+
+The spine's RTL changed after run 15 (top runs 10 and 11), and the bench,
+gate simulation and mutants of the bank run inside the top. Run 15's
+database was therefore signed off again, unchanged, and its figures
+recorded (``signoff run signoff/cfm_bank.toml -j 6 --record``)::
+
+    PASS  gatesim      24 of 24 items passed, 426 s
+    PASS  drc          3 of 3 items passed, 441 s
+    PASS  mutants      2 of 2 items passed, 495 s
+    figures: bench_desc_per_kcycle=3057 bench_hot_bank_desc_per_kcycle=492 bench_latency_uncontended_max=12 bench_latency_bank_spread=0 ... setup_slack_ns=0.03585 hold_slack_ns=0.007311 ...
+    SIGNOFF PASS cfm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Only the bench figures moved, with the latency now 12. The mutant check
+passed its bars but left seven mutants of the bank alive (four of the
+``all`` draw and three of ``control``): bit 8 of the defect data register,
+the threshold load select of entry 1, the port-free term of the issue
+logic twice, the reset term of one queue entry's clock gate enable, the
+response valid, and the late compare of a configuration access. Each needs
+a better test or a shown reason why no input reaches it.
+
+7. Not checked
 ==============
 
 The deck ran on 36 of the die's 152 windows, and 12,718 markers of the 13
