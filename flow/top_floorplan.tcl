@@ -9,14 +9,33 @@ set block [ord::get_db_block]
 # ==============================================================================
 # Banks
 # ==============================================================================
-# place_macro puts the mirrored west copies on the routing tracks too.
+# place_macro puts the mirrored west copies on the routing tracks too. It
+# rounds each row onto the tracks on its own, which widened channel 2 to
+# 12.144 um, so a bank whose channel above comes out too wide is moved up
+# by small steps until the rounding keeps the channel within its width.
 for { set bank 0 } { $bank < 8 } { incr bank } {
   set name u_bank_$bank
-  if { [$block findInst $name] == "NULL" } {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
     utl::error FLW 971 "The design has no bank instance $name."
   }
   lassign [fp::bank_slot $bank] x y orient
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
+
+  set row [expr { $bank / 2 }]
+  if { $row == 0 } continue
+  set north_y0 [ord::dbu_to_microns [[[$block findInst u_bank_[expr { $bank - 2 }]] getBBox] yMin]]
+  set steps 0
+  while { $north_y0 - [ord::dbu_to_microns [[$inst getBBox] yMax]] > $fp::channel_width + 1e-4 } {
+    if { [incr steps] > 50 } {
+      utl::error FLW 975 "Channel above $name stays wider than $fp::channel_width um."
+    }
+    set y [expr { $y + 0.006 }]
+    $inst setPlacementStatus NONE
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  }
+  set channel [expr { $north_y0 - [ord::dbu_to_microns [[$inst getBBox] yMax]] }]
+  puts [format "Floorplan: %s at y %.3f um, channel above %.3f um" $name [ord::dbu_to_microns [[$inst getBBox] yMin]] $channel]
 }
 
 # ==============================================================================

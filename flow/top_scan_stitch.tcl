@@ -95,8 +95,8 @@ proc stitch { net order port_name } {
     }
   }
 
+  set last [lindex $order end 0]
   if { [llength $order] % 2 == 1 } {
-    set last [lindex $order end 0]
     set inverter [odb::dbInst_create $block \
       [[ord::get_db] findMaster INVx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${port_name}_inverter"]
     [$inverter findITerm A] connect $net
@@ -106,10 +106,26 @@ proc stitch { net order port_name } {
     $inverter setPlacementStatus PLACED
   }
 
+  # Every port has a buffer of its own, and the chain end gets one here.
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${port_name}_buffer"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "${port_name}_buffered"]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
   set bterm [port $port_name]
   set old_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
+
+  # The port's old net stays in the chain when a bank's chain feeds the
+  # spine's flops through it. It must lose the port's name, which
+  # write_verilog would otherwise give to both nets.
+  if { $old_net != "NULL" && [$old_net getName] eq $port_name } {
+    $old_net rename "${port_name}_bank"
+  }
   if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
     set loads 0
     foreach iterm [$old_net getITerms] {

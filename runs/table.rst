@@ -40,7 +40,8 @@ is on the bank's Liberty model and the MA macros' typical view, and is an
 estimate: before the tree up to run 3, and on placement parasitics with
 the built tree from run 4. For runs that were stopped during the tree's
 repair, WNS is before repair. The overflow is the global placer's up to
-run 3, and the global router's total after its first routing in run 7.
+run 3 and in runs 10 and 11, and the global router's total after its
+first routing in runs 7 and 14.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
@@ -57,4 +58,7 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 9    clock tree           56,657       -199.4     -70,385   -3.5      --        --      9,350.8 um2 cells                top_cts_1.rst
 10   placement            39,898       -34.1      -110.6    -9.2      0.10      --      214.8 x 798.1 um die, 75.4%      top_place_2.rst
 11   placement            40,416       -7.5       -45.6     -6.9      0.10      --      214.8 x 798.1 um die, 75.5%      top_place_2.rst
+12   clock tree, stopped  --           -1,099.9   --        --        --        --      --                               top_place_3.rst
+13   placement            40,963       -79.4      -10,532   -6.4      --        --      214.8 x 798.1 um die             top_place_3.rst
+14   placement            40,425       -26.6      -163.5    -8.9      418,946   --      214.8 x 798.1 um die             top_place_3.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
