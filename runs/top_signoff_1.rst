@@ -159,3 +159,26 @@ resistance (``flow/top_final.tcl``), and every sign-off check that needs
 the final database. The ``shift`` mode was timed only by the early run's
 constraint checks. No picture of the routed top exists
 (``runs/cfm_top_routed.png`` was not made).
+
+6. Full run on the current RTL
+==============================
+
+After the spine's timing changes and top run 14, ``signoff run
+signoff/cfm_top.toml -j 4`` was run in full, with no final database::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  bench        16 of 16 items passed, 115 s
+    PASS  coverage     3 of 3 items passed, 117 s
+    OPEN  gatesim      12 of 13 items passed, 143 s
+    PASS  mutants      2 of 2 items passed, 402 s
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for cfm_top: run once with --record, and commit it
+    SIGNOFF FAIL cfm_top (not signed off): 8 passed; failed: equiv, rtl, structure, crossings, placement, ...
+
+Every check that reads the final database stopped on its absence, and each
+is a row of ``signoff/pending`` with that reason. The gate simulation of
+the synthesized top passed from its random and all-ones starts, and the
+committed bump list equals the one that run 14's floorplan wrote.
