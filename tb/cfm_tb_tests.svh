@@ -645,6 +645,18 @@
     ma_entry_t entry;
     session_t  session;
 
+    // Every code rewritten with its own value in ascending order and read
+    // below. A write that also loads a second code shows only if the two
+    // values differ, so the values of one bank are checked first.
+    for (int b = 0; b < BANKS; b++)
+      for (int c = 0; c < 8; c++)
+        for (int other = 0; other < c; other++)
+          if (thresholds[b][c] == thresholds[b][other])
+            fail($sformatf("bank %0d codes %0d and %0d hold the same threshold", b, other, c));
+    for (int b = 0; b < BANKS; b++)
+      for (int c = 0; c < 8; c++)
+        indirect_write(KIND_THRESHOLD, (b << 3) | c, {100'd0, thresholds[b][c]});
+
     // Thresholds of every bank, then a rewrite away from the defect bank
     for (int b = 0; b < BANKS; b++)
       for (int c = 0; c < 8; c++)
@@ -783,6 +795,40 @@
       indirect_read(KIND_SESSION, visit_mep[j]);
   endtask
 
+  // An endpoint of macro pair 1 in bank 0 has a MEP index from 100h to 1FFh,
+  // which sets bit 8 of the event's entry. Its timer is written one below the
+  // threshold for the visit to raise loss of continuity.
+  task automatic upper_pair_defect();
+    int       entry;
+    int       mep;
+    longint   visit;
+    session_t session;
+
+    entry = entry_visited_after(cycle + 600);
+    if (entry < BANK_ENTRIES / 2 + 16)
+      entry = BANK_ENTRIES / 2 + 16;
+    if (entry >= BANK_ENTRIES) begin
+      fail($sformatf("no pair 1 entry of bank 0 is visited before the sweep ends, cycle %0d", cycle));
+      return;
+    end
+    mep   = mep_of(0, entry);
+    visit = visit_of(mep);
+    $display("indirect: MEP %03h of pair 1 visited near cycle %0d", mep, visit);
+
+    if (irq_pending_model[0])
+      clear_pending(0);
+    session       = session_of(mep, 4);
+    session.timer = thresholds[0][4] - 28'd1;
+    indirect_write(KIND_SESSION, mep, {64'd0, session});
+    wait_window(visit + 100);
+    check_irq("after the pair 1 visit");
+    defect_first(0, mep, 3'b001, "after the pair 1 visit");
+    indirect_ack(mep);
+    clear_pending(0);
+    wait_cycles(16);
+    check_irq("after the pair 1 defect was cleared");
+  endtask
+
   task automatic test_indirect();
     int          bank;
     int          k;
@@ -878,6 +924,7 @@
         clear_pending(i);
     thresholds_at_visits();
     check_irq("after the threshold writes");
+    upper_pair_defect();
 
     // The second endpoint reports at its next visit
     wait_window(first_visit_window + SWEEP_LENGTH + TICKS + 100);
@@ -949,6 +996,39 @@
       fail("irq fell when rst_n cleared the clk domain");
     first_command_after_walk(routes[0].mep);
     drain(what);
+  endtask
+
+  // One lane alone on bank 0 is held back by the bank's port, and rst_n lands
+  // while its queue there holds as many requests as the scheduler allows. The
+  // endpoint must read as cleared after the walk, and no request from before
+  // the reset may answer or update it later.
+  task automatic core_reset_with_bank_queue(int lane, int windows);
+    int     mep;
+    longint taken;
+
+    mep = mep_of(0, 32 * lane + 4);
+    ma_write(lane, 4, mep_entry(mep, 3, 1'b1));
+    fork
+      keep_fed(1 << lane, 4, 1, windows + RST_MIN_CLK + 40, 1'b1);
+      begin
+        wait_cycles(windows - 64);
+        taken = accepted_lane[lane];
+        wait_cycles(64);
+        taken = accepted_lane[lane] - taken;
+        core_reset(RST_MIN_CLK);
+      end
+    join
+    $display("resets: rst_n with lane %0d on bank 0, %0d descriptors taken in the last 64 cycles", lane, taken);
+    if (taken > 40)
+      fail($sformatf("lane %0d took %0d descriptors in 64 cycles, so bank 0 did not hold it back", lane, taken));
+
+    first_command_after_walk(mep);
+    readback(mep);
+    ma_write(lane, 4, mep_entry(mep, 3, 1'b1));
+    for (int i = 0; i < 8; i++)
+      push(lane, make_descriptor(lane, 4, bank_kind()));
+    drain("requests after rst_n on bank 0");
+    readback(mep);
   endtask
 
   // Read and write requests stay valid across aresetn and are taken once it ends
@@ -1044,6 +1124,8 @@
     core_reset_during_traffic(RST_MIN_CLK, "rst_n alone with full queues");
     keep_fed(4'hF, 0, 12, 60, 1'b0);
     drain("invalid entries after rst_n");
+    for (int l = 0; l < LANES; l++)
+      core_reset_with_bank_queue(l, 150 + 3 * l);
     set_up_resets();
     keep_fed(4'hF, 0, 12, 300, 1'b1);
     drain("after rst_n");
