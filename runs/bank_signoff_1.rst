@@ -144,7 +144,8 @@ passed its bars but left seven mutants of the bank alive (four of the
 the threshold load select of entry 1, the port-free term of the issue
 logic twice, the reset term of one queue entry's clock gate enable, the
 response valid, and the late compare of a configuration access. Each needs
-a better test or a shown reason why no input reaches it.
+a better test or a shown reason why no input reaches it. Bench mutants run
+2 gives both: two are now caught, and five are argued unreachable.
 
 7. Not checked
 ==============
