@@ -14,6 +14,10 @@ chtype -set cfm_clock_gate t:cfm_clock_gate*
 read_verilog -overwrite $::env(CFM_CLOCK_GATE_MAP)
 hierarchy -check -top $::env(DESIGN_NAME)
 
+# Registers named *_copy_q are copies that each drive one part of a wide
+# select. Merging equal registers would undo them, so their flops are kept.
+setattr -set keep 1 w:*_copy_q* %ci1 t:$*dff* %i
+
 # ==============================================================================
 # Coarse synthesis, hierarchy kept
 # ==============================================================================

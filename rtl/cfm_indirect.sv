@@ -224,7 +224,26 @@ module cfm_indirect
   logic         data_enable;
   logic         data_clk;
 
-  assign lane_row   = ma_rdata[lane_q];
+  // The lane's row is picked by a one-hot copy of the lane for each word, so
+  // no select net reaches more than one word of the four macros. Synthesis
+  // keeps registers named *_copy_q apart.
+  logic [3:0][LANES-1:0] lane_copy_q;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      lane_copy_q <= {4{LANES'(1) << cmd_index[11:10]}};
+    end
+  end
+
+  always_comb begin
+    lane_row = '0;
+    for (int word = 0; word < 4; word++) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_row[32*word +: 32] = lane_row[32*word +: 32] | (ma_rdata[l][32*word +: 32] & {32{lane_copy_q[word][l]}});
+      end
+    end
+  end
+
   assign read_entry = lane_row[32*entry_q +: 32];
 
   always_comb begin

@@ -27,7 +27,7 @@ module cfm_lane_front
   input  logic              head_pop
 );
 
-  localparam int FIFO_DEPTH = ELASTIC_DEPTH - 1;
+  localparam int FIFO_DEPTH = ELASTIC_DEPTH - 2;
   localparam int COUNT_W    = $clog2(ELASTIC_DEPTH + 1);
   localparam int FLIGHT_W   = $clog2(ELASTIC_DEPTH + 5);
   localparam int FLAGS_W    = RSP_W - R_FLAGS;
@@ -293,41 +293,50 @@ module cfm_lane_front
   // ---------------------------------------------------------------------------
   // Elastic buffer
   // ---------------------------------------------------------------------------
-  // The head register is the first of the ELASTIC_DEPTH entries and the rest
-  // form a ring behind it. A classified request lands straight in the head
-  // when the ring is empty and the head is free, so the head register is the
-  // E3 register of an uncontended descriptor and the scheduler starts from a
-  // register. Each entry also carries the bank decoded to one-hot.
-  logic                                 head_valid_q;
-  logic [ENTRY_W-1:0]                   head_q;
-  logic [FIFO_DEPTH-1:0][ENTRY_W-1:0]   fifo_data;
-  logic [FIFO_DEPTH-1:0]                fifo_write_ring;
-  logic [FIFO_DEPTH-1:0]                fifo_read_ring;
-  logic [COUNT_W-1:0]                   fifo_count;
+  // The ELASTIC_DEPTH entries are two head registers and a ring behind them.
+  // The scheduler reads the current head while the other head holds the next
+  // entry, so a pop only turns the current pointer, and the wide heads load
+  // from registered state alone. A classified request lands straight in a
+  // free head when the ring is empty, so the head is the E3 register of an
+  // uncontended descriptor. Each entry also carries the bank decoded to
+  // one-hot.
+  //
+  // The pointer has copies, one for the fields that the scheduler's grant
+  // reads and one for each group of 32 entry bits, so that no copy drives
+  // more than one group of output muxes. Synthesis keeps registers named
+  // *_copy_q apart.
+  localparam int COPIES = (ENTRY_W + 31) / 32;
+
+  logic [1:0]                         slot_valid_q;
+  logic [1:0][ENTRY_W-1:0]            slot_q;
+  logic                               current_q;
+  logic                               control_copy_q;
+  logic [COPIES-1:0]                  data_copy_q;
+  logic [FIFO_DEPTH-1:0][ENTRY_W-1:0] fifo_data;
+  logic [FIFO_DEPTH-1:0]              fifo_write_ring;
+  logic [FIFO_DEPTH-1:0]              fifo_read_ring;
+  logic [COUNT_W-1:0]                 fifo_count;
 
   logic               fifo_empty;
-  logic               head_free;
-  logic               head_fill;
+  logic               slot_free;
+  logic               target;
+  logic               fill;
+  logic [1:0]         slot_fill;
+  logic               pop;
   logic               fifo_take;
   logic               fifo_put;
   logic [ENTRY_W-1:0] fifo_head;
   logic [ENTRY_W-1:0] head_next;
+  logic [ENTRY_W-1:0] head_entry;
 
-  // head_pop comes late from the scheduler, so every update is prepared for
-  // a free head and for a held head, and head_free picks one.
-  logic               put_if_free;
-  logic [COUNT_W-1:0] count_if_free;
-  logic [COUNT_W-1:0] count_if_held;
-
-  assign fifo_empty    = fifo_count == '0;
-  assign put_if_free   = e2_valid && !fifo_empty;
-  assign count_if_free = fifo_empty ? fifo_count : fifo_count + COUNT_W'(e2_valid) - COUNT_W'(1);
-  assign count_if_held = fifo_count + COUNT_W'(e2_valid);
-
-  assign head_free = !head_valid_q || head_pop;
-  assign head_fill = head_free && (e2_valid || !fifo_empty);
-  assign fifo_take = head_free && !fifo_empty;
-  assign fifo_put  = head_free ? put_if_free : e2_valid;
+  assign fifo_empty = fifo_count == '0;
+  assign slot_free  = !(slot_valid_q[0] && slot_valid_q[1]);
+  assign target     = slot_valid_q[current_q] ? !current_q : current_q;
+  assign fill       = slot_free && (e2_valid || !fifo_empty);
+  assign slot_fill  = {fill && target, fill && !target};
+  assign pop        = head_pop && slot_valid_q[current_q];
+  assign fifo_take  = fill && !fifo_empty;
+  assign fifo_put   = e2_valid && (!slot_free || !fifo_empty);
 
   always_comb begin
     fifo_head = '0;
@@ -340,15 +349,25 @@ module cfm_lane_front
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_valid_q    <= 1'b0;
+      slot_valid_q    <= '0;
+      current_q       <= 1'b0;
+      control_copy_q  <= 1'b0;
+      data_copy_q     <= '0;
       fifo_count      <= '0;
       fifo_write_ring <= FIFO_DEPTH'(1);
       fifo_read_ring  <= FIFO_DEPTH'(1);
     end else begin
-      if (head_free) begin
-        head_valid_q <= e2_valid || !fifo_empty;
+      for (int j = 0; j < 2; j++) begin
+        if (slot_fill[j]) begin
+          slot_valid_q[j] <= 1'b1;
+        end else if (pop && current_q == 1'(j)) begin
+          slot_valid_q[j] <= 1'b0;
+        end
       end
-      fifo_count <= head_free ? count_if_free : count_if_held;
+      current_q      <= current_q ^ pop;
+      control_copy_q <= control_copy_q ^ pop;
+      data_copy_q    <= data_copy_q ^ {COPIES{pop}};
+      fifo_count     <= fifo_count + COUNT_W'(fifo_put) - COUNT_W'(fifo_take);
       if (fifo_put) begin
         fifo_write_ring <= {fifo_write_ring[FIFO_DEPTH-2:0], fifo_write_ring[FIFO_DEPTH-1]};
       end
@@ -358,18 +377,20 @@ module cfm_lane_front
     end
   end
 
-  // head entry, gated
-  logic head_clock;
+  // head entries, gated
+  for (genvar j = 0; j < 2; j++) begin : g_slot
+    logic slot_clock;
 
-  cfm_clock_gate u_head_gate (
-    .clk     (clk),
-    .en      (head_fill || !rst_n),
-    .test_en (test_mode),
-    .gclk    (head_clock)
-  );
+    cfm_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_fill[j] || !rst_n),
+      .test_en (test_mode),
+      .gclk    (slot_clock)
+    );
 
-  always_ff @(posedge head_clock) begin
-    head_q <= head_next;
+    always_ff @(posedge slot_clock) begin
+      slot_q[j] <= head_next;
+    end
   end
 
   // ring entries, gated
@@ -396,9 +417,19 @@ module cfm_lane_front
     assign fifo_data[i] = entry_q;
   end
 
-  assign head_valid = head_valid_q;
-  assign head_data  = head_q[HEAD_W-1:0];
-  assign head_bank  = head_q[HEAD_W +: BANKS];
+  // current head
+  always_comb begin
+    for (int k = 0; k < ENTRY_W; k++) begin
+      head_entry[k] = data_copy_q[k / 32] ? slot_q[1][k] : slot_q[0][k];
+    end
+    head_entry[H_LANE_ONLY]           = control_copy_q ? slot_q[1][H_LANE_ONLY] : slot_q[0][H_LANE_ONLY];
+    head_entry[H_FLAGS + F_NO_MEP]    = control_copy_q ? slot_q[1][H_FLAGS + F_NO_MEP] : slot_q[0][H_FLAGS + F_NO_MEP];
+    head_entry[HEAD_W +: BANKS]       = control_copy_q ? slot_q[1][HEAD_W +: BANKS] : slot_q[0][HEAD_W +: BANKS];
+  end
+
+  assign head_valid = control_copy_q ? slot_valid_q[1] : slot_valid_q[0];
+  assign head_data  = head_entry[HEAD_W-1:0];
+  assign head_bank  = head_entry[HEAD_W +: BANKS];
 
   // ---------------------------------------------------------------------------
   // Ready and MA drain
@@ -414,7 +445,7 @@ module cfm_lane_front
   logic                ready_q;
   logic                drained_q;
 
-  assign in_flight = FLIGHT_W'(head_valid_q) + FLIGHT_W'(fifo_count) + FLIGHT_W'(e0_valid) + FLIGHT_W'(e1_valid) + FLIGHT_W'(e2_valid);
+  assign in_flight = FLIGHT_W'(slot_valid_q[0]) + FLIGHT_W'(slot_valid_q[1]) + FLIGHT_W'(fifo_count) + FLIGHT_W'(e0_valid) + FLIGHT_W'(e1_valid) + FLIGHT_W'(e2_valid);
   assign room_after_accept   = in_flight + FLIGHT_W'(2) <= FLIGHT_W'(ELASTIC_DEPTH);
   assign room_without_accept = in_flight + FLIGHT_W'(1) <= FLIGHT_W'(ELASTIC_DEPTH);
   assign ready_next = rst_n && walk_done && !ma_hold && (accept ? room_after_accept : room_without_accept);

@@ -120,7 +120,8 @@ module cfm_response_crossbar
   //
   // The scheduler sends each select one cycle ahead. It is decoded here into
   // a one-hot register for every group of 32 output bits, so no select net
-  // reaches more than one group.
+  // reaches more than one group. Synthesis keeps registers named *_copy_q
+  // apart.
   //
   // The output registers hold the response inverted. The flops have an
   // inverting output only, so the port is then driven by that output with no
@@ -134,7 +135,7 @@ module cfm_response_crossbar
     logic [LANE_ONLY_DEPTH-1:0][RSP_W-1:0] lo_response;
     logic [SOURCES-1:0]                    source_hot;
     logic                                  sel_valid_q;
-    logic [GROUPS-1:0][SOURCES-1:0]        sel_hot_q;
+    logic [GROUPS-1:0][SOURCES-1:0]        sel_copy_q;
     logic [RSP_W-1:0]                      lane_next;
 
     always_ff @(posedge clk) begin
@@ -178,15 +179,15 @@ module cfm_response_crossbar
       logic [GROUP_W-1:0]              group_next;
 
       always_ff @(posedge clk) begin
-        sel_hot_q[g] <= source_hot;
+        sel_copy_q[g] <= source_hot;
       end
 
       for (genvar b = 0; b < BANKS; b++) begin : g_bank
-        assign term[b] = bank_response[b][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_hot_q[g][b]}};
+        assign term[b] = bank_response[b][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_copy_q[g][b]}};
       end
 
       for (genvar k = 0; k < LANE_ONLY_DEPTH; k++) begin : g_lane_only
-        assign term[BANKS + k] = lo_response[k][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_hot_q[g][BANKS + k]}};
+        assign term[BANKS + k] = lo_response[k][g * GROUP_W +: GROUP_W] & {GROUP_W{sel_copy_q[g][BANKS + k]}};
       end
 
       always_comb begin
