@@ -275,24 +275,36 @@ without a change of function.
 The bank is sized at 52% utilization, measured as standard cells, taps and
 macros over the core on the placed database before clock tree synthesis.
 The four macros take 4,213 um2 (two of 16.72 x 84 um and two of
-16.72 x 42 um). At depth 8 the placed standard cells take 2,390 um2, so the
-core needs about 12,640 um2 before taps. The counter column stands two
-84 um macros on top of each other, so the core is at least 168 um high plus
-its halos. The outline script sizes the core from the synthesized area with
-an allowance for scan flops, taps and repair (5%), at an aspect of 2.57, and
-gives a core of about 71.1 x 183.6 um (51.2% placed, bank run 7). The core
-height is rounded to a multiple of eight rows and the core starts 2.16 um
-inside the die, so that the macros, which stand flush with the core, have
-every M4 pin on the M4 track grid at both ends of the bank (bank run 12).
-The bank's outline is 75.4 x 187.9 um.
+16.72 x 42 um). The counter column stands two 84 um macros on top of each
+other, so the core is at least 168 um high plus its halos. The outline
+script sizes the core at an aspect of 2.57 from the synthesized cell area,
+the area that the scan flops add, an estimate of the taps and an allowance
+for placement repair. The allowance is 1.2% of the synthesized cell area,
+which is what repair added on the placement of bank run 15. The core
+height is rounded to the nearest multiple of eight rows, and the core
+starts 2.16 um inside the die, so that the macros, which stand flush with
+the core, have every M4 pin on the M4 track grid at both ends of the bank
+(bank run 12).
+
+The outline as built is given below (bank run 17).
+
+==============================  ======================
+Figure                          Value
+==============================  ======================
+Die                             74.952 x 185.76 um
+Core                            70.632 x 181.44 um
+Core area                       12,815 um2
+Placed standard cells and taps  2,446 um2
+Utilization, placed             51.96%
+==============================  ======================
 
 Utilization is held to 52% within 0.65 points. One group of eight rows of
-core height (2.16 of 183.6 um) moves it by 0.61 points and one site column
-(0.054 of 71.1 um) by 0.04 points, so the band is the smallest that one
-outline on the row grid can always reach. The present outline gives 51.08%
-(own checks run 1, on bank run 15's placement). One group of rows less
-gives about 51.7%, and that outline (75.4 x 185.8 um) is the one to be set
-at RTL freeze.
+core height (2.16 of about 182 um) moves it by about 0.6 points and one
+site column (0.054 of about 71 um) by 0.04 points, so the band is the
+smallest that one outline on the row grid can always reach. Rounding the
+height up rather than to the nearest group can therefore spend nearly the
+whole band. With an allowance of 5% the bank was one group of rows taller
+(75.384 x 187.92 um) and placed at 51.08% (own checks run 1).
 
 Inside the east copy, the two counter macros stand in a column at the east
 (outer) edge with their pins facing west. The two session macros stand at

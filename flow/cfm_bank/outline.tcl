@@ -71,17 +71,21 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
   set taps [expr { $rows * (2 + int($core_width / 50.0)) }]
 }
 
-# Whole sites across, and rows up in groups of eight (2.16 um). An even
+# Whole sites across, and rows in groups of eight (2.16 um). An even
 # number of rows ends the followpins on the same rail at both edges. Eight
 # put the north macros, flush with the top edge, at the same phase of the
 # 48 nm M4 track pitch as the south ones. At the other phase the router
 # found no track through their pins (DRT-0419) and left a read data pin
 # open.
-set sites       [expr { int(ceil($core_width / $site_width)) }]
-set row_groups  [expr { int(ceil($core_height / (8 * $row_height))) }]
-set core_width  [expr { $sites * $site_width }]
-set core_height [expr { 8 * $row_groups * $row_height }]
-set margin      $::env(CFM_CORE_MARGIN)
+# The height goes to the nearest group, never below the counter column.
+# One group moves utilization by 0.61 points, so rounding up could spend
+# nearly the whole band.
+set group_height [expr { 8 * $row_height }]
+set sites        [expr { int(ceil($core_width / $site_width)) }]
+set row_groups   [expr { max(round($core_height / $group_height), int(ceil($column_height / $group_height))) }]
+set core_width   [expr { $sites * $site_width }]
+set core_height  [expr { $row_groups * $group_height }]
+set margin       $::env(CFM_CORE_MARGIN)
 
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
