@@ -1,6 +1,6 @@
-==================================================
-Bank run 17: outline one group of rows shorter
-==================================================
+==========================================================
+Bank runs 17 and 18: shorter outline, interleaved requests
+==========================================================
 
 Own checks run 1 found the placed bank of run 15 at 51.08%, under the band
 of 52% +/- 0.65. The outline script had allowed 5% of the netlist's cell
@@ -120,3 +120,53 @@ bench mutants run 2 argues unreachable from the top's ports. The top has
 not been built on this abstract. Its die follows the bank's and gets
 8.64 um shorter and 0.86 um narrower, so its committed bump list and the
 figures of top runs up to 14 belong to the old outline.
+
+4. Run 18: request pins interleaved
+===================================
+
+The top drives the four request ports of a bank from one register a bit,
+so each such net has four pins on the bank. With the pins grouped by lane,
+the four pins of a bit stood about 33 um apart along the bank's edge. At
+the top their Steiner trunks ran in the one column of routing cells that
+holds the pins, and that column overflowed by about 70 tracks a cell in
+every row (top run 15). The pin script now places the request pins bit by
+bit, lanes 0 to 3 side by side, with the valid bits first. The outline is
+run 17's. The script printed::
+
+    Pins: 615 signal pins from y 46.31999999999999 to 139.44 um, slot pitch 0.144 um
+
+Synthesis ran again because its script changed, with the same netlist of
+13,994 cells. The router ended clean after six passes::
+
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+
+``signoff run signoff/cfm_bank.toml -j 6`` passed with the current spine in
+the bench, and was repeated with ``--record``::
+
+    slack setup/func/SS  0.018894 ns (at least 0), cfg_data_q[0]$_DFF_P_/QN to u_cnt_sram_0/u_macro/ce_in
+    slack hold/func/FF   0.006335 ns (at least 0), u_queue_2/g_entry[0].due_q$_DFF_P_/QN to u_queue_2/g_entry[0].entry_q[3]$_DFF_P_/SI
+    ir drop/VDD          0.56129 % (at most 1), 3.93 mV at clkleaf_macro_1 (21.654, 183.33)
+    SIGNOFF PASS cfm_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The two runs are compared below, from sign-off.
+
+=============================  ===================  ===================
+Figure                         Run 17               Run 18
+=============================  ===================  ===================
+Request pins                   grouped by lane      interleaved by bit
+Setup slack, SS                +27.6 ps             +18.9 ps
+Hold slack, FF                 +7.0 ps              +6.3 ps
+Cell area, final               2,686 um2            2,705 um2
+Static drop                    0.60%                0.56%
+Port register skew, SS         27.7 ps              19.1 ps
+Power                          23.09 mW             23.31 mW
+Verdict                        SIGNOFF PASS         SIGNOFF PASS
+=============================  ===================  ===================
+
+Setup lost 8.7 ps, since each lane's input registers now take their bits
+from the whole pin band. The worst path is the one that run 17 had in
+``shift`` mode, from the indirect access register to the counter macro's
+enable.
+

@@ -3,15 +3,15 @@ cfm_bank,bench_desc_per_kcycle,3057
 cfm_bank,bench_hot_bank_desc_per_kcycle,492
 cfm_bank,bench_latency_bank_spread,0
 cfm_bank,bench_latency_uncontended_max,12
-cfm_bank,cell_area_um2,2685.93
+cfm_bank,cell_area_um2,2704.53
 cfm_bank,core_area_um2,12815.5
 cfm_bank,die_area_um2,13923.1
 cfm_bank,excepted_endpoints,0
 cfm_bank,exceptions,4
-cfm_bank,hold_slack_ns,0.007014
+cfm_bank,hold_slack_ns,0.006335
 cfm_bank,period_ns,0.889
-cfm_bank,power_mw,23.0902
-cfm_bank,setup_slack_ns,0.027582
+cfm_bank,power_mw,23.3055
+cfm_bank,setup_slack_ns,0.018894
 cfm_bank,synth_cells,13994
-cfm_bank,timed_endpoints,17272
-cfm_bank,wire_length_um,140274
+cfm_bank,timed_endpoints,17388
+cfm_bank,wire_length_um,140664

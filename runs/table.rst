@@ -31,6 +31,8 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 16   sign-off             17,535       +35.9      0.0       +7.3      --        0       2,696 um2 cells, SIGNOFF PASS    bank_signoff_1.rst
 17   GDS, sign-off        17,435       +27.6      0.0       +7.0      0         0       12,815 um2 core, 51.96% placed   bank_place_3.rst
                                                                                          SIGNOFF PASS
+18   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       interleaved request pins,        bank_place_3.rst
+                                                                                         SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The

@@ -47,11 +47,23 @@ set band_bottom [expr { [ord::dbu_to_microns [[find_macro_box u_ses_sram_1/*] yM
 # ==============================================================================
 # Interfaces, north to south
 # ==============================================================================
+# The top drives the four lanes' request data from one register for each
+# bit, so the four pins of a bit stand side by side. In blocks of a lane
+# each such net ran 36 um along the bank's edge, and at the top the column
+# of routing cells that holds the pins overflowed by about 70 tracks a cell.
+set requests {}
+foreach bit [concat valid [lsort -integer [lmap name [ports req0_data*] { regsub {.*\[([0-9]+)\]} $name {\1} }]]] {
+  foreach lane {0 1 2 3} {
+    if { $bit == "valid" } {
+      lappend requests req${lane}_valid
+    } else {
+      lappend requests req${lane}_data\[$bit\]
+    }
+  }
+}
+
 set groups [list \
-  [ports req0_valid req0_data*] \
-  [ports req1_valid req1_data*] \
-  [ports req2_valid req2_data*] \
-  [ports req3_valid req3_data*] \
+  $requests \
   [ports clk rst_n scan_en test_mode scan_in* scan_out*] \
   [ports cfg_valid cfg_data*] \
   [ports rsp_valid rsp_cfg rsp_lane* rsp_data*] \
