@@ -78,10 +78,12 @@ DR-18   medium     The first classification rule made a down     Receive side is
 DR-19   medium     A lane-only descriptor naming a MEP could     Lane-only slot after every slot its lane      Model cycle model, bench order
                    overtake an earlier bank answer of the same   holds at that bank; crossbar answer entries   check
                    endpoint                                      named by the select
-DR-20   high       The spine's middle band cannot be routed:     None yet. Planned: give the band vertical     Top run 7 (global route, 373,669
-                   the MA macros block M1 to M4 over 33 of its   room by widening the spine there or moving    tracks over on the placed top,
-                   48 um, and about 2,125 nets cross it against  the MA macro pairs beside rows 0 and 3, then  76,088 of them listed in the
-                   about 2,150 vertical tracks on M3, M5 and M7  review the changed floorplan                  spine); open
+DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wide, lane outputs at the middle  Top runs 15 to 19 (first global
+                   the MA macros block M1 to M4 over 33 of its   channel, row registers level with the bank    route 418,946 tracks over at
+                   48 um, and about 2,125 nets cross it against  pins, bank request pins interleaved, port     48 um, 29,820 on run 19's
+                   about 2,150 vertical tracks on M3, M5 and M7  buffers at the channel ends, no logic in the  placement, 15,265 with a sixth
+                                                                 strips, placement density 0.40                of the vertical layers held);
+                                                                                                               global route of the tree open
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

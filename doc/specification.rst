@@ -163,6 +163,15 @@ access.
 Each buffer entry also holds the request's bank decoded to one-hot, so that
 the scheduler's bank requests start from the head register.
 
+The eight entries are two head registers and a ring of six behind them. The
+scheduler reads the current head, and the other head holds the next entry
+when there is one. A pop turns the current pointer only, so the scheduler's
+late ``head_pop`` reaches the pointer, its copies and the two valid flags,
+and no clock gate enable. A head is loaded only while it is free at the
+start of the cycle, from the ring when the ring holds an entry and from E2
+otherwise. The current pointer has copies, each driving one group of the
+output multiplexers.
+
 3.3 Scheduler
 -------------
 
@@ -310,8 +319,10 @@ Inside the east copy, the two counter macros stand in a column at the east
 (outer) edge with their pins facing west. The two session macros stand at
 the north and south ends of the west (inner) edge, mirrored so that their
 pins face east. The bank's signal pins lie on the west edge between the
-session macros on M4 and M6, grouped by interface. Macros carry a halo of
-2.16 um.
+session macros on M4 and M6, grouped by interface. The request pins of the
+four lanes are interleaved bit by bit, because the top drives each bit of
+all four from one register, so the four pins of a bit stand within 0.6 um.
+Macros carry a halo of 2.16 um.
 
 5. Timing
 =========
@@ -432,7 +443,7 @@ rules below.
 ======================  ========  ============================================
 Rule                    Value     Reason
 ======================  ========  ============================================
-Spine width ``S``       48 um     Between the two bank columns
+Spine width ``S``       72 um     Between the two bank columns, for the middle band
 Strip width ``s``       8 um      Outside each column, for the lane wires' vertical runs
 Channel width ``c``     12 um     Between rows, each carries a third of the lanes
 End margin ``e``        5 um      North of row 0 and south of row 3
@@ -448,8 +459,18 @@ The die measures
 * ``H = 2 e + 4 h_b + 3 c``, rounded up to a pair of rows (0.54 um).
 
 The rounding is shared between the two strips and the two end margins.
-With the bank at 75.4 x 187.9 um this gives 214.8 x 798.1 um, an aspect
-ratio of 1:3.7.
+With the bank at 74.952 x 185.76 um this gives 237.924 x 789.48 um, an
+aspect ratio of 1:3.3.
+
+The spine was first 48 um wide, as the architecture's estimate had it. The
+four MA macros then took 33 um of it over the middle 196 um, where about
+2,125 nets crossed about 2,150 vertical tracks on M3, M5 and M7, and global
+routing overflowed there by 81,057 tracks (top run 14, design review
+DR-20). At 72 um the band has about 3,700 tracks. The outline is therefore
+1:3.3 and not the 1:4 of the Barathea-CFM requirements (Floorplan). A 1:4
+strip leaves the spine about 48 um beside banks of this size, which the
+MA macros' blockage and the spine's 34,462 cells (against an estimate of
+17,000) do not leave routable.
 
 8.2 Banks and channels
 ----------------------
@@ -503,12 +524,25 @@ Guide            Members                                  Boxes
 North            AXI4-Lite slave and both reset           Full spine width at the north end,
                  synchronizers                            as deep as the cells' area at 50%
                                                           density
-Row ``r``        ``u_fanout_r`` and the registers within  8 um strips along both spine edges
-                 four cells of the outputs of banks       beside row ``r``, 8 um short of each
-                 ``2r`` and ``2r+1``                      channel
-Mouth ``k``      Lane input and output registers of the   12 um deep and 24 um high at each
-                 pins that use channel ``k``              end of channel ``k``
+Row ``r`` pins   Registers within four cells of a pin of  1 um high, level with the mean of
+                 bank ``2r`` or ``2r+1``                  the register's pins on the bank,
+                                                          8 um deep beside that bank
+Row ``r``        The rest of ``u_fanout_r``               8 um deep beside each bank of the
+                                                          row, over its pins' span
+Mouth 0 and 2    Lane input registers, the northern lane  12 um deep and 24 um high at each
+                 of each edge in channel 0 and the        end of the channel
+                 southern one in channel 2
+Mouth 1          Lane output registers of every lane      12 um deep and 24 um high at each
+                                                          end of channel 1
 ===============  =======================================  =================================
+
+Every lane output uses the middle channel, so that each bank's return data
+runs towards the middle only. With the outputs split over the three
+channels by pin place, the return data of every bank ran both north and
+south, and about 1,000 crossbar nets crossed the spine's middle band (top
+run 14). The row registers stand level with the pins that they serve, so
+that their wires cross from the pin into the spine and do not run along the
+bank's edge.
 
 The lane fronts, the scheduler and the crossbar's selection logic are
 placed freely, and settle in the middle of the spine around the MA macros.

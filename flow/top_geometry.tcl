@@ -29,7 +29,11 @@ set fp::row_height  [ord::dbu_to_microns [$fp::site getHeight]]
 # ==============================================================================
 # Outline rules
 # ==============================================================================
-set fp::spine_width   48.0   ;# between the bank columns
+# The spine was first 48 um wide. Its middle band, where the four MA macros
+# block M1 to M4 over 33 um, then had about 2,150 vertical tracks for about
+# 2,125 crossing nets and overflowed at global route. At 72 um it has about
+# 3,700.
+set fp::spine_width   72.0   ;# between the bank columns
 set fp::strip_width    8.0   ;# outside each bank column, for the lane wires
 set fp::channel_width 12.0   ;# between rows, each carries a third of the lanes
 set fp::end_margin     5.0   ;# north of row 0 and south of row 3

@@ -96,36 +96,49 @@ proc registers_before { net depth } {
 # ==============================================================================
 set ::guide_claimed [dict create]
 
-proc guide { name boxes cells } {
+# Moves a cell to the nearest place that keeps it whole inside one of the
+# boxes, and returns 1 if it moved.
+proc guide_cell { inst boxes } {
+  set outline [$inst getBBox]
+  set width   [ord::dbu_to_microns [$outline getDX]]
+  set height  [ord::dbu_to_microns [$outline getDY]]
+  set x [expr { [ord::dbu_to_microns [$outline xMin]] + $width / 2 }]
+  set y [expr { [ord::dbu_to_microns [$outline yMin]] + $height / 2 }]
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set place_x [expr { min(max($x, $x0 + $width / 2), $x1 - $width / 2) }]
+    set place_y [expr { min(max($y, $y0 + $height / 2), $y1 - $height / 2) }]
+    set distance [expr { abs($place_x - $x) + abs($place_y - $y) }]
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance $place_x $place_y]
+    }
+  }
+  lassign $best distance place_x place_y
+  if { $distance == 0 } {
+    return 0
+  }
+  $inst setLocation [dbu [expr { $place_x - $width / 2 }]] [dbu [expr { $place_y - $height / 2 }]]
+  return 1
+}
+
+# Claims a cell for a guide unless an earlier guide has it.
+proc claim { inst name } {
   upvar #0 guide_claimed claimed
+  if { $inst == "NULL" || [[$inst getMaster] isBlock] || [dict exists $claimed $inst] } {
+    return 0
+  }
+  dict set claimed $inst $name
+  return 1
+}
+
+proc guide { name boxes cells } {
   set members 0
   set moved   0
   foreach inst $cells {
-    if { $inst == "NULL" || [[$inst getMaster] isBlock] || [dict exists $claimed $inst] } continue
-    dict set claimed $inst $name
+    if { ![claim $inst $name] } continue
     incr members
-
-    # nearest place that keeps the whole cell inside one of the boxes
-    set outline [$inst getBBox]
-    set width   [ord::dbu_to_microns [$outline getDX]]
-    set height  [ord::dbu_to_microns [$outline getDY]]
-    set x [expr { [ord::dbu_to_microns [$outline xMin]] + $width / 2 }]
-    set y [expr { [ord::dbu_to_microns [$outline yMin]] + $height / 2 }]
-    set best {}
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      set place_x [expr { min(max($x, $x0 + $width / 2), $x1 - $width / 2) }]
-      set place_y [expr { min(max($y, $y0 + $height / 2), $y1 - $height / 2) }]
-      set distance [expr { abs($place_x - $x) + abs($place_y - $y) }]
-      if { $best == {} || $distance < [lindex $best 0] } {
-        set best [list $distance $place_x $place_y]
-      }
-    }
-    lassign $best distance place_x place_y
-    if { $distance > 0 } {
-      $inst setLocation [dbu [expr { $place_x - $width / 2 }]] [dbu [expr { $place_y - $height / 2 }]]
-      incr moved
-    }
+    incr moved [guide_cell $inst $boxes]
   }
 
   set area 0.0
@@ -164,42 +177,90 @@ set north_y0 [expr { $north_y1 - $north_area / (0.5 * ($inner_x1 - $inner_x0)) }
 guide north [list [list $inner_x0 $north_y0 $inner_x1 $north_y1]] $north_cells
 
 # ==============================================================================
-# Rows: fan-out and return registers beside their banks
+# Rows: fan-out and return registers level with the banks' pins
 # ==============================================================================
-# Each row's registers take a strip along both edges of the spine, next to
-# the banks' pins. The mouths of the channels, mouth_clear above and below
-# each, stay free for the lane registers.
+# Every register that a bank pin reaches within four cells stands level with
+# that pin, in a strip beside the bank. Placed freely along the row, these
+# registers drew their wires along the bank's edge, and the one column of
+# routing cells that holds the pins overflowed by about 70 tracks a cell
+# (top run 15). The row's other fan-out cells take the strip over the pins'
+# span.
 set row_guide_width 8.0
+set pin_slack       0.5
 
 for { set row 0 } { $row < 4 } { incr row } {
-  set y0 [expr { $row == 3 ? $fp::row_y0($row) : $fp::row_y0($row) + $fp::mouth_clear }]
-  set y1 [expr { $row == 0 ? $north_y0 : $fp::row_y1($row) - $fp::mouth_clear }]
-
-  set cells [unit_cells u_fanout_$row]
+  set pinned  0
+  set moved   0
+  set strips  {}
   foreach bank [list [expr { 2 * $row }] [expr { 2 * $row + 1 }]] {
-    foreach iterm [[$block findInst u_bank_$bank] getITerms] {
-      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
-        lappend cells {*}[registers_after [$iterm getNet] 4]
+    if { $bank % 2 == 0 } {
+      set x0 [expr { $inner_x1 - $row_guide_width }]
+      set x1 $inner_x1
+    } else {
+      set x0 $inner_x0
+      set x1 [expr { $inner_x0 + $row_guide_width }]
+    }
+    set pin_y0 {}
+    set pin_y1 {}
+    # A net on several pins of the bank (the lanes share one request) stands
+    # level with their mean.
+    set bank_inst [$block findInst u_bank_$bank]
+    set done [dict create]
+    foreach iterm [$bank_inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [dict exists $done $net] } continue
+      dict set done $net 1
+      set sum   0.0
+      set count 0
+      foreach other [$net getITerms] {
+        if { [$other getInst] != $bank_inst } continue
+        lassign [$other getAvgXY] found pin_x other_y
+        if { !$found } continue
+        set sum [expr { $sum + [ord::dbu_to_microns $other_y] }]
+        incr count
+      }
+      if { $count == 0 } continue
+      set pin_y [expr { $sum / $count }]
+      set pin_y0 [expr { $pin_y0 == {} ? $pin_y : min($pin_y0, $pin_y) }]
+      set pin_y1 [expr { $pin_y1 == {} ? $pin_y : max($pin_y1, $pin_y) }]
+
+      if { [$iterm isOutputSignal] } {
+        set registers [registers_after $net 4]
+      } else {
+        set registers [registers_before $net 4]
+      }
+      set box [list $x0 [expr { $pin_y - $pin_slack }] $x1 [expr { $pin_y + $pin_slack }]]
+      foreach inst $registers {
+        if { ![claim $inst row_$row] } continue
+        incr pinned
+        incr moved [guide_cell $inst [list $box]]
       }
     }
+    if { $pin_y0 == {} } {
+      utl::error FLW 977 "Bank u_bank_$bank has no placed signal pin."
+    }
+    lappend strips [list $x0 [expr { $pin_y0 - $fp::row_halo }] $x1 [expr { $pin_y1 + $fp::row_halo }]]
   }
-  guide row_$row [list \
-    [list $inner_x0 $y0 [expr { $inner_x0 + $row_guide_width }] $y1] \
-    [list [expr { $inner_x1 - $row_guide_width }] $y0 $inner_x1 $y1]] $cells
+  puts [format "Guide row_%d pins     %5d registers level with their bank pins, %5d moved" $row $pinned $moved]
+  guide row_$row $strips [unit_cells u_fanout_$row]
 }
 
 # ==============================================================================
 # Channel mouths: lane input and output registers
 # ==============================================================================
-# A lane pin in the north, middle or south third of the lane span reaches the
-# spine through channel 0, 1 or 2, and its register stands at that channel's
-# mouth on its own side of the spine.
+# Every lane output uses the middle channel, so that each bank's return data
+# runs towards the middle only. With the outputs split over all three
+# channels by pin place, every bank's return data ran both north and south,
+# and about 1,000 crossbar nets crossed the spine's middle band. Inputs of
+# the northern lane of each edge use channel 0 and those of the southern
+# lane channel 2.
 set mouth_depth 12.0
-set third [expr { ($fp::lane_y1 - $fp::lane_y0) / 3.0 }]
+set lane_middle [expr { ($fp::lane_y0 + $fp::lane_y1) / 2.0 }]
 
 foreach side {east west} {
   for { set channel 0 } { $channel < 3 } { incr channel } {
-    set mouth($side,$channel) {}
+    set mouth($side,$channel)        {}
+    set port_buffers($side,$channel) {}
   }
 }
 
@@ -208,12 +269,16 @@ foreach bterm [$block getBTerms] {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   set side [expr { [$box xMin] > [dbu [expr { $fp::die_width / 2 }]] ? "east" : "west" }]
-  set channel [expr { min(2, max(0, int(($fp::lane_y1 - $y) / $third))) }]
 
   if { [$bterm getIoType] eq "INPUT" } {
+    set channel [expr { $y > $lane_middle ? 0 : 2 }]
     lappend mouth($side,$channel) {*}[registers_after [$bterm getNet] 4]
   } else {
-    lappend mouth($side,$channel) {*}[registers_before [$bterm getNet] 4]
+    set channel 1
+    lappend mouth($side,1) {*}[registers_before [$bterm getNet] 4]
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend port_buffers($side,$channel) [$iterm getInst]
   }
 }
 
@@ -223,3 +288,97 @@ for { set channel 0 } { $channel < 3 } { incr channel } {
   guide mouth_east_$channel [list [list [expr { $inner_x1 - $mouth_depth }] $y0 $inner_x1 $y1]] $mouth(east,$channel)
   guide mouth_west_$channel [list [list $inner_x0 $y0 [expr { $inner_x0 + $mouth_depth }] $y1]] $mouth(west,$channel)
 }
+
+
+# ==============================================================================
+# Lane port buffers at the outer ends of their channels
+# ==============================================================================
+# A lane pin level with a bank reaches the spine through a channel. With its
+# port buffer level with the pin, the net to the register had no legal
+# pattern route, and the router's first pass ran some 650 lane nets straight
+# over the banks, whose area offers the top M7 alone (top runs 15 to 18).
+# Each buffer stands in the strip and the first 12 um of its channel, so
+# both of its nets have an L-shaped route on free layers.
+set end_depth 12.0
+for { set channel 0 } { $channel < 3 } { incr channel } {
+  set y0 [expr { $fp::channel_y0($channel) + $fp::row_halo }]
+  set y1 [expr { $fp::channel_y1($channel) - $fp::row_halo }]
+  guide ports_east_$channel [list [list [expr { $fp::east_x1 - $end_depth }] $y0 \
+    [expr { $fp::die_width - $fp::core_margin }] $y1]] $port_buffers(east,$channel)
+  guide ports_west_$channel [list [list $fp::core_margin $y0 \
+    [expr { $fp::west_x0 + $end_depth }] $y1]] $port_buffers(west,$channel)
+}
+
+# ==============================================================================
+# Outer strips: no other logic
+# ==============================================================================
+# Global placement pulls the lane fronts' first stages out to the pins, into
+# the strips outside the bank columns, and the guides above then take only
+# their input registers to the mouths (682 cells were left in the strips,
+# top run 17). Each other cell in a strip or over a bank moves to the mean
+# place of the cells that it connects to, three times over, and then into
+# the spine.
+set ::bank_boxes {}
+for { set bank 0 } { $bank < 8 } { incr bank } {
+  lappend ::bank_boxes [[$block findInst u_bank_$bank] getBBox]
+}
+
+# A cell over a bank counts too: legalization takes it to the nearest row,
+# which is often in a strip.
+proc strip_cell { inst } {
+  set outline [$inst getBBox]
+  set x [expr { ([$outline xMin] + [$outline xMax]) / 2 }]
+  set y [expr { ([$outline yMin] + [$outline yMax]) / 2 }]
+  set microns [ord::dbu_to_microns $x]
+  if { $microns < $::fp::west_x0 || $microns > $::fp::east_x1 } {
+    return 1
+  }
+  foreach box $::bank_boxes {
+    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+set strip_cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] == "CORE_WELLTAP" || [$inst isFixed] } continue
+  if { [strip_cell $inst] && [claim $inst strips] } {
+    lappend strip_cells $inst
+  }
+}
+
+set spine_box [list $inner_x0 $fp::core_margin $inner_x1 [expr { $fp::die_height - $fp::core_margin }]]
+for { set pass 0 } { $pass < 3 } { incr pass } {
+  foreach inst $strip_cells {
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 16 } continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst == $inst } continue
+        set box [$other_inst getBBox]
+        set sum_x [expr { $sum_x + [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]] }]
+        set sum_y [expr { $sum_y + [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]] }]
+        incr count
+      }
+    }
+    if { $count == 0 } continue
+    set box [$inst getBBox]
+    set width  [ord::dbu_to_microns [$box getDX]]
+    set height [ord::dbu_to_microns [$box getDY]]
+    $inst setLocation [dbu [expr { $sum_x / $count - $width / 2 }]] [dbu [expr { $sum_y / $count - $height / 2 }]]
+  }
+}
+
+set moved 0
+foreach inst $strip_cells {
+  incr moved [guide_cell $inst [list $spine_box]]
+}
+puts [format "Guide strips         %5d cells moved out of the outer strips, %d of them clamped into the spine" \
+        [llength $strip_cells] $moved]

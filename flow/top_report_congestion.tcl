@@ -3,15 +3,15 @@
 # Global-route overflow in each channel of the top
 # ==============================================================================
 # The router gives its overflow for the whole die. The database is routed
-# again here with the flow's layer settings, and each routing cell that the
-# router reports over capacity is put in the part of the floorplan that
-# holds it. The router writes its report only when some cell overflows, and
+# again here with the layer settings of the flow's global route, and each
+# routing cell that the router reports over capacity is put in the part of
+# the floorplan that holds it. The router writes its report only when some cell overflows, and
 # lists 20,000 cells at most, so a full report gives lower bounds.
 #
 # Each of the router's extra iterations took about five minutes on the
 # congested top, so CFM_CONGESTION_ITERATIONS can cut them short.
 read_db $::env(CFM_CHECK_ODB)
-source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] top_fastroute.tcl]
 
 set iterations [expr { [info exists ::env(CFM_CONGESTION_ITERATIONS)] ? $::env(CFM_CONGESTION_ITERATIONS) : 30 }]
 set report [file join $::env(REPORTS_DIR) congestion_channels_[file rootname [file tail $::env(CFM_CHECK_ODB)]].rpt]

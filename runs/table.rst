@@ -45,7 +45,7 @@ estimate: before the tree up to run 3, and on placement parasitics with
 the built tree from run 4. For runs that were stopped during the tree's
 repair, WNS is before repair. The overflow is the global placer's up to
 run 3 and in runs 10 and 11, and the global router's total after its
-first routing in runs 7 and 14.
+first routing in runs 7, 14 and 15 to 19.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
@@ -65,4 +65,10 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 12   clock tree, stopped  --           -1,099.9   --        --        --        --      --                               top_place_3.rst
 13   placement            40,963       -79.4      -10,532   -6.4      --        --      214.8 x 798.1 um die             top_place_3.rst
 14   placement            40,425       -26.6      -163.5    -8.9      418,946   --      214.8 x 798.1 um die             top_place_3.rst
+15   placement            40,517       -1.5       -3.8      -8.9      140,497   --      238.8 x 798.1 um die,            top_place_4.rst
+                                                                                         spine 72 um
+16   placement            --           --         --        --        104,034   --      bank pins interleaved            top_place_4.rst
+17   placement            41,124       -1.1       -1.9      -8.8      104,034   --      237.9 x 789.5 um die             top_place_4.rst
+18   placement            --           --         --        --        142,961   --      237.9 x 789.5 um die             top_place_4.rst
+19   placement            40,136       -1.8       -2.3      -8.7      29,820    --      237.9 x 789.5 um die             top_place_4.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -83,7 +83,12 @@ export POST_PDN_TCL = flow/top_bumps.tcl
 # Timing-driven placement's repair only weights nets here. Buffering waits
 # for the repair after global placement, which sees the guided registers in
 # their places (top_guides.tcl).
-export PLACE_DENSITY          = 0.55
+#
+# At a density of 0.55 the crossbar's 5,200 cells packed between the
+# southern MA macros, and their wires overflowed the vertical tracks there
+# by about 18,000 (top runs 17 and 18). The spine's cells fill a fifth of
+# its free area, so a lower density costs no length.
+export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
@@ -122,8 +127,11 @@ export TNS_END_PERCENT        = 30
 # Routing and finishing
 # ==============================================================================
 # Global route. The router stops with an error on any overflow, so that
-# detailed routing starts only from an uncongested global route.
+# detailed routing starts only from an uncongested global route. The
+# vertical layers keep less in reserve than the platform's, set in the hook
+# (top_fastroute.tcl).
 export PRE_GLOBAL_ROUTE_TCL    = flow/top_grt.tcl
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export CFM_GRT_TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS     = 1
 
