@@ -126,7 +126,7 @@ figures of top runs up to 14 belong to the old outline.
 
 The top drives the four request ports of a bank from one register a bit,
 so each such net has four pins on the bank. With the pins grouped by lane,
-the four pins of a bit stood about 33 um apart along the bank's edge. At
+the four pins of a bit stood up to 36 um apart along the bank's edge. At
 the top their Steiner trunks ran in the one column of routing cells that
 holds the pins, and that column overflowed by about 70 tracks a cell in
 every row (top run 15). The pin script now places the request pins bit by
@@ -169,4 +169,13 @@ Setup lost 8.7 ps, since each lane's input registers now take their bits
 from the whole pin band. The worst path is the one that run 17 had in
 ``shift`` mode, from the indirect access register to the counter macro's
 enable.
+
+The plan check (``scripts/check_plan.tcl``, run by ``make bank-check`` and
+``make ci-flow``) now takes the four lanes' request pins as one interface
+and checks that the pins of every request bit lie within 1.0 um. On run
+18's placement it passed, and on run 17's, whose pins are grouped by lane,
+it failed::
+
+    PASS: the four lanes' pins of every request bit within 1.0 um (widest 0.444 um, data[40])
+    FAIL: the four lanes' pins of every request bit within 1.0 um (widest 35.840 um, data[10])
 

@@ -52,8 +52,8 @@ against a capacity of 14 and 1::
     155.04 um  16,787 over   (capacity 1, usage 71 to 72)
 
 The top drives the four request ports of a bank from one register a bit.
-With the bank's pins grouped by lane, each such net's four pins stood about
-33 um apart along the edge, and the Steiner trunk joining them ran in that
+With the bank's pins grouped by lane, each such net's four pins stood up to
+36 um apart along the edge, and the Steiner trunk joining them ran in that
 column. The bank's request pins are now interleaved bit by bit (bank run
 18), and every register that a bank pin reaches stands level with the mean
 of its pins. Run 16 placed this with an abstract written from the bank's

@@ -20,11 +20,9 @@ set plan_band        0.02
 set plan_chains      4
 set plan_top_layer   M6
 set plan_pin_layers  {M4 M6}
+set plan_request_span 1.0
 set plan_interfaces  {
-  {requests 0}   {req0_*}
-  {requests 1}   {req1_*}
-  {requests 2}   {req2_*}
-  {requests 3}   {req3_*}
+  {requests}     {req*}
   {control}      {clk rst_n scan_en test_mode scan_in* scan_out*}
   {indirect}     {cfg_*}
   {responses}    {rsp_*}
@@ -205,6 +203,29 @@ for { set i 1 } { $i < [llength $ranges] } { incr i } {
   if { [lindex $ranges $i 2] >= [lindex $ranges [expr { $i - 1 }] 1] } { set ordered 0 }
 }
 check $ordered "interfaces grouped from north to south: [join [lmap range $ranges { lindex $range 0 }] {, }]"
+
+# The four lanes' pins of each request bit stand side by side.
+proc pin_y { name } {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBoxes] 0]
+  return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+set widest 0
+set widest_bit ""
+foreach bterm [$block getBTerms] {
+  if { ![regexp {^req0_(valid|data\[[0-9]+\])$} [$bterm getName] -> bit] } continue
+  set ys {}
+  foreach lane {0 1 2 3} {
+    lappend ys [pin_y req${lane}_$bit]
+  }
+  set span [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { $span > $widest } {
+    set widest     $span
+    set widest_bit $bit
+  }
+}
+check [expr { [ord::dbu_to_microns $widest] <= $plan_request_span }] \
+  "the four lanes' pins of every request bit within $plan_request_span um (widest [um $widest] um, $widest_bit)"
 
 # ==============================================================================
 # Routing layers
