@@ -235,13 +235,22 @@ module cfm_indirect
     end
   end
 
-  always_comb begin
-    lane_row = '0;
-    for (int word = 0; word < 4; word++) begin
+  for (genvar word = 0; word < 4; word++) begin : g_word
+    logic [LANES-1:0][31:0] term;
+    logic [31:0]            word_row;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign term[l] = ma_rdata[l][32*word +: 32] & {32{lane_copy_q[word][l]}};
+    end
+
+    always_comb begin
+      word_row = '0;
       for (int l = 0; l < LANES; l++) begin
-        lane_row[32*word +: 32] = lane_row[32*word +: 32] | (ma_rdata[l][32*word +: 32] & {32{lane_copy_q[word][l]}});
+        word_row = word_row | term[l];
       end
     end
+
+    assign lane_row[32*word +: 32] = word_row;
   end
 
   assign read_entry = lane_row[32*entry_q +: 32];
