@@ -83,7 +83,9 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                    48 um, and about 2,125 nets cross it against  pins, bank request pins interleaved, port     48 um, 29,820 on run 19's
                    about 2,150 vertical tracks on M3, M5 and M7  buffers at the channel ends, no logic in the  placement, 15,265 with a sixth
                                                                  strips, placement density 0.40                of the vertical layers held);
-                                                                                                               global route of the tree open
+                                                                                                               run 19's tree routed globally
+                                                                                                               with none over after 20 extra
+                                                                                                               iterations; detailed route open
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -71,4 +71,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 17   placement            41,124       -1.1       -1.9      -8.8      104,034   --      237.9 x 789.5 um die             top_place_4.rst
 18   placement            --           --         --        --        142,961   --      237.9 x 789.5 um die             top_place_4.rst
 19   placement            40,136       -1.8       -2.3      -8.7      29,820    --      237.9 x 789.5 um die             top_place_4.rst
+     clock tree           52,736       -17.4      -49.7     -71.7     --        --      9,424.1 um2 cells                top_route_2.rst
+     global route         --           --         --        --        0         --      after 20 extra iterations        top_route_2.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -1,0 +1,76 @@
+=================================================
+Top run 19: clock tree and routing
+=================================================
+
+Run 19's placement (top place record 4) was taken through the clock tree
+(``make top-cts``, the scripts of runs 6 and 9), global routing
+(``make top-grt``) and the finishing stages (``make top-final``). Timing
+below is ``flow/report_timing.tcl`` on the stage's database with the
+propagated tree, setup at SS and hold at FF, on the bank's views and the MA
+macros' typical view.
+
+1. Clock tree
+=============
+
+The tree hook put a leaf driver at every cluster of registers and at each
+MA macro, and cloned the clock gates to their loads::
+
+    Clock: 4 macro leaves, 117 clock gates and 895 copies, 166 register leaves
+    Clock: u_bank_6 registers +190.5 ps from the top's mean at the slow corner, +51.2 after 4 levels up
+    Clock: u_bank_7 registers +240.1 ps from the top's mean at the slow corner, +53.8 after 6 levels up
+    Clock: 10 buffers in front of aclk, which arrives -12.4 ps ahead of clk
+
+The register clock pins of ``clk`` arrive between 376.3 and 791.3 ps at the
+slow corner (``4_cts_clock_latency.rpt``), so the tree still spreads by
+about 400 ps, as that of run 6 did. The head registers' gates, which
+missed by 188 ps after the tree of run 12, now pass (+7.8 ps on
+``u_lane_front_1/g_slot[1].u_slot_gate``). Setup repair ended at -17.4 ps
+on the lane ``req_ready`` outputs, and hold repair stopped with
+``RSZ-0064`` on scan paths between gated branches (10,348 hold buffers in
+the database)::
+
+    func   worst slack max -17.4   tns max -49.7   worst slack min -71.7   tns min -1382.1
+    shift  worst slack max -27.4   tns max -53.6   worst slack min +10.3   tns min 0.0
+    Cells: 52736 standard cells without taps, 9424.1 um2, SLVT 14.9%
+
+The worst hold paths run into scan inputs, from ``scan_in[8]`` to the AXI
+slave (-71.7 ps) and between two ring entries of lane front 3 whose gate
+copies see the clock 116 ps apart (-47.2 ps).
+
+2. Global route
+===============
+
+The global route converged without overflow after about 20 of its 50
+extra iterations (19 minutes). The router's reports every five
+iterations listed 6,548, 2,996, 1,172 and 4 tracks over::
+
+    M3             2892732       1029917           35.60%             0 /  0 /  0
+    M5             2231859        673265           30.17%             0 /  0 /  0
+    Total         12107726       2848527           23.53%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1763449 um
+
+This closes the routing part of design review DR-20 at global route.
+
+3. Repair at global route
+=========================
+
+With the global routes' parasitics, setup repair found 452 violating
+endpoints and took the worst 5%. It ended where it started, on the
+indirect engine's MA write data::
+
+    [INFO RSZ-0094] Found 452 endpoints with setup violations.
+        final |      13 |    1125 |       16 |      1 |    27 |    +0.0% | -524.691 |   -65884.5 |    -5166.9 |     37 | u_indirect/ma_wdata\[4\]$_SDFFE_PN0P_/D
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    [INFO RSZ-0046] Found 1475 endpoints with hold violations.
+
+The same endpoint met the period on the placed and the tree databases, so
+its wires grew with the global route's detours. Hold repair, detailed
+routing, fill and the GDS had not ended when this record was written.
+
+4. Open
+=======
+
+The clock tree's spread of about 400 ps is the largest open item. It sets
+the hold misses and most of the setup loss after the tree, and the next
+tree must balance the gated branches against the free ones and even out
+the leaf drivers' load.
