@@ -10,11 +10,8 @@ the real views. All timing is before the clock tree, with ideal clocks, on
 the MA macros' typical view and the bank's Liberty model, and is an
 estimate.
 
-.. image:: cfm_top_placed.png
-   :width: 160
-
-The picture shows run 3's placement density over the banks and the MA
-macros. The spine's cells gather around the MA macros and the channel
+The picture of run 3's placement is no longer kept (the committed picture
+shows top run 19, top place record 4). In run 3 the spine's cells gather around the MA macros and the channel
 mouths, the strips along the spine's edges beside each row hold that row's
 fan-out and return registers, and the spine beside rows 0 and 3 is nearly
 empty. The channels and the outer strips hold port and repair buffers.

@@ -11,10 +11,7 @@ in the indirect engine. All timing is before the clock tree, with ideal
 clocks, on the MA macros' typical view and the bank's Liberty model, and is
 an estimate. The bank and its ports are unchanged.
 
-.. image:: cfm_top_placed.png
-   :width: 160
-
-The picture shows run 11's placement density.
+The committed picture now shows top run 19 (top place record 4).
 
 1. RTL changes
 ==============

@@ -12,6 +12,14 @@ the placed database (``make top-congestion TOP_ROUTE_STAGE=3_place
 TOP_CONGESTION_ITERATIONS=0``). The listed overflow counts at most 20,000
 routing cells, so it is a lower bound where the list is full.
 
+.. image:: cfm_top_placed.png
+   :width: 160
+
+The picture shows run 19's placement density over the banks and the MA
+macros, on the 72 um spine. The crossbar and scheduler fill the spine
+between the MA macros, and the row registers stand in strips beside each
+bank's pins.
+
 1. RTL
 ======
 
