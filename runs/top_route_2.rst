@@ -63,9 +63,21 @@ indirect engine's MA write data::
     [WARNING RSZ-0062] Unable to repair all setup violations.
     [INFO RSZ-0046] Found 1475 endpoints with hold violations.
 
-The same endpoint met the period on the placed and the tree databases, so
-its wires grew with the global route's detours. Hold repair, detailed
-routing, fill and the GDS had not ended when this record was written.
+The same endpoint met the period after the tree (the twenty worst
+endpoints there were all above -17.4 ps), so its path grew with the global
+route. The routed path has not been read yet. Hold repair then started from
+-69.1 ps and stopped improving at -22.9 ps against its margin of 20 ps, on
+``scan_in[8]`` into the AXI slave's first scan flop, while it went on
+inserting buffers elsewhere. It was stopped after 22 minutes and 560
+passes, and with it the stage, so no database of it was written.
+
+The global route was started again with the repairs after it left out
+(``SKIP_INCREMENTAL_REPAIR = 1``), so that the route reaches the detailed
+router and the last violations go to an ECO on the routed database. Its
+stages were run with the flow's own recipes of ``flow/top.mk`` and not
+through ``make top-final``, because the indirect engine's RTL text had
+changed since run 19's synthesis (same logic, proven equivalent) and the
+stage keys would have started the top again from synthesis.
 
 4. Open
 =======
