@@ -63,9 +63,13 @@ indirect engine's MA write data::
     [WARNING RSZ-0062] Unable to repair all setup violations.
     [INFO RSZ-0046] Found 1475 endpoints with hold violations.
 
-The same endpoint met the period after the tree (the twenty worst
-endpoints there were all above -17.4 ps), so its path grew with the global
-route. The routed path has not been read yet. Hold repair then started from
+The same endpoint met the period after the tree, by +115.3 ps on the
+tree's database with placement parasitics. Its worst path there starts at
+the engine's state register (clock at 735.8 ps), runs through the
+command decode's chain of slew buffers, and is captured behind the data
+register's clock gate (clock at 623.0 ps), so the capture is 113 ps early.
+What the global route's parasitics changed on it, data wires or clock
+branches, has not been read yet. Hold repair then started from
 -69.1 ps and stopped improving at -22.9 ps against its margin of 20 ps, on
 ``scan_in[8]`` into the AXI slave's first scan flop, while it went on
 inserting buffers elsewhere. It was stopped after 22 minutes and 560
