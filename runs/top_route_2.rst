@@ -68,8 +68,34 @@ tree's database with placement parasitics. Its worst path there starts at
 the engine's state register (clock at 735.8 ps), runs through the
 command decode's chain of slew buffers, and is captured behind the data
 register's clock gate (clock at 623.0 ps), so the capture is 113 ps early.
-What the global route's parasitics changed on it, data wires or clock
-branches, has not been read yet. Hold repair then started from
+The tree's database was routed globally again in a session of its own,
+with the same settings, and timed on the global routes' parasitics. It
+gave::
+
+    worst slack max -1704.3
+    worst slack min -69.0
+    tns max -204719.8
+
+The clock branches kept their delays. The worst paths run from the
+crossbar's bank response registers to the lane output registers at the
+middle channel's mouth, and a few from the defect registers. Single nets
+on them now load their drivers with 88 to 94 fF, and their wires take
+most of the path::
+
+     5   93.8   26.9   73.4 1053.7 ^ u_crossbar/wire29922/Y (BUFx16f_ASAP7_75t_R)
+     1    0.7   98.1 1167.1 2220.8 ^ u_crossbar/_09703_/Y (OA22x2_ASAP7_75t_R)
+     1   87.6  272.3   95.7 2316.4 ^ u_crossbar/_09706_/Y (AND4x2_ASAP7_75t_SL)
+              2212.6  739.5 3055.9 ^ u_crossbar/lane_data_n_q[83]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+                            -1704.3   slack (VIOLATED)
+
+The global route's iterations removed the overflow by sending such nets far
+around the crowded mouths of the middle channel, where all 519 lane output
+registers stand in two boxes of 12 x 24 um. The next placement must spread
+those registers and their crossbar logic over more of the spine's height
+(taller mouths, with the MA macros moved further from the channel) or take
+the first pass's overflow down further, so that the iterations have less to
+move. This is also the likely cause of the indirect engine's miss above,
+whose MA read data reaches it through the same region. Hold repair then started from
 -69.1 ps and stopped improving at -22.9 ps against its margin of 20 ps, on
 ``scan_in[8]`` into the AXI slave's first scan flop, while it went on
 inserting buffers elsewhere. It was stopped after 22 minutes and 560
