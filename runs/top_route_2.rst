@@ -20,9 +20,21 @@ MA macro, and cloned the clock gates to their loads::
     Clock: u_bank_7 registers +240.1 ps from the top's mean at the slow corner, +53.8 after 6 levels up
     Clock: 10 buffers in front of aclk, which arrives -12.4 ps ahead of clk
 
-The register clock pins of ``clk`` arrive between 376.3 and 791.3 ps at the
-slow corner (``4_cts_clock_latency.rpt``), so the tree still spreads by
-about 400 ps, as that of run 6 did. The head registers' gates, which
+The register clock pins of ``clk`` arrive between 658.0 and 791.3 ps at
+the slow corner and between 376.3 and 462.4 ps at the fast one, a spread of
+133 ps and 86 ps (``flow/top_report_clock.tcl`` on ``4_cts.odb``). An
+earlier reading of 376 to 791 ps took the two columns of
+``report_clock_latency``, whose minimum is the fast corner's early arrival,
+for one corner. The groups at the slow corner, late arrival::
+
+    clk gated registers            5881    658.0  707.7  791.3
+    clk free registers             1338    671.7  710.8  749.9
+    clk fan-out registers          1240    669.3  718.2  756.7
+    clk return registers           1125    678.2  711.1  766.0
+    clk bank registers                8    650.2  681.1  721.4
+    aclk gated registers            188    696.4  734.8  740.9
+
+The head registers' gates, which
 missed by 188 ps after the tree of run 12, now pass (+7.8 ps on
 ``u_lane_front_1/g_slot[1].u_slot_gate``). Setup repair ended at -17.4 ps
 on the lane ``req_ready`` outputs, and hold repair stopped with
@@ -112,7 +124,7 @@ stage keys would have started the top again from synthesis.
 4. Open
 =======
 
-The clock tree's spread of about 400 ps is the largest open item. It sets
-the hold misses and most of the setup loss after the tree, and the next
-tree must balance the gated branches against the free ones and even out
-the leaf drivers' load.
+The clock tree spreads by 133 ps at the slow corner, most of it among the
+gated registers (658 to 791 ps), whose gate copies have unequal loads. The
+next tree must even out the leaf drivers' load. The larger open item is
+the setup loss on the global routes' parasitics in section 3.
