@@ -19,30 +19,37 @@ test at the top-level ports can catch them, and the bench was not changed.
 1. Result
 =========
 
-The figures of both configurations are listed below.
+The figures of both configurations are compared below. The second run
+repeats both commands after this record and the README were written, on
+the same bench and RTL.
 
-==================================  ==================
-Figure                              First run
-==================================  ==================
-Top: bench runs passing             12 of 12
-Top: lines covered                  100%, 877 of 877
-Top: branches covered               98.4%, 373 of 379
-Top: mutants caught, all            29 of 30
-Top: mutants caught, control        18 of 20
-Top: bench simulation time          9.6 s
-Bank: bench runs passing            12 of 12
-Bank: mutants caught, all           28 of 30
-Bank: mutants caught, control       17 of 20
-Bank: bench simulation time         10.0 s
-==================================  ==================
+==================================  ==================  ==================
+Figure                              First run           Second run
+==================================  ==================  ==================
+Top: bench runs passing             12 of 12            12 of 12
+Top: lines covered                  100%, 877 of 877    100%, 877 of 877
+Top: branches covered               98.4%, 373 of 379   98.4%, 373 of 379
+Top: mutants caught, all            29 of 30            29 of 30
+Top: mutants caught, control        18 of 20            18 of 20
+Top: bench simulation time          9.6 s               7.5 s
+Bank: bench runs passing            12 of 12            12 of 12
+Bank: mutants caught, all           28 of 30            28 of 30
+Bank: mutants caught, control       17 of 20            17 of 20
+Bank: bench simulation time         10.0 s              8.3 s
+==================================  ==================  ==================
 
 The simulation time is the tool's ``rtl_simulation_s`` figure, summed over
-the twelve runs. The bank draw set one mutant aside by rule (an address bit
-of a session macro inverted at every access). The FIGURE lines did not
-change (``desc_per_kcycle`` 3057, ``hot_bank_desc_per_kcycle`` 492,
+the twelve runs. The bench is the same in both runs, so the difference in
+time is not the bench's. The bank draw set one mutant aside by rule (an
+address bit of a session macro inverted at every access). The FIGURE lines
+did not change (``desc_per_kcycle`` 3057, ``hot_bank_desc_per_kcycle`` 492,
 ``latency_uncontended_max`` 12, ``latency_bank_spread`` 0).
 
-The tool's lines of the top run::
+The tool's lines of the first top run are below. The second run printed the
+same notes and verdict, with bench, coverage and mutants at 78 s, 80 s and
+471 s.
+
+::
 
     PASS  bench        16 of 16 items passed, 109 s
     PASS  coverage     3 of 3 items passed, 115 s
@@ -52,7 +59,10 @@ The tool's lines of the top run::
         note: survivor 106 (control): rtl/cfm_rmw.sv:114: u_bank_1.u_rmw.s2_lane_op stuck at 1
     SIGNOFF PARTIAL cfm_top (not signed off): 4 passed; not applicable: lock; ...
 
-The tool's lines of the bank run::
+The tool's lines of the first bank run are below. The second run printed
+the same notes and verdict, with bench and mutants at 67 s and 185 s.
+
+::
 
     PASS  bench        15 of 15 items passed, 76 s
     PASS  mutants      2 of 2 items passed, 183 s
@@ -127,9 +137,8 @@ Mutant 94 holds the bank's ``rsp_valid`` at 1, and mutant 106 holds
 every cycle. The crossbar's return register of a bank then loads in every
 cycle. The lane output register loads from it only at E11, one edge after
 it took the bank's new response at E10, and that response is the same in
-both designs. The indirect
-answer uses ``rsp_valid & rsp_cfg``, and ``rsp_cfg`` is 1 only with
-``rsp_valid``, so it does not change either.
+both designs. The indirect answer uses ``rsp_valid & rsp_cfg``, and
+``rsp_cfg`` is 1 only with ``rsp_valid``, so it does not change either.
 
 3.4 Queue entry clock gate (No. 30)
 -----------------------------------
@@ -154,9 +163,9 @@ PASS with the probe bound in.
 The counts are summed over the eight banks and twelve runs, and listed
 below.
 
-=====================================================================  ==========
+=====================================================================  =======================
 Count                                                                  Value
-=====================================================================  ==========
+=====================================================================  =======================
 Bank cycles out of reset                                               2,713,616
 Cycles with a valid lane head                                          302,999
 Largest ``slot - tick`` of a valid lane head                           15
@@ -177,21 +186,31 @@ Queue head reads from a stored entry                                   246,782
 Of these, from an entry not written since the reset                    0
 Queue resets with requests waiting, with entry 4 among them            16, 6
 Of these, in lane 0's queue of bank 0 (mutant 30's entry)              1, 1
-=====================================================================  ==========
+=====================================================================  =======================
 
 Before the four-cycle condition was added, the same probe counted seven
-late lane heads, five late indirect accesses and four banks with ``rsp_cfg``
-and no ``rsp_valid`` in ``test=resets``, whose
-registers start random, before the reset had reached the banks (the first
-three cycles). The probe
-therefore sees these conditions where they occur, and they occur only
-before reset.
+late lane heads, five late indirect accesses and four banks with
+``rsp_cfg`` and no ``rsp_valid`` in ``test=resets``, whose registers start
+random. All of them fell in the first three cycles, before the reset had
+reached the banks. The probe therefore sees these conditions where they
+occur, and they occur only before reset.
 
-5. Not checked
+5. Continuous integration
+=========================
+
+The bench part of ``make ci`` was run on the RTL and bench of this record. ``make model``
+passed 25 of 25 cases, ``scripts/fourstate.sh`` printed FOURSTATE PASS, and
+the top command of section 1 stands for ``ci-bench``, which runs the same
+checks with six threads. The bank flow through global placement and the two
+early ``signoff`` runs were not run, because neither the RTL nor the flow
+changed.
+
+6. Not checked
 ==============
 
 No mutant was applied by hand, since no new check was written. Mutant 94
 changes the bank's ``rsp_valid`` port in every idle cycle, and mutants 23,
 91 and 109 change the bank's ports under requests that the scheduler never
-sends, so only a bench that drives ``cfm_bank`` alone could catch them. No such bench exists. Mutants were drawn with the tool's
-default seed only, and gate-level simulation was not run.
+sends, so only a bench that drives ``cfm_bank`` alone could catch them. No
+such bench exists. Mutants were drawn with the tool's default seed only,
+and gate-level simulation was not run.
