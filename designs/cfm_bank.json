@@ -42,6 +42,7 @@
       "models/fakeram_256x128.v",
       "models/fakeram_256x64.v",
       "tb/cfm_tb_pkg.sv",
+      "tb/cfm_bank_tb.sv",
       "tb/cfm_tb.sv"
     ],
     "inc": [
@@ -63,7 +64,7 @@
       "+test=endpoints",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=bank"
     ]
   },
   "spec": "doc/specification.rst",

@@ -135,6 +135,18 @@ module cfm_tb;
     .scan_out        (scan_out)
   );
 
+  // Bank partition driven alone, for test=bank
+  logic bank_start = 1'b0;
+  logic bank_done;
+  int   bank_errors;
+
+  cfm_bank_tb u_bank_bench (
+    .clk    (clk),
+    .start  (bank_start),
+    .done   (bank_done),
+    .errors (bank_errors)
+  );
+
   // ===========================================================================
   // Reporting
   // ===========================================================================
@@ -1511,6 +1523,7 @@ module cfm_tb;
       "review":    test_review();
       "endpoints": test_endpoints();
       "random":    test_random();
+      "bank":      test_bank();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1576,3 +1576,17 @@
     drain("random");
     readback_routes();
   endtask
+
+  // ---------------------------------------------------------------------------
+  // test=bank
+  // ---------------------------------------------------------------------------
+  // The top comes out of reset and stays idle while the bank bench runs.
+  task automatic test_bank();
+    watchdog_cycles = 40000;
+    start_up(24);
+    bank_start = 1'b1;
+    wait (bank_done);
+    errors += bank_errors;
+    if (bank_errors > 0)
+      $display("ERROR bank bench counted %0d errors", bank_errors);
+  endtask
