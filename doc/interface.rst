@@ -396,3 +396,45 @@ bank's entry in the MEP field's bits [8:0] and 0 in bits [11:9]; the spine
 fills in the bank number. A response to an indirect access (``rsp_cfg`` 1)
 carries the entry's value as read at the slot, before the access's own
 write, in the low bits of ``rsp_data``.
+
+The bank samples ``rst_n`` into a register of its own. Its logic is cleared
+at the second edge at which ``rst_n`` is low, and tick 0 is the cycle after
+the first edge at which that register reads 1. A request or access is in the
+bank's input register in the cycle after the edge that samples it, and is
+issued in that cycle if its slot equals the tick. The response to slot ``s``,
+or the defect event of a sweeper visit at ``s``, is valid in the cycle of
+tick ``s + 3``. ``rsp_valid`` and ``defect_valid`` are 0 in every other
+cycle, and while the logic is held in reset. ``rsp_lane`` and ``rsp_cfg``
+are read only with ``rsp_valid``. The indirect engine sends a new access only after the
+previous one has been answered.
+
+The scheduler never sends two things that meet on the bank port, so the
+cases below arise only from a fault upstream or from a testbench that drives
+the bank alone. The port belongs first to the clear walk (ticks 0 to 255),
+then to the write of the operation two slots earlier, then to the sweeper,
+an indirect access and lanes 0 to 3, in that order. The outcomes are listed
+below.
+
+========================================================  ====================================================
+Case                                                      Outcome
+========================================================  ====================================================
+Request or access due while another owner holds the port  Not issued. It is discarded in the next cycle, when
+                                                          its slot has passed, with no response
+Sweeper slot while a write holds the port                 No visit. The same entry is visited at the next
+                                                          sweeper slot
+Request or access whose slot has passed on arrival        Discarded on arrival, with no response
+(``slot - tick`` modulo 32 from 17 to 31)
+A queue head discarded with requests behind it            Each later request is issued at its slot if it is
+                                                          still ahead, and discarded otherwise
+More than one ``reqN_valid`` in a cycle                   The lowest lane's request is taken and the others
+                                                          are dropped
+Request to a lane queue that holds ``QUEUE_DEPTH``        Dropped, even if the head issues in that cycle
+requests
+Request or access in a cycle in which the bank is in      Dropped, and ``bank_error`` is not set
+reset
+========================================================  ====================================================
+
+Every case but the last sets ``bank_error``, which only ``rst_n`` clears. It
+is seen in the flags of the lane responses that follow, and an event within
+a cycle of an operation's slot may or may not be reported by that
+operation.
