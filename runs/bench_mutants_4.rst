@@ -79,6 +79,15 @@ branches of the top are the same six spine branches. The FIGURE lines did
 not change (``desc_per_kcycle`` 3057, ``hot_bank_desc_per_kcycle`` 492,
 ``latency_uncontended_max`` 12, ``latency_bank_spread`` 0).
 
+The bank's coverage was measured after the change only, with the command
+below. It reached 100% of 181 lines and 100% of 74 branches. The top's
+coverage run before the change had left no line or branch of the bank's
+modules uncovered either.
+
+::
+
+    signoff run signoff/cfm_bank.toml --only lock,design,bench,coverage -j 4 --out build/signoff/cov_bank
+
 The tool's lines of the bank run after the change are below.
 
 ::
@@ -177,10 +186,10 @@ the top's draw, within its bars.
 ==============
 
 Gate simulation was not run, so ``test=bank`` has not yet run on the bank's
-synthesized or final netlist. The bank's coverage check was not run. The
-rest of ``make ci`` (model self-test, bank flow through global placement,
-early ``signoff`` runs and the four-state run) was not run, because neither
-the RTL, the flow nor the files they read changed. The top command above is
+synthesized or final netlist. The rest of ``make ci`` (model self-test, bank
+flow through global placement, early ``signoff`` runs and the four-state
+run) was not run, because neither the RTL, the flow nor the files they read
+changed. The top command above is
 the ``ci-bench`` step with four threads in place of six. ``make ci`` runs the
 top's checks alone, so ``test=bank`` runs there as a bench and coverage run,
 and the bank's mutant draw stays outside CI as before. Mutants were drawn
