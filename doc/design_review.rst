@@ -55,7 +55,7 @@ DR-11   medium     A synchronous reset does not pass a closed    Every clock gat
                    reset                                         reset has priority                            of DR-4, ``test=bank`` (reset in
                                                                                                                traffic) on RTL, four-state run
 DR-12   medium     Slot arithmetic fails at the window's edge    Bank maps of 18 cycles, 5-bit slots modulo    ``test=review``, ``test=bank``
-                                                                 32, late head flag                            (every late lead at the bank)
+                                                                 32, late head flag                            (every passed slot at the bank)
 DR-13   medium     Channels and lane port paths are too narrow   Lane channels 12 um, MA macros clear of the   Top run 7 (global route by
                    and too long                                  mouths, lane registers split by channel       channel: channels 0 and 2 clear,
                                                                                                                channel 1 833 tracks over after
