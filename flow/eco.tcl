@@ -1,0 +1,104 @@
+# ==============================================================================
+# eco.tcl
+# Timing ECO on a routed database
+# ==============================================================================
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_eco_start.odb 5_route.sdc
+if { [info exists ::env(CFM_ECO_HOOK)] && $::env(CFM_ECO_HOOK) ne "" } {
+  source $::env(CFM_ECO_HOOK)
+}
+set block [ord::get_db_block]
+
+# ==============================================================================
+# Sign-off's parasitics
+# ==============================================================================
+# Repair reads the extracted wires of the last sign-off run. New and
+# resized cells' nets get the global routes' estimate.
+set spef_dir $::env(CFM_ECO_SPEF_DIR)
+foreach {corner file} {slow SS.spef fast FF.spef} {
+  if { ![file exists $spef_dir/$file] } {
+    utl::error FLW 970 "No sign-off parasitics $spef_dir/$file."
+  }
+  read_spef -corner $corner $spef_dir/$file
+}
+set_propagated_clock [all_clocks]
+
+proc report_slack { when } {
+  puts "ECO: slack $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+report_slack before
+
+# ==============================================================================
+# Pins of every net before the edits
+# ==============================================================================
+# A net whose pins change or move loses its wires, so that the detailed
+# router routes it again from its new guide.
+proc net_key { net } {
+  set key {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend key "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend key [$bterm getName]
+  }
+  return [lsort $key]
+}
+
+set keys [dict create]
+foreach net [$block getNets] {
+  if { [$net isSpecial] } continue
+  dict set keys [$net getName] [net_key $net]
+}
+
+# ==============================================================================
+# Repair
+# ==============================================================================
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } continue
+  set name [$net getName]
+  if { [dict exists $keys $name] && [dict get $keys $name] eq [net_key $net] } continue
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "ECO: $changed nets changed or new"
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair, global routes"
+
+# ==============================================================================
+# Routing and fill
+# ==============================================================================
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
