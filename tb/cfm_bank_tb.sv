@@ -69,8 +69,6 @@ module cfm_bank_tb
   // ===========================================================================
   // Bank under test
   // ===========================================================================
-  logic         clock_on = 1'b0;
-  logic         bank_clk;
   logic         rst_n    = 1'b0;
   logic         req_valid [LANES];
   logic [76:0]  req_data  [LANES];
@@ -84,11 +82,11 @@ module cfm_bank_tb
   logic [11:0]  defect_data;
   logic [3:0]   scan_out;
 
-  // The bank's clock runs only in this bench's own run.
-  assign bank_clk = clk & clock_on;
-
+  // The bank's clock runs in every run, held in reset outside this bench's
+  // own run, because sign-off's power check needs a running clock in every
+  // instance of the bank.
   cfm_bank u_bank (
-    .clk          (bank_clk),
+    .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (1'b0),
     .test_mode    (1'b0),
@@ -1032,7 +1030,6 @@ module cfm_bank_tb
 
     wait (start);
     @(negedge clk);
-    clock_on = 1'b1;
 
     traffic_and_reset();
     port_owned();
@@ -1044,8 +1041,7 @@ module cfm_bank_tb
              responses_checked, defects_checked, flags_checked, idle_checked);
     if (responses_checked == 0 || defects_checked == 0 || flags_checked == 0 || idle_checked == 0)
       fail("a kind of check was never made");
-    clock_on = 1'b0;
-    done     = 1'b1;
+    done = 1'b1;
   end
 
 endmodule
