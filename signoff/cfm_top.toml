@@ -104,3 +104,37 @@ reason = "scan flops and chains are added after synthesis"
 [[rebuilt]]
 committed = "signoff/cfm_top_bumps.toml"
 built     = "build/cfm_top/cfm_top_bumps.toml"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+reason = "descriptor bits [87:73] (lm bits [31:17]) are not read, as the interface gives"
+names  = [
+           "lane0_req_data[73]", "lane0_req_data[74]", "lane0_req_data[75]",
+           "lane0_req_data[76]", "lane0_req_data[77]", "lane0_req_data[78]",
+           "lane0_req_data[79]", "lane0_req_data[80]", "lane0_req_data[81]",
+           "lane0_req_data[82]", "lane0_req_data[83]", "lane0_req_data[84]",
+           "lane0_req_data[85]", "lane0_req_data[86]", "lane0_req_data[87]",
+           "lane1_req_data[73]", "lane1_req_data[74]", "lane1_req_data[75]",
+           "lane1_req_data[76]", "lane1_req_data[77]", "lane1_req_data[78]",
+           "lane1_req_data[79]", "lane1_req_data[80]", "lane1_req_data[81]",
+           "lane1_req_data[82]", "lane1_req_data[83]", "lane1_req_data[84]",
+           "lane1_req_data[85]", "lane1_req_data[86]", "lane1_req_data[87]",
+           "lane2_req_data[73]", "lane2_req_data[74]", "lane2_req_data[75]",
+           "lane2_req_data[76]", "lane2_req_data[77]", "lane2_req_data[78]",
+           "lane2_req_data[79]", "lane2_req_data[80]", "lane2_req_data[81]",
+           "lane2_req_data[82]", "lane2_req_data[83]", "lane2_req_data[84]",
+           "lane2_req_data[85]", "lane2_req_data[86]", "lane2_req_data[87]",
+           "lane3_req_data[73]", "lane3_req_data[74]", "lane3_req_data[75]",
+           "lane3_req_data[76]", "lane3_req_data[77]", "lane3_req_data[78]",
+           "lane3_req_data[79]", "lane3_req_data[80]", "lane3_req_data[81]",
+           "lane3_req_data[82]", "lane3_req_data[83]", "lane3_req_data[84]",
+           "lane3_req_data[85]", "lane3_req_data[86]", "lane3_req_data[87]"
+]
+
+[[allow]]
+what   = "constant_output"
+reason = "the AXI4-Lite slave answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is 0"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
