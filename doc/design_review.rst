@@ -35,8 +35,8 @@ DR-4    high       Memories are undefined after reset, so the    Clear walk of a
                    unwritten MA row points at a random endpoint  thresholds reset                              random and all-ones starts on the
                                                                                                                bank's netlists (bank run 15) and
                                                                                                                the top's synthesized netlist (top
-                                                                                                               sign-off 1); top final netlist
-                                                                                                               open
+                                                                                                               sign-off 1) and top run 19's final
+                                                                                                               netlist (top route record 3)
 DR-5    medium     In-order responses leave about 2.1            Tagged responses, a map per lane, in order    ``test=workload``, model self-test
                    descriptors per cycle against 2.0             per lane and endpoint
 DR-6    medium     The descriptor does not say which way the     Direction bit, used with the up/down bit and  ``test=review``
@@ -61,7 +61,11 @@ DR-13   medium     Channels and lane port paths are too narrow   Lane channels 1
                                                                                                                channel 1 833 tracks over after
                                                                                                                the tree); lane port slack
                                                                                                                -101.7 ps placed, -119.0 ps after
-                                                                                                               the tree (top sign-off 1); open
+                                                                                                               the tree (top sign-off 1); on top
+                                                                                                               run 19 routed, lanes 1 and 3
+                                                                                                               inputs -167.1 and -435.2 ps,
+                                                                                                               outputs -55.8 ps at worst (top
+                                                                                                               route record 3); open
 DR-14   low        Unit and latency tables disagree on stage     One spine stage each way at each row          ``test=latency``
                    counts
 DR-15   high       The asynchronous reset edge reaches           Two plain registers after the synchronizer    ``test=handover`` (each reset at
@@ -86,7 +90,10 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                                                                  strips, placement density 0.40                of the vertical layers held);
                                                                                                                run 19's tree routed globally
                                                                                                                with none over after 20 extra
-                                                                                                               iterations; detailed route open
+                                                                                                               iterations; its detailed route
+                                                                                                               left 363 violations, all at the
+                                                                                                               AXI slave and none in the band
+                                                                                                               (top route record 3)
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -12,8 +12,8 @@ set block [ord::get_db_block]
 # ==============================================================================
 # Sign-off's parasitics
 # ==============================================================================
-# Repair reads the extracted wires of the last sign-off run. New and
-# resized cells' nets get the global routes' estimate.
+# Repair reads the extracted wires of the last sign-off run, so nothing
+# estimates parasitics before it.
 set spef_dir $::env(CFM_ECO_SPEF_DIR)
 foreach {corner file} {slow SS.spef fast FF.spef} {
   if { ![file exists $spef_dir/$file] } {
@@ -59,7 +59,6 @@ foreach net [$block getNets] {
 # ==============================================================================
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
 
 if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -95,7 +94,34 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_args
+# The router can stop on a pin without an access point, on a net that the
+# repair left alone (DRT-1231). Such nets lose their wires too, and the
+# route runs again.
+set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+for { set attempt 1 } { 1 } { incr attempt } {
+  if { ![catch { detailed_route {*}$route_args } message] } break
+  set stream [open $log_file]
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
+    lappend pins $pin
+  }
+  close $stream
+  set pins [lsort -unique $pins]
+  if { $attempt == 3 || ![string match *DRT-1231* $message] || $pins == {} } {
+    utl::error FLW 971 "Detailed route of the ECO failed: $message"
+  }
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" } {
+      utl::error FLW 972 "No pin $pin in the database."
+    }
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: detailed route again, [llength $pins] nets without an access point"
+}
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -73,4 +73,8 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 19   placement            40,136       -1.8       -2.3      -8.7      29,820    --      237.9 x 789.5 um die             top_place_4.rst
      clock tree           52,736       -17.4      -49.7     -71.7     --        --      9,424.1 um2 cells                top_route_2.rst
      global route         --           --         --        --        0         --      after 20 extra iterations        top_route_2.rst
+     detailed route,      --           -1,654.7   -262,800  -62.6     0         44      363 router violations,           top_route_3.rst
+     GDS, sign-off                                                                     SIGNOFF FAIL
+20   placement            --           -51.4      -21,461   --        --        --      237.9 x 789.5 um die             top_place_5.rst
+     clock tree           52,782       -156.5     -417.3    +19.4     --        --      --                               top_place_5.rst
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
