@@ -449,7 +449,7 @@ Channel width ``c``     12 um     Between rows, each carries a third of the lane
 End margin ``e``        5 um      North of row 0 and south of row 3
 Core margin             1.08 um   Die edge to the first site and row
 MA to bank gap          3 um      Room for the vias of the banks' M4 pins
-Mouth clearance         8 um      MA macro to the middle channel
+Mouth clearance         40 um     MA macro to the middle channel
 Row halo                2 um      Rows kept off every macro edge
 ======================  ========  ============================================
 
@@ -488,9 +488,12 @@ The four 16.72 x 84 um macros stand beside the middle channel. Those of
 lanes 0 and 1 stand on the spine's east side, 3 um from the east bank
 column, in R0, so that their pins on the west edge face the centre. Those
 of lanes 2 and 3 stand 3 um from the west bank column, mirrored (MY).
-Lanes 0 and 2 start 8 um above the middle channel, lanes 1 and 3 end 8 um
-below it, which leaves a mouth of 28 um in height at each end of the
-channel. The macros block M1 to M4 only, so the banks' pins behind them
+Lanes 0 and 2 start 40 um above the middle channel, lanes 1 and 3 end
+40 um below it, which leaves the spine free of macros over 92 um around
+the channel. With a clearance of 8 um the crossbar's 9,000 cells settled
+between the southern macros, where the vertical tracks overflowed at the
+mouth's southern edge and the global route's detours cost up to 1.7 ns
+(top run 19). The macros block M1 to M4 only, so the banks' pins behind them
 reach the spine over them on M5 and M6.
 
 8.4 Pins
@@ -529,10 +532,10 @@ Row ``r`` pins   Registers within four cells of a pin of  1 um high, level with 
                                                           8 um deep beside that bank
 Row ``r``        The rest of ``u_fanout_r``               8 um deep beside each bank of the
                                                           row, over its pins' span
-Mouth 0 and 2    Lane input registers, the northern lane  12 um deep and 24 um high at each
+Mouth 0 and 2    Lane input registers, the northern lane  12 um deep and 88 um high at each
                  of each edge in channel 0 and the        end of the channel
                  southern one in channel 2
-Mouth 1          Lane output registers of every lane      12 um deep and 24 um high at each
+Mouth 1          Lane output registers of every lane      12 um deep and 88 um high at each
                                                           end of channel 1
 ===============  =======================================  =================================
 

@@ -29,6 +29,11 @@ set fp::row_height  [ord::dbu_to_microns [$fp::site getHeight]]
 # ==============================================================================
 # Outline rules
 # ==============================================================================
+# With 8 um between the MA macros and the middle channel, the crossbar's
+# 9,000 cells settled between the southern macros, and the vertical tracks
+# overflowed at the mouth's southern edge (top run 19). At 40 um the spine
+# is free of macros over 92 um around the middle channel.
+#
 # The spine was first 48 um wide. Its middle band, where the four MA macros
 # block M1 to M4 over 33 um, then had about 2,150 vertical tracks for about
 # 2,125 crossing nets and overflowed at global route. At 72 um it has about
@@ -39,7 +44,7 @@ set fp::channel_width 12.0   ;# between rows, each carries a third of the lanes
 set fp::end_margin     5.0   ;# north of row 0 and south of row 3
 set fp::core_margin    1.08  ;# die edge to the first site and row
 set fp::ma_bank_gap    3.0   ;# MA macro to the bank column, for the banks' pin vias
-set fp::mouth_clear    8.0   ;# MA macro to the middle channel, kept for the mouth
+set fp::mouth_clear   40.0   ;# MA macro to the middle channel, kept for the mouth
 set fp::row_halo       2.0   ;# rows kept off every macro edge
 
 # ==============================================================================

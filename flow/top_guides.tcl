@@ -310,35 +310,21 @@ for { set channel 0 } { $channel < 3 } { incr channel } {
 }
 
 # ==============================================================================
-# Outer strips: no other logic
+# Outside the spine: no other logic
 # ==============================================================================
 # Global placement pulls the lane fronts' first stages out to the pins, into
-# the strips outside the bank columns, and the guides above then take only
-# their input registers to the mouths (682 cells were left in the strips,
-# top run 17). Each other cell in a strip or over a bank moves to the mean
-# place of the cells that it connects to, three times over, and then into
-# the spine.
-set ::bank_boxes {}
-for { set bank 0 } { $bank < 8 } { incr bank } {
-  lappend ::bank_boxes [[$block findInst u_bank_$bank] getBBox]
-}
-
-# A cell over a bank counts too: legalization takes it to the nearest row,
-# which is often in a strip.
+# the strips outside the bank columns and along the channels, and the guides
+# above then take only their input registers to the mouths. In top run 17,
+# 682 cells were left in the strips. In top run 19, about 1,400 cells of
+# lane fronts 1 and 3 lay along the middle channel, which carries every
+# lane output, and their clock gates saw the clock up to 100 ps late. Each
+# other cell outside the spine's columns (in a strip, a channel or over a
+# bank) moves to the mean place of the cells that it connects to, three
+# times over, and then into the spine.
 proc strip_cell { inst } {
   set outline [$inst getBBox]
-  set x [expr { ([$outline xMin] + [$outline xMax]) / 2 }]
-  set y [expr { ([$outline yMin] + [$outline yMax]) / 2 }]
-  set microns [ord::dbu_to_microns $x]
-  if { $microns < $::fp::west_x0 || $microns > $::fp::east_x1 } {
-    return 1
-  }
-  foreach box $::bank_boxes {
-    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
-      return 1
-    }
-  }
-  return 0
+  set x [ord::dbu_to_microns [expr { ([$outline xMin] + [$outline xMax]) / 2 }]]
+  return [expr { $x < $::fp::spine_x0 || $x > $::fp::spine_x1 }]
 }
 
 set strip_cells {}
@@ -380,5 +366,5 @@ set moved 0
 foreach inst $strip_cells {
   incr moved [guide_cell $inst [list $spine_box]]
 }
-puts [format "Guide strips         %5d cells moved out of the outer strips, %d of them clamped into the spine" \
+puts [format "Guide strips         %5d cells moved from outside the spine, %d of them clamped into it" \
         [llength $strip_cells] $moved]

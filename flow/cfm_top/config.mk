@@ -132,11 +132,12 @@ export TNS_END_PERCENT        = 30
 # (top_fastroute.tcl).
 export PRE_GLOBAL_ROUTE_TCL    = flow/top_grt.tcl
 
-# The repairs after global routing are left out. On run 19 setup repair
-# ended where it began (-524.7 ps) and hold repair then looped on one scan
-# input for over 20 minutes, so the last violations go to an ECO on the
-# routed database.
+# The flow's repairs after global routing are left out. On run 19 setup
+# repair ended where it began (-524.7 ps) and hold repair then looped on one
+# scan input for over 20 minutes, so the last violations go to an ECO on the
+# routed database. The hook buffers long nets only.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = flow/top_grt_repair.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export CFM_GRT_TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS     = 1
