@@ -1,12 +1,38 @@
 # ==============================================================================
 # top_grt.tcl
-# Layer reserve and legalization reach at global route
+# Layer reserve, legalization reach and MA read buffers
 # ==============================================================================
-# The repairs after global routing legalize their buffers with the flow's
-# own detailed_placement, which must reach a row from over a bank.
+# The repair after global routing legalizes its buffers with the flow's own
+# detailed_placement, which must reach a row from over a bank.
 source [file join [file dirname [info script]] top_reach.tcl]
 source [file join [file dirname [info script]] top_fastroute.tcl]
 
-# Setup repair here works on the global routes' parasitics and is slow at
-# this size, so it takes fewer endpoints than after the tree.
-set ::env(TNS_END_PERCENT) $::env(CFM_GRT_TNS_END_PERCENT)
+# ==============================================================================
+# MA read data
+# ==============================================================================
+# Each MA macro's read data pin drives the lane front and the indirect
+# engine unbuffered, and no design rule fails on such a net however long
+# its wire is. On run 19's global routes one of them took 1,000 ps of wire
+# delay. Every read data net gets a buffer beside its pin, so that the
+# repair after global routing sees the long part behind a buffer.
+set block  [ord::get_db_block]
+set gap    [ord::microns_to_dbu 2.0]
+set master [lindex [get_lib_cells BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)] 0]
+set count  0
+foreach inst [$block getInsts] {
+  if { ![string match fakeram_* [[$inst getMaster] getName]] } continue
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } continue
+    lassign [$iterm getAvgXY] found x y
+    set box [$inst getBBox]
+    set x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $gap : [$box xMax] + $gap }]
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell $master \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if { [llength [[$iterm getNet] getITerms]] != 2 } {
+      utl::error FLW 964 "No buffer on [[$iterm getNet] getName] of [$inst getName]."
+    }
+    incr count
+  }
+}
+detailed_placement
+puts "MA read data: $count buffers"

@@ -139,7 +139,6 @@ export PRE_GLOBAL_ROUTE_TCL    = flow/top_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/top_grt_repair.tcl
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
-export CFM_GRT_TNS_END_PERCENT = 5
 export SKIP_REPORT_METRICS     = 1
 
 # Detailed route. The kit's LEF has no antenna rules, so the repair after
