@@ -46,6 +46,7 @@ set fp::core_margin    1.08  ;# die edge to the first site and row
 set fp::ma_bank_gap    3.0   ;# MA macro to the bank column, for the banks' pin vias
 set fp::mouth_clear   40.0   ;# MA macro to the middle channel, kept for the mouth
 set fp::row_halo       2.0   ;# rows kept off every macro edge
+set fp::port_depth    12.0   ;# lane port buffers, strip and channel end
 
 # ==============================================================================
 # Die

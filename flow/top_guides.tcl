@@ -299,14 +299,13 @@ for { set channel 0 } { $channel < 3 } { incr channel } {
 # over the banks, whose area offers the top M7 alone (top runs 15 to 18).
 # Each buffer stands in the strip and the first 12 um of its channel, so
 # both of its nets have an L-shaped route on free layers.
-set end_depth 12.0
 for { set channel 0 } { $channel < 3 } { incr channel } {
   set y0 [expr { $fp::channel_y0($channel) + $fp::row_halo }]
   set y1 [expr { $fp::channel_y1($channel) - $fp::row_halo }]
-  guide ports_east_$channel [list [list [expr { $fp::east_x1 - $end_depth }] $y0 \
+  guide ports_east_$channel [list [list [expr { $fp::east_x1 - $fp::port_depth }] $y0 \
     [expr { $fp::die_width - $fp::core_margin }] $y1]] $port_buffers(east,$channel)
   guide ports_west_$channel [list [list $fp::core_margin $y0 \
-    [expr { $fp::west_x0 + $end_depth }] $y1]] $port_buffers(west,$channel)
+    [expr { $fp::west_x0 + $fp::port_depth }] $y1]] $port_buffers(west,$channel)
 }
 
 # ==============================================================================
