@@ -75,25 +75,36 @@ proc block_rows { x0 y0 x1 y1 } {
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
 }
 
-set core_x0 $fp::core_margin
+# Blockages stay off the banks, so that the macro placer's area check
+# counts no area twice.
 set core_y0 $fp::core_margin
-set core_x1 [expr { $fp::die_width - $fp::core_margin }]
 set core_y1 [expr { $fp::die_height - $fp::core_margin }]
 set blockages 0
-foreach {outer inner port_edge} [list $core_x0 $fp::spine_x0 [expr { $fp::west_x0 + $fp::port_depth }] \
-                                   $core_x1 $fp::spine_x1 [expr { $fp::east_x1 - $fp::port_depth }]] {
-  set x0 [expr { min($outer, $inner) }]
-  set x1 [expr { max($outer, $inner) }]
-  set y  $core_y0
+foreach {outer column inner port_edge} [list \
+    $fp::core_margin $fp::west_x0 $fp::spine_x0 [expr { $fp::west_x0 + $fp::port_depth }] \
+    [expr { $fp::die_width - $fp::core_margin }] $fp::east_x1 $fp::spine_x1 [expr { $fp::east_x1 - $fp::port_depth }]] {
+  set strip  [list [expr { min($outer, $column) }] [expr { max($outer, $column) }]]
+  set across [list [expr { min($column, $inner) }] [expr { max($column, $inner) }]]
+  set beyond [list [expr { min($port_edge, $inner) }] [expr { max($port_edge, $inner) }]]
+
+  # End margins beside the bank columns
+  block_rows [lindex $across 0] $core_y0 [lindex $across 1] $fp::row_y0(3)
+  block_rows [lindex $across 0] $fp::row_y1(0) [lindex $across 1] $core_y1
+  incr blockages 2
+
+  # Strips and channels, open at each channel's port end
+  set y $core_y0
   for { set channel 2 } { $channel >= 0 } { incr channel -1 } {
     set port_y0 [expr { $fp::channel_y0($channel) + $fp::row_halo }]
     set port_y1 [expr { $fp::channel_y1($channel) - $fp::row_halo }]
-    block_rows $x0 $y $x1 $port_y0
-    block_rows [expr { min($port_edge, $inner) }] $port_y0 [expr { max($port_edge, $inner) }] $port_y1
+    block_rows [lindex $strip 0] $y [lindex $strip 1] $port_y0
+    block_rows [lindex $across 0] $fp::channel_y0($channel) [lindex $across 1] $port_y0
+    block_rows [lindex $across 0] $port_y1 [lindex $across 1] $fp::channel_y1($channel)
+    block_rows [lindex $beyond 0] $port_y0 [lindex $beyond 1] $port_y1
     set y $port_y1
-    incr blockages 2
+    incr blockages 4
   }
-  block_rows $x0 $y $x1 $core_y1
+  block_rows [lindex $strip 0] $y [lindex $strip 1] $core_y1
   incr blockages
 }
 puts "Floorplan: $blockages placement blockages outside the spine"
