@@ -547,9 +547,9 @@ run 14). The row registers stand level with the pins that they serve, so
 that their wires cross from the pin into the spine and do not run along the
 bank's edge.
 
-Outside the spine's columns, rows are blocked except at the outer end of
+Outside the spine's columns, rows are cut away except at the outer end of
 each channel, the strip and the first 12 um of the channel, where the lane
-port buffers stand. Without the blockages the lane fronts' logic followed
+port buffers stand. Without that the lane fronts' logic followed
 the lane pins into the channels, and about 1,400 cells of lane fronts 1 and
 3 stood along the middle channel, which carries every lane output (top run
 19).

@@ -52,7 +52,7 @@ define top_key
 endef
 
 TOP_SYNTH_FILES     := flow/synth.tcl flow/cfm_clock_gate_icg.v $(TOP_BANK_SLOW)
-TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl flow/top_floorplan.tcl \
+TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl flow/top_floorplan.tcl flow/top_rows.tcl \
                        flow/scan_insert.tcl flow/top_pdn.tcl flow/top_bumps.tcl \
                        $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
 TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_global_place.tcl flow/top_guides.tcl \

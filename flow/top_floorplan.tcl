@@ -62,54 +62,6 @@ foreach inst [$block getInsts] {
 }
 
 # ==============================================================================
-# Outside the spine: port buffers only
-# ==============================================================================
-# Rows outside the spine's columns are blocked except at the channels'
-# outer ends, where the lane port buffers stand. The lane fronts' logic had
-# followed the lane pins into the channels, and about 700 cells of lane
-# fronts 1 and 3 were legalized back into the middle channel after the
-# guides had moved them into the spine (top runs 19 and 20).
-proc block_rows { x0 y0 x1 y1 } {
-  if { $x1 <= $x0 || $y1 <= $y0 } return
-  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
-}
-
-# Blockages stay off the banks, so that the macro placer's area check
-# counts no area twice.
-set core_y0 $fp::core_margin
-set core_y1 [expr { $fp::die_height - $fp::core_margin }]
-set blockages 0
-foreach {outer column inner port_edge} [list \
-    $fp::core_margin $fp::west_x0 $fp::spine_x0 [expr { $fp::west_x0 + $fp::port_depth }] \
-    [expr { $fp::die_width - $fp::core_margin }] $fp::east_x1 $fp::spine_x1 [expr { $fp::east_x1 - $fp::port_depth }]] {
-  set strip  [list [expr { min($outer, $column) }] [expr { max($outer, $column) }]]
-  set across [list [expr { min($column, $inner) }] [expr { max($column, $inner) }]]
-  set beyond [list [expr { min($port_edge, $inner) }] [expr { max($port_edge, $inner) }]]
-
-  # End margins beside the bank columns
-  block_rows [lindex $across 0] $core_y0 [lindex $across 1] $fp::row_y0(3)
-  block_rows [lindex $across 0] $fp::row_y1(0) [lindex $across 1] $core_y1
-  incr blockages 2
-
-  # Strips and channels, open at each channel's port end
-  set y $core_y0
-  for { set channel 2 } { $channel >= 0 } { incr channel -1 } {
-    set port_y0 [expr { $fp::channel_y0($channel) + $fp::row_halo }]
-    set port_y1 [expr { $fp::channel_y1($channel) - $fp::row_halo }]
-    block_rows [lindex $strip 0] $y [lindex $strip 1] $port_y0
-    block_rows [lindex $across 0] $fp::channel_y0($channel) [lindex $across 1] $port_y0
-    block_rows [lindex $across 0] $port_y1 [lindex $across 1] $fp::channel_y1($channel)
-    block_rows [lindex $beyond 0] $port_y0 [lindex $beyond 1] $port_y1
-    set y $port_y1
-    incr blockages 4
-  }
-  block_rows [lindex $strip 0] $y [lindex $strip 1] $core_y1
-  incr blockages
-}
-puts "Floorplan: $blockages placement blockages outside the spine"
-
-# ==============================================================================
 # Pins
 # ==============================================================================
 # Bits of a port pattern, in index order.

@@ -128,3 +128,39 @@ proc fp::ma_slot { lane } {
   }
   return [list $x $y $orient]
 }
+
+# ==============================================================================
+# Rows outside the spine
+# ==============================================================================
+# Beside the bank columns, rows remain only at the outer end of each
+# channel (the strip and the first port_depth of the channel), for the lane
+# port buffers. The boxes below lose their rows, and stay off the banks.
+proc fp::rowless_boxes { } {
+  set boxes {}
+  set core_y0 $::fp::core_margin
+  set core_y1 [expr { $::fp::die_height - $::fp::core_margin }]
+  foreach {outer column inner port_edge} [list \
+      $::fp::core_margin $::fp::west_x0 $::fp::spine_x0 [expr { $::fp::west_x0 + $::fp::port_depth }] \
+      [expr { $::fp::die_width - $::fp::core_margin }] $::fp::east_x1 $::fp::spine_x1 \
+      [expr { $::fp::east_x1 - $::fp::port_depth }]] {
+    lassign [lsort -real [list $outer $column]] strip_x0 strip_x1
+    lassign [lsort -real [list $column $inner]] across_x0 across_x1
+    lassign [lsort -real [list $port_edge $inner]] beyond_x0 beyond_x1
+
+    lappend boxes [list $across_x0 $core_y0 $across_x1 $::fp::row_y0(3)]
+    lappend boxes [list $across_x0 $::fp::row_y1(0) $across_x1 $core_y1]
+
+    set y $core_y0
+    for { set channel 2 } { $channel >= 0 } { incr channel -1 } {
+      set port_y0 [expr { $::fp::channel_y0($channel) + $::fp::row_halo }]
+      set port_y1 [expr { $::fp::channel_y1($channel) - $::fp::row_halo }]
+      lappend boxes [list $strip_x0 $y $strip_x1 $port_y0]
+      lappend boxes [list $across_x0 $::fp::channel_y0($channel) $across_x1 $port_y0]
+      lappend boxes [list $across_x0 $port_y1 $across_x1 $::fp::channel_y1($channel)]
+      lappend boxes [list $beyond_x0 $port_y0 $beyond_x1 $port_y1]
+      set y $port_y1
+    }
+    lappend boxes [list $strip_x0 $y $strip_x1 $core_y1]
+  }
+  return $boxes
+}

@@ -64,6 +64,7 @@ export PRE_FLOORPLAN_TCL = flow/top_die.tcl
 export FOOTPRINT_TCL     = flow/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+export PRE_TAPCELL_TCL    = flow/top_rows.tcl
 
 export POST_FLOORPLAN_TCL = flow/scan_insert.tcl
 export CFM_SCAN_ENABLE    = scan_en
