@@ -25,6 +25,7 @@ TOP_SDC := constraints/cfm_top_common.sdc constraints/cfm_top_func.sdc constrain
 TOP_BANK_LEF  ?= build/cfm_bank/results/asap7/cfm_bank/base/cfm_bank.lef
 TOP_BANK_SLOW ?= build/cfm_bank/views/cfm_bank_slow.lib
 TOP_BANK_FAST ?= build/cfm_bank/views/cfm_bank_fast.lib
+TOP_BANK_GDS  ?= build/cfm_bank/results/asap7/cfm_bank/base/6_final.gds
 
 # The platform sets DONT_USE_CELLS itself, so the whole list is given here.
 # DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
@@ -34,8 +35,9 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 TOP_SETTINGS = NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' VERILOG_FILES='$(TOP_RTL)' \
                CFM_BANK_LEF=$(TOP_BANK_LEF) CFM_BANK_SLOW=$(TOP_BANK_SLOW) CFM_BANK_FAST=$(TOP_BANK_FAST)
 
+# The bank's GDS is read only by the GDS merge, whose key lists it.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(TOP_SETTINGS)
+           DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) $(TOP_SETTINGS) CFM_BANK_GDS=$(TOP_BANK_GDS)
 
 # ==============================================================================
 # Content keys
@@ -59,7 +61,7 @@ TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_global_place.tcl flow/top
                        flow/top_scan_stitch.tcl flow/top_place_repair.tcl
 TOP_CTS_FILES       := flow/post_cts.tcl flow/top_reach.tcl flow/top_cts.tcl flow/top_post_cts.tcl
 TOP_ROUTE_FILES     := flow/top_reach.tcl flow/top_grt.tcl flow/top_fastroute.tcl flow/top_grt_repair.tcl
-TOP_FINAL_FILES     := flow/top_final.tcl
+TOP_FINAL_FILES     := flow/top_final.tcl $(TOP_BANK_GDS)
 
 $(TOP_KEYS)/synth.key: FORCE
 	$(call top_key,$@,$(TOP_RTL) $(TOP_SDC) $(TOP_SYNTH_FILES),Synthesis)

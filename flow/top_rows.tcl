@@ -65,3 +65,17 @@ foreach row [$block getRows] {
   }
 }
 puts "Rows: $cut rows cut outside the spine, $kept pieces kept"
+
+# Cells that scan insertion placed at the core's corner move into the
+# spine, where the grid reaches them. Global placement places them again.
+set centre_x [ord::microns_to_dbu [expr { ($fp::spine_x0 + $fp::spine_x1) / 2 }]]
+set centre_y [ord::microns_to_dbu [expr { $fp::die_height / 2 }]]
+set moved 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst isFixed] || ![$inst isPlaced] } continue
+  set x [ord::dbu_to_microns [lindex [$inst getLocation] 0]]
+  if { $x >= $fp::spine_x0 && $x <= $fp::spine_x1 } continue
+  $inst setLocation $centre_x $centre_y
+  incr moved
+}
+puts "Rows: $moved placed cells moved into the spine"

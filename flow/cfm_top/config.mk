@@ -153,3 +153,6 @@ override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                              FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
                              FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 export PRE_FINAL_REPORT_TCL = flow/top_final.tcl
+
+# The GDS merge takes the bank's layout from its own run.
+export ADDITIONAL_GDS = $(CFM_BANK_GDS)
