@@ -525,7 +525,7 @@ its wire length grew tenfold once the regions had converged.
 Guide            Members                                  Boxes
 ===============  =======================================  =================================
 North            AXI4-Lite slave and both reset           Full spine width at the north end,
-                 synchronizers                            as deep as the cells' area at 50%
+                 synchronizers                            as deep as the cells' area at 25%
                                                           density
 Row ``r`` pins   Registers within four cells of a pin of  1 um high, level with the mean of
                  bank ``2r`` or ``2r+1``                  the register's pins on the bank,

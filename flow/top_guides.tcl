@@ -161,8 +161,9 @@ set inner_x1 [expr { $fp::spine_x1 - $fp::row_halo }]
 # 400 um each way (-807 ps), and the defect events from row 3 crossed 700 um
 # into the aclk side (-165 ps). Their paths to the AXI slave are crossings of
 # the two clocks, which have a period of clk between edges at the least.
-# The box's depth follows from its cells' area at half the density of the
-# rows.
+# The box's depth follows from its cells' area at a quarter of the rows'
+# density. At half, repair and hold buffers filled it, and all 363 of run
+# 19's detailed routing violations lay there, under the AXI pins.
 set north_units [concat [top_units cfm_axi_regs] [top_units cfm_reset_sync]]
 set north_cells [unit_cells $north_units]
 
@@ -172,7 +173,7 @@ foreach inst $north_cells {
   set north_area [expr { $north_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
 set north_y1 [expr { $fp::die_height - $fp::core_margin }]
-set north_y0 [expr { $north_y1 - $north_area / (0.5 * ($inner_x1 - $inner_x0)) }]
+set north_y0 [expr { $north_y1 - $north_area / (0.25 * ($inner_x1 - $inner_x0)) }]
 
 guide north [list [list $inner_x0 $north_y0 $inner_x1 $north_y1]] $north_cells
 
