@@ -84,6 +84,11 @@ proc loop { flops lane_height } {
 # segment's end. A tie cell left without a load goes with its net.
 proc stitch { net order port_name } {
   set block [ord::get_db_block]
+
+  # New names carry no brackets. Sign-off's parasitics reader did not find
+  # scan_out[8]_buffer, a top-level name with a bus index inside it, and
+  # its power and IR checks stopped there (top run 19).
+  set stem [string map {[ _ ] {}} $port_name]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net
@@ -98,9 +103,9 @@ proc stitch { net order port_name } {
   set last [lindex $order end 0]
   if { [llength $order] % 2 == 1 } {
     set inverter [odb::dbInst_create $block \
-      [[ord::get_db] findMaster INVx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${port_name}_inverter"]
+      [[ord::get_db] findMaster INVx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${stem}_inverter"]
     [$inverter findITerm A] connect $net
-    set net [odb::dbNet_create $block "${port_name}_inverted"]
+    set net [odb::dbNet_create $block "${stem}_inverted"]
     [$inverter findITerm Y] connect $net
     $inverter setLocation {*}[$last getLocation]
     $inverter setPlacementStatus PLACED
@@ -108,9 +113,9 @@ proc stitch { net order port_name } {
 
   # Every port has a buffer of its own, and the chain end gets one here.
   set buffer [odb::dbInst_create $block \
-    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${port_name}_buffer"]
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "${stem}_buffer"]
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block "${port_name}_buffered"]
+  set net [odb::dbNet_create $block "${stem}_buffered"]
   [$buffer findITerm Y] connect $net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
@@ -124,7 +129,7 @@ proc stitch { net order port_name } {
   # spine's flops through it. It must lose the port's name, which
   # write_verilog would otherwise give to both nets.
   if { $old_net != "NULL" && [$old_net getName] eq $port_name } {
-    $old_net rename "${port_name}_bank"
+    $old_net rename "${stem}_bank"
   }
   if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
     set loads 0
