@@ -27,7 +27,10 @@ estimate_parasitics -placement
 # path of its slow view. The tree builder allowed for less of it, and left
 # the banks' registers 135 ps after the top's mean at the slow corner. Each
 # bank's clock pin is moved up the tree by the number of levels that
-# brings its registers nearest the top's mean arrival.
+# brings its registers nearest the mean arrival at the spine registers that
+# face it, which the boundary skew check compares them with. The top's mean
+# served before, and left banks 4 and 5 about 90 ps early against their
+# own spine registers in top run 19's flat timing.
 set view [open $::env(CFM_BANK_SLOW)]
 if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> bank_latency] } {
   utl::error FLW 963 "No clock tree path in [file tail $::env(CFM_BANK_SLOW)]."
@@ -41,20 +44,59 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc bank_lag { bank mean latency } {
+# Clock pins of the spine registers that drive a bank's request and
+# configuration pins or take its response and defect pins
+proc register_clocks { pins } {
+  set found {}
+  foreach pin $pins {
+    if { [get_property $pin is_port] } continue
+    foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin]] {
+      if { [string is true [get_property $clock_pin is_register_clock]] } {
+        dict set found [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  return $found
+}
+
+proc facing_clocks { bank } {
+  set name  [$bank getName]
+  set found {}
+  foreach pin [get_pins $name/*] {
+    set port [string range [get_full_name $pin] [string length $name/] end]
+    if { [get_property $pin direction] == "input" && [regexp {^(req|cfg)} $port] } {
+      set found [dict merge $found [register_clocks [get_fanin -to $pin -startpoints_only -flat]]]
+    } elseif { [get_property $pin direction] == "output" && [regexp {^(rsp|defect)} $port] } {
+      set found [dict merge $found [register_clocks [get_fanout -from $pin -endpoints_only -flat]]]
+    }
+  }
+  if { [dict size $found] == 0 } {
+    utl::error FLW 966 "No spine register faces $name."
+  }
+  return [dict values $found]
+}
+
+foreach bank $banks {
+  set ::facing($bank) [facing_clocks $bank]
+}
+
+proc bank_lag { bank latency } {
+  set sum 0.0
+  foreach clock_pin $::facing($bank) {
+    set sum [expr { $sum + [get_property $clock_pin arrival_max_rise] }]
+  }
   set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
-  return [expr { $arrival + $latency - $mean }]
+  return [expr { $arrival + $latency - $sum / [llength $::facing($bank)] }]
 }
 
 # The levels are chosen from the timing before any move, since a move
 # leaves the timer's arrivals stale until the next full update. The time
 # skipped by a move is the pin's arrival less that at the new driver's
 # input, wires included, which are long on the trunk.
-set mean  [mean_clock_arrival clk slow]
 set moves {}
 foreach bank $banks {
   set pin  [$bank findITerm clk]
-  set lag  [bank_lag $bank $mean $bank_latency]
+  set lag  [bank_lag $bank $bank_latency]
   set best [list [expr { abs($lag) }] [$pin getNet] 0]
   set net  [$pin getNet]
   set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
@@ -83,10 +125,65 @@ foreach {bank net levels lag} $moves {
   $pin connect $net
 }
 estimate_parasitics -placement
-set mean [mean_clock_arrival clk slow]
 foreach {bank net levels lag} $moves {
-  puts [format "Clock: %s registers %+.1f ps from the top's mean at the slow corner, %+.1f after %d levels up" \
-    [$bank getName] $lag [bank_lag $bank $mean $bank_latency] $levels]
+  puts [format "Clock: %s registers %+.1f ps from their spine registers at the slow corner, %+.1f after %d levels up" \
+    [$bank getName] $lag [bank_lag $bank $bank_latency] $levels]
+}
+
+# A bank whose registers still see the clock early gets buffers in front
+# of its clock pin, since moves up the tree only make a bank earlier.
+set ::bank_delay_master [$db findMaster BUFx12f_ASAP7_75t_$vt_tag]
+
+proc delay_bank { bank count } {
+  set buffers {}
+  set pin [$bank findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  for { set index 0 } { $index < $count } { incr index } {
+    set name  "[$bank getName]_clk_delay_[incr ::bank_delays]"
+    set net   [$pin getNet]
+    set extra [new_clock_net clknet_$name]
+    set buffer [odb::dbInst_create [ord::get_db_block] $::bank_delay_master clkbuf_$name]
+    $pin disconnect
+    $pin connect $extra
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $extra
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+  }
+  return $buffers
+}
+
+set ::bank_delays 0
+foreach bank $banks {
+  set lag [bank_lag $bank $bank_latency]
+  if { $lag > -10.0 } continue
+  set buffer [lindex [delay_bank $bank 1] 0]
+  estimate_parasitics -placement
+  set step [expr { [bank_lag $bank $bank_latency] - $lag }]
+
+  # One buffer takes 30 to 55 ps, so a bank nearer than half of that keeps
+  # its pin as it was. A buffer also unloads the tree's net above, which
+  # can speed the bank's spine registers up as much.
+  if { $step <= 0 || abs($lag + $step) >= abs($lag) } {
+    set pin   [$bank findITerm clk]
+    set extra [$pin getNet]
+    set net   [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    $pin disconnect
+    $pin connect $net
+    odb::dbNet_destroy $extra
+    estimate_parasitics -placement
+    puts [format "Clock: %s registers %+.1f ps from their spine registers, no buffer" [$bank getName] $lag]
+    continue
+  }
+  set count [expr { round(-$lag / $step) - 1 }]
+  if { $count > 0 } {
+    delay_bank $bank $count
+    estimate_parasitics -placement
+  }
+  puts [format "Clock: %s registers %+.1f ps from their spine registers, %+.1f after %d buffers" \
+    [$bank getName] $lag [bank_lag $bank $bank_latency] [expr { $count + 1 }]]
 }
 
 # ==============================================================================
