@@ -14,7 +14,8 @@ source [file join [file dirname [info script]] top_fastroute.tcl]
 # engine unbuffered, and no design rule fails on such a net however long
 # its wire is. On run 19's global routes one of them took 1,000 ps of wire
 # delay. Every read data net gets a buffer beside its pin, so that the
-# repair after global routing sees the long part behind a buffer.
+# repair after global routing sees the long part behind a buffer. Without
+# a name of its own, insert_buffer crashed in this hierarchical database.
 set block  [ord::get_db_block]
 set gap    [ord::microns_to_dbu 2.0]
 set master [lindex [get_lib_cells BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)] 0]
@@ -26,12 +27,13 @@ foreach inst [$block getInsts] {
     lassign [$iterm getAvgXY] found x y
     set box [$inst getBBox]
     set x [expr { $x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $gap : [$box xMax] + $gap }]
+    incr count
     insert_buffer -net [[$iterm getNet] getName] -buffer_cell $master \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ma_read_buffer_$count -net_name ma_read_$count
     if { [llength [[$iterm getNet] getITerms]] != 2 } {
       utl::error FLW 964 "No buffer on [[$iterm getNet] getName] of [$inst getName]."
     }
-    incr count
   }
 }
 detailed_placement
