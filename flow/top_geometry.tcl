@@ -29,6 +29,11 @@ set fp::row_height  [ord::dbu_to_microns [$fp::site getHeight]]
 # ==============================================================================
 # Outline rules
 # ==============================================================================
+# With 8 um between the MA macros and the middle channel, the crossbar's
+# 9,000 cells settled between the southern macros, and the vertical tracks
+# overflowed at the mouth's southern edge (top run 19). At 40 um the spine
+# is free of macros over 92 um around the middle channel.
+#
 # The spine was first 48 um wide. Its middle band, where the four MA macros
 # block M1 to M4 over 33 um, then had about 2,150 vertical tracks for about
 # 2,125 crossing nets and overflowed at global route. At 72 um it has about
@@ -39,8 +44,9 @@ set fp::channel_width 12.0   ;# between rows, each carries a third of the lanes
 set fp::end_margin     5.0   ;# north of row 0 and south of row 3
 set fp::core_margin    1.08  ;# die edge to the first site and row
 set fp::ma_bank_gap    3.0   ;# MA macro to the bank column, for the banks' pin vias
-set fp::mouth_clear    8.0   ;# MA macro to the middle channel, kept for the mouth
+set fp::mouth_clear   40.0   ;# MA macro to the middle channel, kept for the mouth
 set fp::row_halo       2.0   ;# rows kept off every macro edge
+set fp::port_depth    12.0   ;# lane port buffers, strip and channel end
 
 # ==============================================================================
 # Die
@@ -121,4 +127,40 @@ proc fp::ma_slot { lane } {
     set y [expr { $::fp::channel_y0(1) - $::fp::mouth_clear - $::fp::ma_height }]
   }
   return [list $x $y $orient]
+}
+
+# ==============================================================================
+# Rows outside the spine
+# ==============================================================================
+# Beside the bank columns, rows remain only at the outer end of each
+# channel (the strip and the first port_depth of the channel), for the lane
+# port buffers. The boxes below lose their rows, and stay off the banks.
+proc fp::rowless_boxes { } {
+  set boxes {}
+  set core_y0 $::fp::core_margin
+  set core_y1 [expr { $::fp::die_height - $::fp::core_margin }]
+  foreach {outer column inner port_edge} [list \
+      $::fp::core_margin $::fp::west_x0 $::fp::spine_x0 [expr { $::fp::west_x0 + $::fp::port_depth }] \
+      [expr { $::fp::die_width - $::fp::core_margin }] $::fp::east_x1 $::fp::spine_x1 \
+      [expr { $::fp::east_x1 - $::fp::port_depth }]] {
+    lassign [lsort -real [list $outer $column]] strip_x0 strip_x1
+    lassign [lsort -real [list $column $inner]] across_x0 across_x1
+    lassign [lsort -real [list $port_edge $inner]] beyond_x0 beyond_x1
+
+    lappend boxes [list $across_x0 $core_y0 $across_x1 $::fp::row_y0(3)]
+    lappend boxes [list $across_x0 $::fp::row_y1(0) $across_x1 $core_y1]
+
+    set y $core_y0
+    for { set channel 2 } { $channel >= 0 } { incr channel -1 } {
+      set port_y0 [expr { $::fp::channel_y0($channel) + $::fp::row_halo }]
+      set port_y1 [expr { $::fp::channel_y1($channel) - $::fp::row_halo }]
+      lappend boxes [list $strip_x0 $y $strip_x1 $port_y0]
+      lappend boxes [list $across_x0 $::fp::channel_y0($channel) $across_x1 $port_y0]
+      lappend boxes [list $across_x0 $port_y1 $across_x1 $::fp::channel_y1($channel)]
+      lappend boxes [list $beyond_x0 $port_y0 $beyond_x1 $port_y1]
+      set y $port_y1
+    }
+    lappend boxes [list $strip_x0 $y $strip_x1 $core_y1]
+  }
+  return $boxes
 }

@@ -161,8 +161,9 @@ set inner_x1 [expr { $fp::spine_x1 - $fp::row_halo }]
 # 400 um each way (-807 ps), and the defect events from row 3 crossed 700 um
 # into the aclk side (-165 ps). Their paths to the AXI slave are crossings of
 # the two clocks, which have a period of clk between edges at the least.
-# The box's depth follows from its cells' area at half the density of the
-# rows.
+# The box's depth follows from its cells' area at a quarter of the rows'
+# density. At half, repair and hold buffers filled it, and all 363 of run
+# 19's detailed routing violations lay there, under the AXI pins.
 set north_units [concat [top_units cfm_axi_regs] [top_units cfm_reset_sync]]
 set north_cells [unit_cells $north_units]
 
@@ -172,7 +173,7 @@ foreach inst $north_cells {
   set north_area [expr { $north_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
 }
 set north_y1 [expr { $fp::die_height - $fp::core_margin }]
-set north_y0 [expr { $north_y1 - $north_area / (0.5 * ($inner_x1 - $inner_x0)) }]
+set north_y0 [expr { $north_y1 - $north_area / (0.25 * ($inner_x1 - $inner_x0)) }]
 
 guide north [list [list $inner_x0 $north_y0 $inner_x1 $north_y1]] $north_cells
 
@@ -299,46 +300,31 @@ for { set channel 0 } { $channel < 3 } { incr channel } {
 # over the banks, whose area offers the top M7 alone (top runs 15 to 18).
 # Each buffer stands in the strip and the first 12 um of its channel, so
 # both of its nets have an L-shaped route on free layers.
-set end_depth 12.0
 for { set channel 0 } { $channel < 3 } { incr channel } {
   set y0 [expr { $fp::channel_y0($channel) + $fp::row_halo }]
   set y1 [expr { $fp::channel_y1($channel) - $fp::row_halo }]
-  guide ports_east_$channel [list [list [expr { $fp::east_x1 - $end_depth }] $y0 \
+  guide ports_east_$channel [list [list [expr { $fp::east_x1 - $fp::port_depth }] $y0 \
     [expr { $fp::die_width - $fp::core_margin }] $y1]] $port_buffers(east,$channel)
   guide ports_west_$channel [list [list $fp::core_margin $y0 \
-    [expr { $fp::west_x0 + $end_depth }] $y1]] $port_buffers(west,$channel)
+    [expr { $fp::west_x0 + $fp::port_depth }] $y1]] $port_buffers(west,$channel)
 }
 
 # ==============================================================================
-# Outer strips: no other logic
+# Outside the spine: no other logic
 # ==============================================================================
 # Global placement pulls the lane fronts' first stages out to the pins, into
-# the strips outside the bank columns, and the guides above then take only
-# their input registers to the mouths (682 cells were left in the strips,
-# top run 17). Each other cell in a strip or over a bank moves to the mean
-# place of the cells that it connects to, three times over, and then into
-# the spine.
-set ::bank_boxes {}
-for { set bank 0 } { $bank < 8 } { incr bank } {
-  lappend ::bank_boxes [[$block findInst u_bank_$bank] getBBox]
-}
-
-# A cell over a bank counts too: legalization takes it to the nearest row,
-# which is often in a strip.
+# the strips outside the bank columns and along the channels, and the guides
+# above then take only their input registers to the mouths. In top run 17,
+# 682 cells were left in the strips. In top run 19, about 1,400 cells of
+# lane fronts 1 and 3 lay along the middle channel, which carries every
+# lane output, and their clock gates saw the clock up to 100 ps late. Each
+# other cell outside the spine's columns (in a strip, a channel or over a
+# bank) moves to the mean place of the cells that it connects to, three
+# times over, and then into the spine.
 proc strip_cell { inst } {
   set outline [$inst getBBox]
-  set x [expr { ([$outline xMin] + [$outline xMax]) / 2 }]
-  set y [expr { ([$outline yMin] + [$outline yMax]) / 2 }]
-  set microns [ord::dbu_to_microns $x]
-  if { $microns < $::fp::west_x0 || $microns > $::fp::east_x1 } {
-    return 1
-  }
-  foreach box $::bank_boxes {
-    if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
-      return 1
-    }
-  }
-  return 0
+  set x [ord::dbu_to_microns [expr { ([$outline xMin] + [$outline xMax]) / 2 }]]
+  return [expr { $x < $::fp::spine_x0 || $x > $::fp::spine_x1 }]
 }
 
 set strip_cells {}
@@ -380,5 +366,5 @@ set moved 0
 foreach inst $strip_cells {
   incr moved [guide_cell $inst [list $spine_box]]
 }
-puts [format "Guide strips         %5d cells moved out of the outer strips, %d of them clamped into the spine" \
+puts [format "Guide strips         %5d cells moved from outside the spine, %d of them clamped into it" \
         [llength $strip_cells] $moved]
