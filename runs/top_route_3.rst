@@ -153,3 +153,20 @@ macros, repair of the design rules after global routing, banks balanced
 against their facing registers (and delayed where early), and scan end
 cells without brackets (top place record 5). The scan input's clock and an
 ECO round on the routed database (``make top-eco``) are next.
+
+5. ECO stage
+============
+
+The ECO round (``flow/eco.tcl``, ``make top-eco``) reads the last sign-off
+run's parasitics, repairs on them, takes the wires off every net whose pins
+changed or moved, and routes again. It was tried on a copy of the routed
+bank (bank run 18) with bank sign-off's parasitics. Hold repair there
+worked to its 10 ps margin against the 6.3 ps that sign-off measures, and
+changed 1,535 nets. The detailed route stopped twice on a pin without an
+access point on nets that the repair had not touched (``DRT-1231``,
+``u_rmw/s2_fields[5]`` and ``u_queue_1/g_entry[4].entry_q[0]`` scan
+enables). The script now takes the wires off such nets and routes again,
+and did so both times. The third route then stalled at 369 violations
+(shorts and end-of-line keep-out on M2 to M5) through 60 passes and was
+stopped. The stage has not been run on the top, and it is not usable until
+its route closes on the bank.
