@@ -57,14 +57,17 @@ set_input_delay  {*}$core_outside -min 0   $lane_inputs
 set_output_delay {*}$core_outside -max 400 $lane_outputs
 set_output_delay {*}$core_outside -min 0   $lane_outputs
 
-# Scan chains, with the lanes' budgets. scan_en and test_mode hold one value
-# in each mode and get no budget: timed against clk they would reach the AXI
-# outputs through the reset synchronizers' test bypass, a path of neither
-# mode.
-set_input_delay  {*}$core_outside -max 356 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_outside -min 0   [get_ports {scan_in[*]}]
-set_output_delay {*}$core_outside -max 400 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]
+# Scan chains 0 to 7, with the lanes' budgets. Chain 8 holds the aclk
+# flops and is timed in the aclk section. scan_en and test_mode hold one
+# value in each mode and get no budget: timed against clk they would reach
+# the AXI outputs through the reset synchronizers' test bypass, a path of
+# neither mode.
+set clk_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay  {*}$core_outside -max 356 $clk_scan_in
+set_input_delay  {*}$core_outside -min 0   $clk_scan_in
+set_output_delay {*}$core_outside -max 400 $clk_scan_out
+set_output_delay {*}$core_outside -min 0   $clk_scan_out
 
 # ==============================================================================
 # Port budgets, aclk
@@ -97,6 +100,14 @@ set_output_delay {*}$axi_outside -min 0           $axi_outputs
 # Interrupt
 set_output_delay {*}$axi_outside -max $irq_budget [get_ports irq]
 set_output_delay {*}$axi_outside -min 0           [get_ports irq]
+
+# Scan chain 8, whose flops are all on aclk, with the lanes' budgets. Timed
+# against clk, its input missed hold by 62.6 ps at FF on top run 19, since
+# aclk reaches the AXI slave's flops at another time than clk's mean.
+set_input_delay  {*}$axi_outside -max 356 [get_ports {scan_in[8]}]
+set_input_delay  {*}$axi_outside -min 0   [get_ports {scan_in[8]}]
+set_output_delay {*}$axi_outside -max 400 [get_ports {scan_out[8]}]
+set_output_delay {*}$axi_outside -min 0   [get_ports {scan_out[8]}]
 
 # ==============================================================================
 # Asynchronous resets

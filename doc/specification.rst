@@ -355,8 +355,10 @@ Ports                                         Clock   Input    Output
 ``laneN_req_ready``, ``laneN_rsp_*``          clk     --       400 ps
 ``s_axi_*``                                   aclk    978 ps   978 ps
 ``irq``                                       aclk    --       889 ps
-``scan_in``                                   clk     356 ps   --
-``scan_out``                                  clk     --       400 ps
+``scan_in[0]`` to ``scan_in[7]``              clk     356 ps   --
+``scan_out[0]`` to ``scan_out[7]``            clk     --       400 ps
+``scan_in[8]``                                aclk    356 ps   --
+``scan_out[8]``                               aclk    --       400 ps
 ============================================  ======  =======  =======
 
 ``scan_en`` and ``test_mode`` hold one value in each mode and have no

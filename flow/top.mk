@@ -31,8 +31,9 @@ TOP_BANK_GDS  ?= build/cfm_bank/results/asap7/cfm_bank/base/6_final.gds
 # DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
-# Six threads on every run, so that placement repeats exactly.
-TOP_SETTINGS = NUM_CORES=6 DONT_USE_CELLS='$(TOP_DONT_USE)' VERILOG_FILES='$(TOP_RTL)' \
+# Eight threads on every run, so that placement repeats exactly. Detailed
+# routing takes most of a run, and eight threads fit its 38 GB.
+TOP_SETTINGS = NUM_CORES=8 DONT_USE_CELLS='$(TOP_DONT_USE)' VERILOG_FILES='$(TOP_RTL)' \
                CFM_BANK_LEF=$(TOP_BANK_LEF) CFM_BANK_SLOW=$(TOP_BANK_SLOW) CFM_BANK_FAST=$(TOP_BANK_FAST)
 
 # The bank's GDS is read only by the GDS merge, whose key lists it.

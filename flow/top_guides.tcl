@@ -254,9 +254,24 @@ for { set row 0 } { $row < 4 } { incr row } {
 # channels by pin place, every bank's return data ran both north and south,
 # and about 1,000 crossbar nets crossed the spine's middle band. Inputs of
 # the northern lane of each edge use channel 0 and those of the southern
-# lane channel 2.
+# lane channel 2. A lane's req_valid reaches the lookup enables at the
+# middle within a cycle, so it takes the channel nearest its pin: that of
+# lanes 1 and 3 stands level with the middle channel, and through channel 2
+# its path ran some 400 um and missed setup by 156.5 ps after the tree (top
+# run 20).
 set mouth_depth 12.0
 set lane_middle [expr { ($fp::lane_y0 + $fp::lane_y1) / 2.0 }]
+
+proc nearest_channel { y } {
+  set best {}
+  for { set channel 0 } { $channel < 3 } { incr channel } {
+    set middle [expr { ($::fp::channel_y0($channel) + $::fp::channel_y1($channel)) / 2.0 }]
+    if { $best == {} || abs($y - $middle) < [lindex $best 0] } {
+      set best [list [expr { abs($y - $middle) }] $channel]
+    }
+  }
+  return [lindex $best 1]
+}
 
 foreach side {east west} {
   for { set channel 0 } { $channel < 3 } { incr channel } {
@@ -271,7 +286,10 @@ foreach bterm [$block getBTerms] {
   set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
   set side [expr { [$box xMin] > [dbu [expr { $fp::die_width / 2 }]] ? "east" : "west" }]
 
-  if { [$bterm getIoType] eq "INPUT" } {
+  if { [$bterm getIoType] eq "INPUT" && [string match lane*_req_valid [$bterm getName]] } {
+    set channel [nearest_channel $y]
+    lappend mouth($side,$channel) {*}[registers_after [$bterm getNet] 4]
+  } elseif { [$bterm getIoType] eq "INPUT" } {
     set channel [expr { $y > $lane_middle ? 0 : 2 }]
     lappend mouth($side,$channel) {*}[registers_after [$bterm getNet] 4]
   } else {

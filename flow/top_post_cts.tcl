@@ -92,12 +92,20 @@ proc bank_lag { bank latency } {
 # The levels are chosen from the timing before any move, since a move
 # leaves the timer's arrivals stale until the next full update. The time
 # skipped by a move is the pin's arrival less that at the new driver's
-# input, wires included, which are long on the trunk.
+# input, wires included, which are long on the trunk. A bank left late
+# cannot be mended, while one left early gets delay buffers below, so a
+# level that leaves the bank more than 10 ps late counts only where no
+# other does: the nearest level alone left banks up to 61 ps late on top
+# run 20.
+proc move_cost { lag } {
+  return [expr { $lag > 10.0 ? 1000.0 + $lag : abs($lag) }]
+}
+
 set moves {}
 foreach bank $banks {
   set pin  [$bank findITerm clk]
   set lag  [bank_lag $bank $bank_latency]
-  set best [list [expr { abs($lag) }] [$pin getNet] 0]
+  set best [list [move_cost $lag] [$pin getNet] 0]
   set net  [$pin getNet]
   set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
   set levels 0
@@ -112,8 +120,8 @@ foreach bank $banks {
     set skipped [expr { $arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
     set net [[$driver findITerm A] getNet]
     incr levels
-    if { abs($lag - $skipped) < [lindex $best 0] } {
-      set best [list [expr { abs($lag - $skipped) }] $net $levels]
+    if { [move_cost [expr { $lag - $skipped }]] < [lindex $best 0] } {
+      set best [list [move_cost [expr { $lag - $skipped }]] $net $levels]
     }
   }
   lappend moves $bank [lindex $best 1] [lindex $best 2] $lag

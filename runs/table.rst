@@ -77,4 +77,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
      GDS, sign-off                                                                     SIGNOFF FAIL
 20   placement            --           -51.4      -21,461   --        --        --      237.9 x 789.5 um die             top_place_5.rst
      clock tree           52,782       -156.5     -417.3    +19.4     --        --      --                               top_place_5.rst
+     global route,        --           --         --        --        1,072     --      15th iteration, machine          top_place_5.rst
+     stopped                                                                           replaced
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -143,8 +143,12 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_it
 export SKIP_REPORT_METRICS     = 1
 
 # Detailed route. The kit's LEF has no antenna rules, so the repair after
-# routing finds nothing, as on the bank.
+# routing finds nothing, as on the bank. The router stops after 20 passes:
+# on top run 19 the passes after the eighth each took a few minutes and
+# left the violations at the AXI slave where they were, so more passes
+# only delay the report.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Fill and finishing. Decap cells put in after routing can break spacing to
 # the wires, so the rows take plain fillers of each threshold voltage. The
