@@ -93,7 +93,12 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                                                                                                                iterations; its detailed route
                                                                                                                left 363 violations, all at the
                                                                                                                AXI slave and none in the band
-                                                                                                               (top route record 3)
+                                                                                                               (top route record 3). Top run 21
+                                                                                                               cleared 18,664 tracks over in the
+                                                                                                               band of the southern MA macros,
+                                                                                                               where the crossbar settles, by
+                                                                                                               detours that cost 1.9 ns of setup
+                                                                                                               (top route record 4); open
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -71,12 +71,24 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 17   placement            41,124       -1.1       -1.9      -8.8      104,034   --      237.9 x 789.5 um die             top_place_4.rst
 18   placement            --           --         --        --        142,961   --      237.9 x 789.5 um die             top_place_4.rst
 19   placement            40,136       -1.8       -2.3      -8.7      29,820    --      237.9 x 789.5 um die             top_place_4.rst
-     clock tree           52,736       -17.4      -49.7     -71.7     --        --      9,424.1 um2 cells                top_route_2.rst
-     global route         --           --         --        --        0         --      after 20 extra iterations        top_route_2.rst
-     detailed route,      --           -1,654.7   -262,800  -62.6     0         44      363 router violations,           top_route_3.rst
-     GDS, sign-off                                                                     SIGNOFF FAIL
+19   clock tree           52,736       -17.4      -49.7     -71.7     --        --      9,424.1 um2 cells                top_route_2.rst
+19   global route         --           --         --        --        0         --      after 20 extra iterations        top_route_2.rst
+19   detailed route,      --           -1,654.7   -262,800  -62.6     0         44      363 router violations,           top_route_3.rst
+     GDS, sign-off                                                                      SIGNOFF FAIL
 20   placement            --           -51.4      -21,461   --        --        --      237.9 x 789.5 um die             top_place_5.rst
-     clock tree           52,782       -156.5     -417.3    +19.4     --        --      --                               top_place_5.rst
-     global route,        --           --         --        --        1,072     --      15th iteration, machine          top_place_5.rst
-     stopped                                                                           replaced
+20   clock tree           52,782       -156.5     -417.3    +19.4     --        --      --                               top_place_5.rst
+20   global route,        --           --         --        --        1,072     --      15th iteration, machine          top_place_5.rst
+     stopped                                                                            replaced
+21   placement            40,641       -2.0       -2.6      -11.0     --        --      237.9 x 789.5 um die             top_route_4.rst
+21   clock tree           52,805       -3.2       -11.6     +16.9     --        --      3,176 hold buffers               top_route_4.rst
+21   global route,        --           -1,988.1   -1210537  --        0         --      after 23 extra iterations;       top_route_4.rst
+     stopped                                                                            repair stopped after 30 min
+22   placement            40,741       -2.6       -8.3      -9.4      --        --      MA macros 60 um from the         top_route_4.rst
+                                                                                        middle channel, crossbar guide
+22   clock tree, failed   --           --         --        -58.3     --        --      RSZ-0060 at 10,222 hold          top_route_4.rst
+                                                                                        buffers
+22b  placement            40,724       -6.5       -10.5     -8.9      --        --      MA macros 60 um, no guide        top_route_4.rst
+22b  clock tree           52,419       -25.8      -194.7    -69.4     --        --      226 hold buffers, RSZ-0064       top_route_4.rst
+22b  global route,        --           -1,154.1   -126,210  --        0         --      after 27 extra iterations;       top_route_4.rst
+     failed                                                                             repair stopped on DPL-0036
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -1,0 +1,152 @@
+=====================================================
+Top runs 21 and 22: the global router's detours
+=====================================================
+
+Top run 21 is the first build of the top from a clean build folder on a
+new machine: the bank was built again from the same files (bank run 18's,
+with the same sign-off figures, section 1), and the top from synthesis
+with the fixes listed in top place record 5, section 3. It placed and
+built its tree within a few picoseconds of the period, then lost about
+two nanoseconds at global routing, where the router cleared its overflow
+by detours. The detours, their cause and the fix tried in top run 22 are
+below. Neither run reached the detailed route.
+
+1. Bank rebuilt
+===============
+
+``make bank-final bank-views`` built the bank in 26 minutes on six threads
+from an empty build folder, and ``signoff run signoff/cfm_bank.toml``
+gave::
+
+    figures: ... synth_cells=13994 die_area_um2=13923 core_area_um2=12815 cell_area_um2=2704.5
+             wire_length_um=1.4066e+05 power_mw=23.306 period_ns=0.889 setup_slack_ns=0.018894
+             hold_slack_ns=0.006335 timed_endpoints=17388 exceptions=4 excepted_endpoints=0
+    SIGNOFF PASS cfm_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+These are bank run 18's figures to the last digit (+18.9 ps setup at SS,
++6.3 ps hold at FF, 23.306 mW), so the bank's flow repeats exactly from
+committed files, and ``runs/signoff.csv`` is unchanged.
+
+2. Top run 21
+=============
+
+Run 21 placed and built its tree close to the period. Figures from
+``flow/report_timing.tcl`` on each database (func mode, SS for setup and
+FF for hold)::
+
+    Timing: 3_place.odb with cfm_top_func.sdc
+    worst slack max -2.0
+    tns max -2.6
+    worst slack min -11.0
+    Cells: 40641 standard cells without taps, 8257.3 um2, SLVT 18.7%
+
+    Timing: 4_cts.odb with cfm_top_func.sdc
+    worst slack max -3.2
+    tns max -11.6
+    worst slack min 16.9
+    Cells: 52805 standard cells without taps, 9393.1 um2, SLVT 14.6%
+
+Against run 20 (-156.5 ps after the tree), the request inputs of lanes 1
+and 3 now meet through the middle channel. The tree's hook left the banks
+from -6.4 to +24.6 ps from the spine registers that face them, against
+-1.9 to +61 ps on run 20; banks 6 and 7 have no level left above their
+pins that makes them earlier (+24.6 and +21.6 ps).
+
+The global route cleared its overflow after 23 of its 50 extra iterations
+(44 minutes). Its reports every five iterations gave 5,489, 4,841, 702
+and 39 tracks over. Timed on the global routes' parasitics by the stage
+itself, before the hook's repair::
+
+    worst slack max -1988.1
+    tns max -1210536.9
+
+The hook's repair of the design rules then worked through its nets at
+about 4 a second, which would have taken it some four hours, and was
+stopped after 30 minutes with 48,489 of 55,489 nets left. No database of
+the global route was written.
+
+3. Diagnosis
+============
+
+The same clock tree database was routed globally in a session of its own
+with no extra iterations, so that the overflow stays where the first pass
+left it (18,664 tracks) and no net is detoured. On those routes::
+
+    worst slack max -89.4
+    tns max -3335.8
+
+so the layer assignment of the first pass costs about 86 ps, and the
+iterations that remove the overflow cost the other 1.9 ns. The fifth
+iteration's report puts 4,516 of its 5,489 tracks over in the spine's
+vertical tracks between y 320 and 360 um, spread over the whole width of
+the spine, level with the southern MA macros (y 264.8 to 348.8 um), where
+M1 to M4 are blocked over 33 of the spine's 72 um. The nets named on
+those routing cells are mostly the crossbar's own (about 23,500 mentions
+of crossbar nets against 6,000 of MA read data and 2,200 of the lanes'
+requests). Counting cells by unit in 20 um strips of the placed database,
+about 6,000 of the crossbar's cells lie between y 240 and 360 um, between
+and below the southern MA macros; the lane fronts and the scheduler fill
+the 92 um free of macros around the middle channel.
+
+4. Fixes tried
+==============
+
+Three fixes were tried from run 21's databases, each judged at
+placement or global route before any detailed route.
+
+* Less reserve on the vertical layers. Run 21's clock tree database was
+  routed globally again in a session of its own with a twentieth of M3,
+  M5 and M7 kept in reserve in place of a sixth, and none of M5 to M7 over
+  the MA macros, which have no pins there. The first reports fell to
+  1,671 and 1,367 tracks over (5,489 and 4,841 on run 21), but the
+  horizontal tracks then overflowed in the spine at y 280 and 440 um, and
+  the iterations stalled: 1,370 after 15, 1,343 after 20, 723 after 25,
+  422 after 30, 345 after 35 and 298 after 40, at about three minutes
+  an iteration by then. It did not clear within its 50 iterations.
+* Top run 22 (first try): MA macros 60 um from the middle channel, so that
+  the spine is free of them over 132 um there, the lane registers at the
+  channels' mouths kept within 40 um, and the crossbar's cells that no
+  other guide claims moved into the spine between the two bands of MA
+  macros. The guide moved 2,568 of its 4,755 cells, which piled up against
+  the box's southern edge (2,702 crossbar cells between y 320 and 340 um).
+  Hold repair after the tree then ran out of buffers::
+
+      final |       4 |   10222 |            0 |    +0.7% | -58.282 | -3889.304 | u_crossbar/lane_data_n_q[197]$_DFFE_PP_/SI
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  on scan inputs between crossbar registers behind different clock gates,
+  which the pile-up had put side by side (run 21 needed 3,176 hold
+  buffers). The guide was dropped.
+* Top run 22 (second try): the same macro places without the crossbar's
+  guide. Placed, it gave setup -6.5 ps (TNS -10.5 ps) and hold -8.9 ps on
+  40,724 cells, but the crossbar settled in the same place, now again
+  between and below the southern macros, which had moved 20 um south
+  (about 3,600 of its cells between y 240 and 340 um).
+  After the tree it gave setup -25.8 ps and hold -69.4 ps on 52,419
+  cells: hold repair stopped after 226 buffers (``RSZ-0064``) on a scan
+  input of the scheduler's configuration registers, where run 21's had
+  added 3,176 and met its margin. Its global route nonetheless overflowed
+  far less, with 201, 97, 40, 59 and 7 tracks over at the reports of the
+  5th to 25th iterations (5,489 to 39 on run 21), and cleared in 22
+  minutes. On its routes, before the hook's repair::
+
+      worst slack max -1154.1
+      tns max -126210.0
+
+  which is 834 ps and a tenth of the TNS better than run 21, but still
+  far from the period. The hook's repair of the design rules then went
+  at about 30 nets a second, but stopped after 8,000 of 55,103 nets, when
+  one of its wire buffers (``wire43688``), put over a bank, could not be
+  legalized within the placer's default reach of 500 sites and 100 rows
+  (``DPL-0036``), which the hook's own wrapper of ``detailed_placement``
+  does not widen for the legalization inside the repair. No database of
+  the global route was written.
+* Top run 22 (third try, from run 21's geometry): the spine between the
+  two southern MA macros keeps no rows, so that global placement itself
+  puts the crossbar elsewhere and the band carries only the wires that
+  cross it. Its result is in section 5.
+
+5. Third try
+============
+
+Run 22's third try was still running when this record was written.
