@@ -91,4 +91,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 22b  clock tree           52,419       -25.8      -194.7    -69.4     --        --      226 hold buffers, RSZ-0064       top_route_4.rst
 22b  global route,        --           -1,154.1   -126,210  --        0         --      after 27 extra iterations;       top_route_4.rst
      failed                                                                             repair stopped on DPL-0036
+22c  placement            40,622       -2.7       -12.6     -8.2      --        --      no rows between the southern     top_route_4.rst
+                                                                                        MA macros
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -149,4 +149,35 @@ placement or global route before any detailed route.
 5. Third try
 ============
 
-Run 22's third try was still running when this record was written.
+Run 22's third try (``fp::rowless_boxes`` with the spine between the
+southern MA macros) placed with setup -2.7 ps (TNS -12.6 ps) and hold
+-8.2 ps on 40,622 cells. Its placement has no cell in the band between
+y 264.8 and 348.8 um; the crossbar's cells moved to the middle (about
+5,300 of them between y 340 and 440 um, against 6,000 between 240 and
+360 um on run 21) and the scheduler moved north, to y 460 to 560 um.
+The fan-out registers of row 2, which the guide puts level with the
+bank's pins behind the macro, stand above and below the band instead.
+The tree left banks 0, 1, 6 and 7 from 31.0 to 42.2 ps late against the
+spine registers that face them, with no earlier level of the tree above
+their pins. Its hold repair after the tree was still running when this
+record was written, at -72.6 ps on a scan input of the AXI slave's
+address register after 740 passes, and its global route had not
+started. Whether the empty band takes the detours away is therefore not
+known yet.
+
+6. Next fixes
+=============
+
+* The crossbar must not settle in a band where M1 to M4 are blocked. The
+  third try of run 22 is the candidate: judge its global route's first
+  pass and its timing after the iterations before any detailed route.
+* The repair after global routing needs its buffers legal: its own
+  legalization uses the placer's default reach and stopped on a wire
+  buffer over a bank (``DPL-0036``). Buffers of long nets must be kept
+  off the banks, or legalized with the reach that placement uses, before
+  that repair runs.
+* Banks 6 and 7 (and 0 and 1 on the third try) have no earlier tree level
+  above their clock pins: the trunk that feeds them needs a tap nearer its
+  root, or the facing spine registers a later branch.
+* ``make signoff`` runs from end to end once the global route stage ends in
+  reasonable time.
