@@ -93,4 +93,7 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
      failed                                                                             repair stopped on DPL-0036
 22c  placement            40,622       -2.7       -12.6     -8.2      --        --      no rows between the southern     top_route_4.rst
                                                                                         MA macros
+22c  clock tree           --           --         --        -37.3     --        --      256 hold buffers, RSZ-0064       top_route_4.rst
+22c  global route         --           -1,516.0   -230,824  -91.7     0         --      after about 28 extra             top_route_4.rst
+                                                                                        iterations and the repair
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -159,18 +159,74 @@ The fan-out registers of row 2, which the guide puts level with the
 bank's pins behind the macro, stand above and below the band instead.
 The tree left banks 0, 1, 6 and 7 from 31.0 to 42.2 ps late against the
 spine registers that face them, with no earlier level of the tree above
-their pins. Its hold repair after the tree was still running when this
-record was written, at -72.6 ps on a scan input of the AXI slave's
-address register after 740 passes, and its global route had not
-started. Whether the empty band takes the detours away is therefore not
-known yet.
+their pins. Its hold repair after the tree stopped with 256 hold buffers
+at -37.3 ps (``RSZ-0064``) on a scan input of the AXI slave's address
+register (``u_axi_regs/aw_addr_q[0]``).
+
+Its global route overflowed far less than run 21's, with 578, 206, 107,
+95 and 20 tracks over at the reports of the 5th to 25th iterations, most
+of them now at y 240 um, below the band, and cleared after about 28
+iterations. Timed by the stage on its routes, and in a session of its own
+on the same clock tree database (``global_route`` with no extra iterations,
+then with 50)::
+
+    no extra iterations   worst slack max -53.5     tns max -2194.6
+    after the iterations  worst slack max -1495.6   tns max -548841.2   (the stage)
+                          worst slack max -1572.7   tns max -444545.9   (own session)
+
+So the empty band took three quarters of run 21's overflow away, but
+the iterations still cost about 1.4 ns. The worst paths of the own
+session are single nets that the iterations detoured and that nothing
+buffers: a fan-out register of row 2, which the guide would put level
+with bank 4's pins behind the southern MA macro and which now stands
+beside the band, drives 74.5 fF from its ``QN`` with 963 ps of slew, and
+its inverter then drives the four lanes' copies of the bank pin::
+
+     2   74.5  963.0  220.1  946.0 ^ u_fanout_2/bank_req_data[57]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+              1963.6  623.4 1569.4 ^ u_fanout_2/_1096_/A (INVx1_ASAP7_75t_R)
+     4   41.8  836.8  964.6 2534.0 v u_fanout_2/_1096_/Y (INVx1_ASAP7_75t_R)
+               983.3  191.3 2725.2 v u_bank_4/req3_data[57] (cfm_bank)
+                            -1304.1   slack (VIOLATED)
+
+and an MA macro's address (``u_ma_table_3`` ``addr_in[7]``, -1,572.7 ps)
+and the lane front's slot registers behind it miss the same way. These
+are the slew and capacitance misses that the repair after global routing
+is there for. On this try it ran to its end in 51 minutes, with 1,078
+buffers on 693 nets, and no legalization failed. After the repair and the incremental route of what
+it changed (the stage took 1 h 50 min and wrote its database),
+``flow/report_timing.tcl`` on ``5_1_grt.odb`` gave::
+
+    worst slack max -1516.0
+    tns max -230824.3
+    worst slack min -91.7
+    tns min -16057.5
+
+The repair halved the TNS but left the worst paths where they were. The
+worst now has its buffers, but the wires between them run about 500 um
+each and take most of the path, and the last one reaches the bank's pin
+with 3,070 ps of slew, which no limit on the buffers' own pins catches::
+
+     2    5.6   64.7  132.2  888.0 v u_fanout_2/bank_req_data[12]$_DFFE_PP_/QN (SDFHx2_ASAP7_75t_R)
+     1   95.2   24.2   58.7  946.7 v u_fanout_2/wire45359/Y (BUFx16f_ASAP7_75t_R)
+     1   12.7   91.5  926.5 1873.2 v u_fanout_2/wire45358/Y (BUFx6f_ASAP7_75t_L)
+     4  106.9   81.9   84.1 1957.3 ^ u_fanout_2/_1141_/Y (INVx6_ASAP7_75t_R)
+              3070.5 1023.4 2980.7 ^ u_bank_4/req1_data[12] (cfm_bank)
+                            -1516.0   slack (VIOLATED)
 
 6. Next fixes
 =============
 
 * The crossbar must not settle in a band where M1 to M4 are blocked. The
-  third try of run 22 is the candidate: judge its global route's first
-  pass and its timing after the iterations before any detailed route.
+  third try of run 22 keeps it out and takes three quarters of the
+  overflow away; it is the candidate for the next run.
+* Nets that the router may detour need buffers before the detours: long
+  fan-out nets of the rows whose registers the MA macros push off their
+  bank's pins, and the MA addresses. Repair of the design rules with a
+  maximum wire length (``repair_design -max_wire_length``) after the tree
+  and again after global routing, since buffers placed by capacitance
+  alone left 500 um wires between them, and row 1's and row 2's
+  registers guided beside the macros rather than behind them, are the
+  next changes.
 * The repair after global routing needs its buffers legal: its own
   legalization uses the placer's default reach and stopped on a wire
   buffer over a bank (``DPL-0036``). Buffers of long nets must be kept
