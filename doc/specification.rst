@@ -498,6 +498,21 @@ mouth's southern edge and the global route's detours cost up to 1.7 ns
 (top run 19). The macros block M1 to M4 only, so the banks' pins behind them
 reach the spine over them on M5 and M6.
 
+An 84 um macro cannot stand beside a bank clear of its pins, which take
+46 to 140 um of the bank's 186 um edge, without covering a channel's mouth:
+the southern macro of lane 1 stands in front of 517 of bank 4's 615 signal
+pins. On the third try of top run 22, their nets ran up to 600 um of
+detours on M2 and M3 through the 3 um gap for 80 um of distance. Top run 23
+moved the macros 12 um from the bank columns, so that 8 um of rows held the
+row registers level with their pins, but the nets between those registers
+and the spine's middle then crossed the macros on M6 alone, and the global
+route stalled at about 2,600 tracks over, in the horizontal tracks over
+lane 1's macro (top route record 5). The gap is therefore 3 um again, and
+the router weighs resistance for the critical nets, which takes the long
+ones up to M5 to M7. From top run 24 on, the spine between the southern
+macros keeps no rows, so that the crossbar is placed elsewhere (top route
+record 4, third try of run 22).
+
 8.4 Pins
 --------
 

@@ -130,7 +130,7 @@ proc fp::ma_slot { lane } {
 }
 
 # ==============================================================================
-# Rows outside the spine
+# Rows outside the spine, and between the southern MA macros
 # ==============================================================================
 # Beside the bank columns, rows remain only at the outer end of each
 # channel (the strip and the first port_depth of the channel), for the lane
@@ -162,5 +162,16 @@ proc fp::rowless_boxes { } {
     }
     lappend boxes [list $strip_x0 $y $strip_x1 $core_y1]
   }
+
+  # The spine between the southern MA macros keeps no rows. Placed there,
+  # about 6,000 of the crossbar's cells drew their own wires through the
+  # one band where M1 to M4 are blocked over a third of the spine's width,
+  # and the router's iterations cleared that band's overflow by detours
+  # that cost about 1.9 ns of setup (top run 21). The band is left to the
+  # wires that cross it.
+  set gap_y1 [expr { $::fp::channel_y0(1) - $::fp::mouth_clear }]
+  set gap_y0 [expr { $gap_y1 - $::fp::ma_height }]
+  lappend boxes [list [expr { $::fp::spine_x0 + $::fp::ma_bank_gap + $::fp::ma_width }] $gap_y0 \
+                      [expr { $::fp::spine_x1 - $::fp::ma_bank_gap - $::fp::ma_width }] $gap_y1]
   return $boxes
 }

@@ -16,9 +16,16 @@ report_tns -digits 1
 
 repair_design_helper
 
+# The nets that changed are routed again as the first pass routed them,
+# resistance-aware where the flow sets it.
+set resistance_aware {}
+if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
+  set resistance_aware -resistance_aware
+}
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+global_route -end_incremental {*}$resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

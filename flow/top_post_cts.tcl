@@ -89,62 +89,115 @@ proc bank_lag { bank latency } {
   return [expr { $arrival + $latency - $sum / [llength $::facing($bank)] }]
 }
 
-# The levels are chosen from the timing before any move, since a move
-# leaves the timer's arrivals stale until the next full update. The time
-# skipped by a move is the pin's arrival less that at the new driver's
-# input, wires included, which are long on the trunk. A bank left late
-# cannot be mended, while one left early gets delay buffers below, so a
-# level that leaves the bank more than 10 ps late counts only where no
-# other does: the nearest level alone left banks up to 61 ps late on top
-# run 20.
+# Each bank is tried at every level of the tree above its clock pin, up
+# to the trunk's repeaters, and left where its registers come nearest the
+# mean arrival at the spine registers that face it, each place measured. A
+# bank left late cannot be mended, while one left early gets delay buffers
+# below, 30 to 55 ps each, so lateness counts double and earliness a
+# quarter. Levels chosen from the skipped time alone, without the wire from
+# the new driver to the bank's pin, left banks 0, 1, 6 and 7 31 to 42 ps
+# late on the third try of top run 22.
 proc move_cost { lag } {
-  return [expr { $lag > 10.0 ? 1000.0 + $lag : abs($lag) }]
+  return [expr { $lag > 0.0 ? 2.0 * $lag : -$lag / 4.0 }]
 }
 
-set moves {}
-foreach bank $banks {
-  set pin  [$bank findITerm clk]
-  set lag  [bank_lag $bank $bank_latency]
-  set best [list [move_cost $lag] [$pin getNet] 0]
-  set net  [$pin getNet]
-  set arrival [get_property [get_pins [$bank getName]/clk] arrival_max_rise]
-  set levels 0
-  while { [llength [$net getBTerms]] == 0 } {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      }
-    }
-    if { $driver eq "" || [$driver findITerm A] == "NULL" } break
-    set skipped [expr { $arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise] }]
-    set net [[$driver findITerm A] getNet]
-    incr levels
-    if { [move_cost [expr { $lag - $skipped }]] < [lindex $best 0] } {
-      set best [list [move_cost [expr { $lag - $skipped }]] $net $levels]
+# A moved bank hangs from its new net through a buffer of its own beside
+# that net's driver, which drives the wire to the bank's pin. Tied to the
+# net directly, the pin and its wire loaded trunk nets with up to 65 fF and
+# slowed the half of the tree below them by 80 to 120 ps at the fast
+# corner (top run 23, before this buffer): the spine's registers then
+# missed hold by up to 150 ps, and the repair stopped 57.5 ps short after
+# 2,836 buffers.
+set ::bank_tap_master [$db findMaster BUFx12f_ASAP7_75t_$vt_tag]
+
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
     }
   }
-  lappend moves $bank [lindex $best 1] [lindex $best 2] $lag
+  return ""
 }
-foreach {bank net levels lag} $moves {
-  if { $levels == 0 } continue
+
+proc tap_bank { bank net } {
+  set block [ord::get_db_block]
+  set name  [$bank getName]
+  set tap   [$block findInst clkbuf_${name}_tap]
+  if { $tap == "NULL" } {
+    set pin [$bank findITerm clk]
+    set tap [odb::dbInst_create $block $::bank_tap_master clkbuf_${name}_tap]
+    set tap_net [new_clock_net clknet_${name}_tap]
+    $pin disconnect
+    $pin connect $tap_net
+    [$tap findITerm Y] connect $tap_net
+  } else {
+    [$tap findITerm A] disconnect
+  }
+  [$tap findITerm A] connect $net
+  set box [[net_driver $net] getBBox]
+  $tap setLocation [$box xMin] [$box yMin]
+  $tap setPlacementStatus PLACED
+}
+
+proc untap_bank { bank home } {
+  set block [ord::get_db_block]
+  set tap   [$block findInst clkbuf_[$bank getName]_tap]
+  if { $tap == "NULL" } return
+  set tap_net [[$tap findITerm Y] getNet]
   set pin [$bank findITerm clk]
   $pin disconnect
-  $pin connect $net
+  $pin connect $home
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
 }
-estimate_parasitics -placement
-foreach {bank net levels lag} $moves {
-  puts [format "Clock: %s registers %+.1f ps from their spine registers at the slow corner, %+.1f after %d levels up" \
-    [$bank getName] $lag [bank_lag $bank $bank_latency] $levels]
+
+foreach bank $banks {
+  set home [[$bank findITerm clk] getNet]
+  set lag  [bank_lag $bank $bank_latency]
+  set best [list [move_cost $lag] 0 $home $lag]
+  set tried [list [format %+.1f $lag]]
+  set net    $home
+  set levels 0
+  while { [llength [$net getBTerms]] == 0 } {
+    set driver [net_driver $net]
+    if { $driver eq "" || [$driver findITerm A] == "NULL" } break
+    set net [[$driver findITerm A] getNet]
+    if { [llength [$net getBTerms]] > 0 } break
+    incr levels
+    tap_bank $bank $net
+    estimate_parasitics -placement
+    set moved [bank_lag $bank $bank_latency]
+    lappend tried [format %+.1f $moved]
+    if { [move_cost $moved] < [lindex $best 0] } {
+      set best [list [move_cost $moved] $levels $net $moved]
+    }
+  }
+  lassign $best cost levels net moved
+  if { $levels == 0 } {
+    untap_bank $bank $home
+  } else {
+    tap_bank $bank $net
+  }
+  estimate_parasitics -placement
+  puts [format "Clock: %s registers %+.1f ps from their spine registers at the slow corner, %+.1f at %d levels up (tried %s)" \
+    [$bank getName] $lag [bank_lag $bank $bank_latency] $levels [join $tried " "]]
 }
 
 # A bank whose registers still see the clock early gets buffers in front
-# of its clock pin, since moves up the tree only make a bank earlier.
+# of its clock pin, since moves up the tree only make a bank earlier. A
+# bank on a tap gets them in front of the tap, where the wire is short: at
+# its pin, behind the tap's long wire, a buffer split the wire's delay and
+# made banks 0 and 1 no later (top run 23, second tree), which were left
+# 110 and 126 ps early.
 set ::bank_delay_master [$db findMaster BUFx12f_ASAP7_75t_$vt_tag]
 
 proc delay_bank { bank count } {
   set buffers {}
   set pin [$bank findITerm clk]
+  set tap [[ord::get_db_block] findInst clkbuf_[$bank getName]_tap]
+  if { $tap != "NULL" } {
+    set pin [$tap findITerm A]
+  }
   lassign [$pin getAvgXY] found x y
   for { set index 0 } { $index < $count } { incr index } {
     set name  "[$bank getName]_clk_delay_[incr ::bank_delays]"
@@ -277,6 +330,83 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # of slew on one gate, which repair_design buffers ahead of timing repair.
 estimate_parasitics -placement
 repair_design_helper
+
+# ==============================================================================
+# Hold at the scan inputs
+# ==============================================================================
+# A scan input's budget counts from its clock's mean arrival, and its first
+# flop can see the clock much later. On the third try of top run 22, aclk
+# reached the AXI slave's first scan flop 85 ps after its mean; the hold
+# repair then spent 44 minutes putting three to five buffers in front of
+# that flop and taking them out again, and stopped 37.3 ps short (RSZ-0064).
+# Each scan input whose hold slack at the fast corner is short of the flow's
+# margin gets a chain of buffers in front of its first flop here, sized from
+# the shortfall, before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(CFM_SDC_FILE)
+estimate_parasitics -placement
+set hold_cell   BUFx2_ASAP7_75t_$vt_tag
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set hold_step    9.0   ;# ps a buffer adds at the fast corner, about
+set ::scan_hold_buffers 0
+for { set round 0 } { $round < 4 } { incr round } {
+  set short 0
+  foreach port [get_ports scan_in*] {
+    foreach path [find_timing_paths -path_delay min -from $port -corner fast -group_path_count 1] {
+      set slack [expr { [$path slack] * 1e12 }]
+      if { $slack >= $hold_margin } continue
+      incr short
+      set load  [$path pin]
+      set count [expr { int(ceil(($hold_margin - $slack) / $hold_step)) }]
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+      set where [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      for { set index 0 } { $index < $count } { incr index } {
+        incr ::scan_hold_buffers
+        insert_buffer -buffer_cell $hold_cell -load_pins [list $load] -location $where \
+          -buffer_name scan_hold_$::scan_hold_buffers -net_name scan_hold_net_$::scan_hold_buffers
+      }
+      puts [format "Hold: %s to %s %.1f ps at the fast corner, %d buffers in front" \
+        [get_full_name $port] [get_full_name $load] $slack $count]
+    }
+  }
+  if { $short == 0 } break
+  estimate_parasitics -placement
+}
+if { $short > 0 } {
+  utl::warn FLW 960 "$short scan inputs still short of the hold margin after $round rounds of buffers."
+}
+puts "Hold: $::scan_hold_buffers buffers in front of the scan inputs' first flops"
+
+# ==============================================================================
+# Hold between neighbours of a scan chain
+# ==============================================================================
+# A chain stitched by place joins flops on distant branches of the tree. On
+# top run 23 the hold repair stopped 54.9 and 57.5 ps short on one such hop
+# (u_crossbar/g_lane[2].sel_copy_q[40]/SI), on which it looped for most of
+# its 843 and 1,577 s. A flop's scan input whose hold slack at the fast
+# corner is more than 30 ps short of the margin gets its buffers here, as
+# the scan inputs do, and the repair takes the rest.
+set hop_buffers 0
+set hop_pins    0
+set hop_paths [find_timing_paths -path_delay min -to [get_pins -hierarchical */SI] -corner fast \
+                 -group_path_count 400 -endpoint_path_count 1 -slack_max [expr { $hold_margin - 30.0 }]]
+foreach path $hop_paths {
+  set slack [expr { [$path slack] * 1e12 }]
+  if { $slack >= $hold_margin - 30.0 } continue
+  incr hop_pins
+  set load  [$path pin]
+  set count [expr { int(ceil(($hold_margin - $slack) / $hold_step)) }]
+  lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+  set where [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for { set index 0 } { $index < $count } { incr index } {
+    incr ::scan_hold_buffers
+    incr hop_buffers
+    insert_buffer -buffer_cell $hold_cell -load_pins [list $load] -location $where \
+      -buffer_name scan_hold_$::scan_hold_buffers -net_name scan_hold_net_$::scan_hold_buffers
+  }
+}
+estimate_parasitics -placement
+puts "Hold: $hop_buffers buffers in front of $hop_pins scan inputs of flops more than 30 ps short"
 source [file join [file dirname [info script]] post_cts.tcl]
 
 # ==============================================================================

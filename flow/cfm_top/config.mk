@@ -133,6 +133,13 @@ export TNS_END_PERCENT        = 30
 # (top_fastroute.tcl).
 export PRE_GLOBAL_ROUTE_TCL    = flow/top_grt.tcl
 
+# The router weighs each layer's resistance for the critical nets, and
+# takes them up to M5 to M7 (12 to 19 ohm/um against 36 to 46 on M2 and
+# M3). On the third try of top run 22's clock tree, the global route after
+# its iterations read -1,495.6 ps without this and -28.3 ps with it (TNS
+# -306.8 ps), in a session of its own on the same database.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # The flow's repairs after global routing are left out. On run 19 setup
 # repair ended where it began (-524.7 ps) and hold repair then looped on one
 # scan input for over 20 minutes, so the last violations go to an ECO on the
