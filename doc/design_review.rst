@@ -98,7 +98,13 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                                                                                                                band of the southern MA macros,
                                                                                                                where the crossbar settles, by
                                                                                                                detours that cost 1.9 ns of setup
-                                                                                                               (top route record 4); open
+                                                                                                               (top route record 4). Top run 24,
+                                                                                                               routed resistance-aware and with
+                                                                                                               no rows between the southern
+                                                                                                               macros, clears its overflow after
+                                                                                                               28 extra iterations at -28.2 ps
+                                                                                                               (top route record 5); its detailed
+                                                                                                               route is open
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -96,4 +96,13 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 22c  clock tree           --           --         --        -37.3     --        --      256 hold buffers, RSZ-0064       top_route_4.rst
 22c  global route         --           -1,516.0   -230,824  -91.7     0         --      after about 28 extra             top_route_4.rst
                                                                                         iterations and the repair
+23   placement            40,299       -7.3       -18.2     -9.6      --        --      MA macros 12 um from the banks   top_route_5.rst
+23   clock tree           54,242       -41.6      -445.1    -58.1     --        --      banks on trunk nets, 2,836       top_route_5.rst
+                                                                                        hold buffers, RSZ-0064
+23   global route,        --           --         --        --        2,632     --      20th iteration, over lane 1's    top_route_5.rst
+     stopped                                                                            southern macro
+23b  clock tree           54,246       -23.6      -43.9     -54.9     --        --      bank taps, 1,680 hold buffers,   top_route_5.rst
+                                                                                        RSZ-0064
+24   clock tree           53,575       -60.6      -1,313.9  -5.5      --        --      run 22c's placement, bank taps,  top_route_5.rst
+                                                                                        10,163 hold buffers
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
