@@ -14,6 +14,17 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# The global route as it stands is kept, so that a failed repair loses no
+# routes.
+write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+
+# repair_design legalizes its buffers and routes their nets again as it
+# goes. On top run 24 that incremental route stopped the stage with
+# GRT-0232, 19,000 nets into the repair, on a global route whose overflow
+# the iterations had just cleared. Overflow is allowed there and counted
+# after the repair's last incremental route, where any overflow stops the
+# stage.
+grt::set_allow_congestion 1
 repair_design_helper
 
 # The nets that changed are routed again as the first pass routed them,
@@ -24,8 +35,25 @@ if { [env_var_equals ENABLE_RESISTANCE_AWARE 1] } {
 }
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental {*}$resistance_aware \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+set report $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+file delete -force $report
+global_route -end_incremental {*}$resistance_aware -congestion_report_file $report
+
+set overflow 0
+if { [file exists $report] } {
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {overflow:\s*(\d+)} $line -> count] } {
+      incr overflow $count
+    }
+  }
+  close $file
+}
+puts "Global route after the repair: $overflow tracks over"
+if { $overflow > 0 } {
+  write_db $::env(RESULTS_DIR)/5_1_grt_congested.odb
+  utl::error FLW 959 "The repair after global routing left $overflow tracks over (see $report)."
+}
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

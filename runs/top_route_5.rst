@@ -201,3 +201,17 @@ repair::
 
 against -1,988.1 ps (TNS -1,210,537 ps) on run 21 and -1,495.6 ps on the
 third try of run 22.
+
+The hook's repair of the design rules on those routes then stopped the
+stage 19,000 nets into its 56,259 (91 buffers on 58 nets so far)::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+    Error: global_route.tcl, 121 GRT-0232
+
+``repair_design`` legalizes its buffers and routes their nets again as it
+goes, and that incremental route, unlike the first, allows no overflow on
+a route whose iterations had just cleared it. The stage wrote no database
+(76 minutes). The hook now writes the global route before the repair
+(``5_1_grt_unrepaired.odb``), allows overflow during the repair, and
+counts it after the repair's last incremental route, where any overflow
+still stops the stage; the stage was run again.
