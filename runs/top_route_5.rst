@@ -215,3 +215,26 @@ a route whose iterations had just cleared it. The stage wrote no database
 (``5_1_grt_unrepaired.odb``), allows overflow during the repair, and
 counts it after the repair's last incremental route, where any overflow
 still stops the stage; the stage was run again.
+
+The second run of the stage gave the same global route to the last digit
+(28 extra iterations, -28.2 ps, TNS -690.4 ps). Its repair had reached
+50,000 of the 56,259 nets, with 359 buffers on 313 nets, when this record
+was written; its outcome is not part of this record.
+
+4. Next fixes
+=============
+
+* Detailed routing of run 24's global route, then ``top-final`` and
+  ``signoff`` in both modes; the top's power and IR drop are measured
+  there for the first time.
+* Banks 6 and 7: no level of the tree above them is earlier, so the
+  spine registers that face them need the later clock instead, through a
+  delay on the leaf nets that drive only those registers.
+* Hold: the repair after the tree needed 10,163 buffers for a margin of
+  20 ps, most for endpoints within the margin; the margin is to be set
+  from the difference between the flow's hold and sign-off's on the
+  routed top, and the skew between neighbouring scan flops on distant
+  branches of the tree reduced by stitching the chains by clock branch.
+* Setup after the tree: the defect event registers on the aclk side
+  (-61 ps) and the scheduler's clock gate enables (-42 ps).
+* ``make signoff`` from end to end.
