@@ -217,13 +217,32 @@ counts it after the repair's last incremental route, where any overflow
 still stops the stage; the stage was run again.
 
 The second run of the stage gave the same global route to the last digit
-(28 extra iterations, -28.2 ps, TNS -690.4 ps). Its repair had reached
-50,000 of the 56,259 nets, with 359 buffers on 313 nets, when this record
-was written; its outcome is not part of this record.
+(28 extra iterations, -28.2 ps, TNS -690.4 ps). Its repair then ran to
+its end in 2,002 s::
+
+    [INFO RSZ-0034] Found 431 slew violations.
+    [INFO RSZ-0039] Resized 131 instances.
+    [INFO RSZ-0038] Inserted 423 buffers in 347 nets.
+
+The hook's last incremental route, after the legalization (64.5 um of
+displacement at most), ran for 65 minutes and stopped the stage::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The overflow allowed during the repair was not allowed in that call, so
+the hook's own count never ran and the router wrote no congestion report:
+how many tracks were left over is not known. The stage wrote no
+``5_1_grt.odb``; the global route before the repair is kept as
+``5_1_grt_unrepaired.odb`` (2 h 23 min for the stage).
 
 4. Next fixes
 =============
 
+* The repair after global routing: the last incremental route must run
+  with overflow allowed and its overflow counted and shown (the congestion
+  report and the picture), or the repair's 423 buffers go in on placement
+  parasitics with the resistance-aware layer estimate before the global
+  route, so that no incremental route is needed after it.
 * Detailed routing of run 24's global route, then ``top-final`` and
   ``signoff`` in both modes; the top's power and IR drop are measured
   there for the first time.
