@@ -83,7 +83,16 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets changed or new"
 
-global_route -end_incremental
+# The nets changed are routed globally beside the detailed routes that
+# stay. On top run 24 such an incremental route after a repair found no
+# room and stopped its stage (GRT-0116), so overflow is allowed here: the
+# detailed router below resolves it or reports it as violations.
+set resistance_aware {}
+if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AWARE) == 1 } {
+  set resistance_aware -resistance_aware
+}
+global_route -end_incremental -allow_congestion {*}$resistance_aware \
+  -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
 estimate_parasitics -global_routing
 report_slack "after repair, global routes"
 
