@@ -110,6 +110,16 @@ proc move_cost { lag } {
 # 2,836 buffers.
 set ::bank_tap_master [$db findMaster BUFx12f_ASAP7_75t_$vt_tag]
 
+# The wire from the tap to the bank's pin gets a repeater every 120 um.
+# Unrepeated, the wire's delay grew with the square of its length, so that
+# every level above banks 6 and 7 left them later, not earlier (top run
+# 24: +72 and +76 ps at best, +290 to +690 ps from the trunk's repeaters
+# 460 to 660 um away). On run 24's tree, chains of 120 um segments brought
+# both banks within 3 ps three levels up; segments of 60 and 90 um arrived
+# later at every level, by the delay of their extra repeaters.
+set ::bank_tap_segment [ord::microns_to_dbu 120.0]
+set ::tap_repeaters [dict create]
+
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -117,6 +127,59 @@ proc net_driver { net } {
     }
   }
   return ""
+}
+
+# Takes the repeaters off a bank's tap wire, so that the tap drives the pin.
+proc unrepeat_bank { bank } {
+  set name [$bank getName]
+  if { ![dict exists $::tap_repeaters $name] } return
+  set tap [[ord::get_db_block] findInst clkbuf_${name}_tap]
+  set pin [$bank findITerm clk]
+  $pin disconnect
+  $pin connect [[$tap findITerm Y] getNet]
+  foreach repeater [dict get $::tap_repeaters $name] {
+    set net [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+  }
+  dict unset ::tap_repeaters $name
+}
+
+# Repeaters along the tap's wire, across first and then along, in order
+# from the tap to the bank's pin.
+proc repeat_bank { bank } {
+  set block [ord::get_db_block]
+  set name  [$bank getName]
+  set tap   [$block findInst clkbuf_${name}_tap]
+  set pin   [$bank findITerm clk]
+  lassign [$tap getLocation] x0 y0
+  lassign [$pin getAvgXY] found x1 y1
+  set across [expr { abs($x1 - $x0) }]
+  set length [expr { $across + abs($y1 - $y0) }]
+  set repeaters {}
+  for { set index 1 } { $index * $::bank_tap_segment < $length } { incr index } {
+    set step [expr { $index * $::bank_tap_segment }]
+    if { $step <= $across } {
+      set x [expr { $x0 + ($x1 > $x0 ? $step : -$step) }]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr { $y0 + ($y1 > $y0 ? $step - $across : $across - $step) }]
+    }
+    set repeater [odb::dbInst_create $block $::bank_tap_master clkbuf_${name}_tap_$index]
+    set net [new_clock_net clknet_${name}_tap_$index]
+    set upstream [$pin getNet]
+    $pin disconnect
+    $pin connect $net
+    [$repeater findITerm A] connect $upstream
+    [$repeater findITerm Y] connect $net
+    $repeater setLocation [expr { int($x) }] [expr { int($y) }]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+  }
+  if { $repeaters != {} } {
+    dict set ::tap_repeaters $name $repeaters
+  }
 }
 
 proc tap_bank { bank net } {
@@ -131,18 +194,21 @@ proc tap_bank { bank net } {
     $pin connect $tap_net
     [$tap findITerm Y] connect $tap_net
   } else {
+    unrepeat_bank $bank
     [$tap findITerm A] disconnect
   }
   [$tap findITerm A] connect $net
   set box [[net_driver $net] getBBox]
   $tap setLocation [$box xMin] [$box yMin]
   $tap setPlacementStatus PLACED
+  repeat_bank $bank
 }
 
 proc untap_bank { bank home } {
   set block [ord::get_db_block]
   set tap   [$block findInst clkbuf_[$bank getName]_tap]
   if { $tap == "NULL" } return
+  unrepeat_bank $bank
   set tap_net [[$tap findITerm Y] getNet]
   set pin [$bank findITerm clk]
   $pin disconnect
@@ -227,7 +293,11 @@ foreach bank $banks {
   # its pin as it was. A buffer also unloads the tree's net above, which
   # can speed the bank's spine registers up as much.
   if { $step <= 0 || abs($lag + $step) >= abs($lag) } {
-    set pin   [$bank findITerm clk]
+    set pin [$bank findITerm clk]
+    set tap [$block findInst clkbuf_[$bank getName]_tap]
+    if { $tap != "NULL" } {
+      set pin [$tap findITerm A]
+    }
     set extra [$pin getNet]
     set net   [[$buffer findITerm A] getNet]
     odb::dbInst_destroy $buffer
