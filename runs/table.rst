@@ -105,4 +105,10 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
                                                                                         RSZ-0064
 24   clock tree           53,575       -60.6      -1,313.9  -5.5      --        --      run 22c's placement, bank taps,  top_route_5.rst
                                                                                         10,163 hold buffers
+24   global route,        --           -28.2      -690.4    --        0         --      after 28 extra iterations; the   top_route_5.rst
+     failed                                                                             hook's last route, GRT-0116
+25   clock tree           53,231       -63.3      -1,250.2  +16.4     --        --      run 24's placement, repeated     top_route_6.rst
+                                                                                        taps, 9,818 hold buffers
+25   global route         --           -27.1      -349.5    +5.8      0         --      after 26 extra iterations, no    top_route_6.rst
+                                                                                        repair
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
