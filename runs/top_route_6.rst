@@ -145,3 +145,31 @@ placement repair's wire buffers in lanes 1 and 3 (about 440 um, driven by
 um, driven by ``INVx1``). 358 of the 394 nets have more than 300 ps of
 setup slack at the violating pin; three have less than 0. These are the
 ECO's to repair on the routed database.
+
+5. A trial of the design-rule repair on run 25's global routes
+==============================================================
+
+A session of its own read the stage's database, timed it (-27.1 ps, as
+the stage did), opened an incremental route, ran the flow's
+``repair_design``, legalized, and closed the incremental route with
+overflow allowed, resistance-aware, and ten iterations at most::
+
+    [INFO RSZ-0034] Found 399 slew violations.
+    [INFO RSZ-0039] Resized 120 instances.
+    [INFO RSZ-0038] Inserted 384 buffers in 322 nets.
+    Took 53 seconds: repair_design -verbose
+    TEST: incremental route 99 s
+    worst slack max -22.0
+    tns max -244.7
+    worst slack min -5.4
+
+79 pins stayed over the slew limit (worst 409.8 ps on the crossbar's scan
+enables), and the router wrote no congestion report, which it writes only
+when overflow is left. The same steps inside the stage had taken 2,002 s
+and 65 minutes on run 24. The trial is not taken as a result: read from
+disk, the router's routes come from the database's guides, and whether
+the incremental route then counts the other nets' use of each edge was
+not established, so its missing overflow may only mean that it saw an
+empty grid. The test that decides it is the same order of steps (the
+incremental route opened before the repair) inside the stage's own
+session, after the full global route.
