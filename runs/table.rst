@@ -33,6 +33,8 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
                                                                                          SIGNOFF PASS
 18   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       interleaved request pins,        bank_place_3.rst
                                                                                          SIGNOFF PASS
+R1   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       ``make signoff`` from an empty   top_route_6.rst
+                                                                                         build, SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -45,7 +47,8 @@ estimate: before the tree up to run 3, and on placement parasitics with
 the built tree from run 4. For runs that were stopped during the tree's
 repair, WNS is before repair. The overflow is the global placer's up to
 run 3 and in runs 10 and 11, and the global router's total after its
-first routing in runs 7, 14 and 15 to 19.
+first routing in runs 7, 14 and 15 to 19. R1 is the release run, built
+by ``make signoff`` from an empty build folder at one commit.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
@@ -111,4 +114,9 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
                                                                                         taps, 9,818 hold buffers
 25   global route         --           -27.1      -349.5    +5.8      0         --      after 26 extra iterations, no    top_route_6.rst
                                                                                         repair
+R1   global route         --           -28.2      -690.4    -10.6     0         --      ``make signoff`` from an empty   top_route_6.rst
+                                                                                        build; run 24's tree, byte for
+                                                                                        byte
+R1   detailed route,      --           --         --        --        --        --      24,777 violations after the      top_route_6.rst
+     running                                                                            third pass
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -173,3 +173,71 @@ not established, so its missing overflow may only mean that it saw an
 empty grid. The test that decides it is the same order of steps (the
 incremental route opened before the repair) inside the stage's own
 session, after the full global route.
+
+6. ``make signoff`` from an empty build folder (release run 1)
+==============================================================
+
+``make signoff`` was started at commit ``d8a4fcf`` in a fresh clone whose
+``build/`` was an empty folder, with eight threads for the top and six
+for the bank, as the flow pins them. At that commit the tree hook is run
+24's (no repeaters on the taps) and the hook after global routing only
+reports. Outside the project's workspace the sign-off's locked limits are
+not found, so its ``lock`` item read "not applicable" at both levels;
+every other item ran.
+
+==================  ======================  ===================================
+Step                Time                    Outcome
+==================  ======================  ===================================
+bank-build          36 min                  PASS (``bank-final bank-views``)
+bank-signoff        13 min                  ``SIGNOFF PASS cfm_bank: 27 passed``
+top synthesis to    2 h 26 min              stages byte-identical to run 24's
+global route                                (placement, tree), global route
+                                            -28.2 ps, TNS -690.4 ps
+top detailed route  running at this record  see below
+==================  ======================  ===================================
+
+The bank's sign-off figures equal bank run 18's to the last digit (setup
++18.9 ps, hold +6.3 ps, 13,994 cells at synthesis, 23.306 mW), and its
+placed, routed and final databases have the same SHA-1 as the
+workspace's (the GDS files differ; in what was not examined). The top's
+floorplan, placement and clock tree databases have the same SHA-1 as
+those that run 22's third try and run 24 built in the workspace, so the
+build repeats exactly from committed files at a fixed thread count. Its
+global route cleared its overflow after 28 extra iterations, as run 24's
+did, and read -28.2 ps, TNS -690.4 ps and hold -10.6 ps on the global
+routes' parasitics.
+
+The detailed route is not converging as run 19's did. Run 19's passes
+left 38,896, 12,455 and 10,887 violations after the first three and took
+2 h 2 min for twelve; this route left 49,488, 24,877 and 24,777, at 21 to
+40 minutes a pass (8 threads, 38.8 GB at its peak). After the third pass
+the violations lie on every layer from M2 to M7: end-of-line keep-out
+(11,333), shorts (5,588), metal spacing (3,134), end-of-line spacing
+(2,594) and cut spacing (1,836).
+
+7. Next fixes
+=============
+
+* Detailed routing: find where the release run's violations lie (the
+  router's report at its end) before routing run 25. Candidates, none
+  yet tested: the via stacks that the resistance-aware global route adds
+  for nets taken up to M5 to M7 (834,762 vias after the third pass), and
+  the denser rows beside the rowless box between the southern MA macros.
+  The hold buffers are not the difference on their own: run 19's tree
+  had 10,348, run 24's 10,163.
+* The repair on the global routes: settle in the stage's own session
+  whether the incremental route opened before the repair (section 5)
+  leaves overflow; if it leaves none, it replaces the ECO's design-rule
+  repair for the 394 long nets.
+* Top run 25: detailed route, ``top-final``, ``signoff`` in both modes and
+  the own checks; the top's power and IR drop are measured there for the
+  first time. Then ECO rounds on the routed database (``make top-eco``).
+* Setup after the tree: the clk-to-aclk paths into the defect event
+  registers lose 86.5 ps to the skew between the domains; the aclk leaf
+  nets of those registers can take that much delay, or the registers
+  move nearer the crossbar's southern rows.
+* Banks 0 and 6 end 9.3 and 8.1 ps from their spine registers (own limit
+  8 ps), less than one delay buffer's step; a smaller delay cell or a
+  shorter last segment would bring them in.
+* ``make signoff`` from end to end: the release run continues in its
+  clone; its outcome is recorded when it has run to its end.
