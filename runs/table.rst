@@ -117,6 +117,6 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 R1   global route         --           -28.2      -690.4    -10.6     0         --      ``make signoff`` from an empty   top_route_6.rst
                                                                                         build; run 24's tree, byte for
                                                                                         byte
-R1   detailed route,      --           --         --        --        --        --      24,777 violations after the      top_route_6.rst
-     running                                                                            third pass
+R1   detailed route,      --           --         --        --        --        --      8,627 violations after the       top_route_6.rst
+     running                                                                            seventh pass
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -207,10 +207,12 @@ global route cleared its overflow after 28 extra iterations, as run 24's
 did, and read -28.2 ps, TNS -690.4 ps and hold -10.6 ps on the global
 routes' parasitics.
 
-The detailed route is not converging as run 19's did. Run 19's passes
-left 38,896, 12,455 and 10,887 violations after the first three and took
-2 h 2 min for twelve; this route left 49,488, 24,877 and 24,777, at 21 to
-40 minutes a pass (8 threads, 38.8 GB at its peak). After the third pass
+The detailed route converges far more slowly than run 19's. Run 19's
+passes left 38,896, 12,455, 10,887, 3,317, 2,077, 1,643 and 1,213
+violations after the first seven and took 2 h 2 min for twelve; this
+route left 49,488, 24,877, 24,777, 13,270, 10,655, 9,434 and 8,627, the
+first three at 21 to 40 minutes a pass (8 threads, 38.8 GB at its peak),
+and was in its eighth pass when this record was written. After the third pass
 the violations lie on every layer from M2 to M7: end-of-line keep-out
 (11,333), shorts (5,588), metal spacing (3,134), end-of-line spacing
 (2,594) and cut spacing (1,836).
@@ -228,7 +230,11 @@ the violations lie on every layer from M2 to M7: end-of-line keep-out
 * The repair on the global routes: settle in the stage's own session
   whether the incremental route opened before the repair (section 5)
   leaves overflow; if it leaves none, it replaces the ECO's design-rule
-  repair for the 394 long nets.
+  repair for the 394 long nets. That stage was started on run 25's tree
+  in a separate work tree and had repeated run 25's global route (same
+  reports at every fifth iteration, -27.1 ps); its repair, slow with the
+  routes in memory as on run 24, was about halfway through the nets when
+  this record was written.
 * Top run 25: detailed route, ``top-final``, ``signoff`` in both modes and
   the own checks; the top's power and IR drop are measured there for the
   first time. Then ECO rounds on the routed database (``make top-eco``).
