@@ -174,6 +174,33 @@ empty grid. The test that decides it is the same order of steps (the
 incremental route opened before the repair) inside the stage's own
 session, after the full global route.
 
+That test ran on run 25's tree in a separate work tree, with a hook that
+opened the incremental route (overflow allowed) before the flow's
+``repair_design``, legalized, closed it resistance-aware with at most 20
+iterations, and counted the overflow left. The stage repeated run 25's
+global route exactly (-27.1 ps, the same reports at every fifth
+iteration). Then::
+
+    [INFO RSZ-0034] Found 403 slew violations.
+    [INFO RSZ-0039] Resized 123 instances.
+    [INFO RSZ-0038] Inserted 394 buffers in 326 nets.
+    Took 1770 seconds: repair_design -verbose
+    Global route after the repair: 0 tracks over
+    Global route: timing and design rules after the repair
+    worst slack max -741.9
+    tns max -5891.2
+    worst slack min -196.9
+
+The hook took 3,495 s. The closing route found room for every changed
+net, but by long detours: the worst slews after it are 3.35 ns on the
+scan enables of the crossbar's and ``u_fanout_2``'s clock gates and
+2.15 ns at the scan-enable buffers, nets that the resistance-aware
+router does not count as critical. With the routes in memory the
+incremental route saw the other nets' use, as the trial read from disk
+(-22.0 ps in 99 s) evidently did not. The repair on the global routes
+is dropped for good: the hook stays a report, and the long nets go to
+the ECO on the routed database, as committed.
+
 6. ``make signoff`` from an empty build folder (release run 1)
 ==============================================================
 
@@ -227,14 +254,10 @@ the violations lie on every layer from M2 to M7: end-of-line keep-out
   the denser rows beside the rowless box between the southern MA macros.
   The hold buffers are not the difference on their own: run 19's tree
   had 10,348, run 24's 10,163.
-* The repair on the global routes: settle in the stage's own session
-  whether the incremental route opened before the repair (section 5)
-  leaves overflow; if it leaves none, it replaces the ECO's design-rule
-  repair for the 394 long nets. That stage was started on run 25's tree
-  in a separate work tree and had repeated run 25's global route (same
-  reports at every fifth iteration, -27.1 ps); its repair, slow with the
-  routes in memory as on run 24, was about halfway through the nets when
-  this record was written.
+* The ECO on the routed database repairs the 394 long nets; its own
+  incremental route reads its routes from disk, so its guides may not
+  see the other nets (section 5), which the detailed router that
+  follows it has to absorb.
 * Top run 25: detailed route, ``top-final``, ``signoff`` in both modes and
   the own checks; the top's power and IR drop are measured there for the
   first time. Then ECO rounds on the routed database (``make top-eco``).
