@@ -58,7 +58,7 @@ TOP_SYNTH_FILES     := flow/synth.tcl flow/cfm_clock_gate_icg.v $(TOP_BANK_SLOW)
 TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl flow/top_floorplan.tcl flow/top_rows.tcl \
                        flow/scan_insert.tcl flow/top_pdn.tcl flow/top_bumps.tcl \
                        $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
-TOP_PLACE_FILES     := flow/top_scan_hold.tcl flow/top_global_place.tcl flow/top_guides.tcl \
+TOP_PLACE_FILES     := flow/top_pre_global_place.tcl flow/top_scan_hold.tcl flow/top_gap_blockage.tcl flow/top_global_place.tcl flow/top_guides.tcl \
                        flow/top_scan_stitch.tcl flow/top_place_repair.tcl
 TOP_CTS_FILES       := flow/post_cts.tcl flow/top_reach.tcl flow/top_cts.tcl flow/top_post_cts.tcl
 TOP_ROUTE_FILES     := flow/top_reach.tcl flow/top_grt.tcl flow/top_fastroute.tcl flow/top_grt_repair.tcl

@@ -130,7 +130,7 @@ proc fp::ma_slot { lane } {
 }
 
 # ==============================================================================
-# Rows outside the spine, and between the southern MA macros
+# Rows outside the spine
 # ==============================================================================
 # Beside the bank columns, rows remain only at the outer end of each
 # channel (the strip and the first port_depth of the channel), for the lane
@@ -163,15 +163,27 @@ proc fp::rowless_boxes { } {
     lappend boxes [list $strip_x0 $y $strip_x1 $core_y1]
   }
 
-  # The spine between the southern MA macros keeps no rows. Placed there,
-  # about 6,000 of the crossbar's cells drew their own wires through the
-  # one band where M1 to M4 are blocked over a third of the spine's width,
-  # and the router's iterations cleared that band's overflow by detours
-  # that cost about 1.9 ns of setup (top run 21). The band is left to the
-  # wires that cross it.
+  return $boxes
+}
+
+# ==============================================================================
+# The spine between the southern MA macros
+# ==============================================================================
+# Placed there, about 6,000 of the crossbar's cells drew their own wires
+# through the one band where M1 to M4 are blocked over a third of the
+# spine's width, and the router's iterations cleared that band's overflow
+# by detours that cost about 1.9 ns of setup (top run 21). The band then
+# lost its rows (top run 22c), and the buffers that the repairs put on the
+# wires crossing it and the macros beside it were legalized to the nearest
+# rows, at the macros' ends: 472 buffers of x12 and x16 drive stood in the
+# 25 um square north of lane 1's macro, whose rows were full after the
+# tree, and 4,277 of the 4,684 violations after the tenth pass of release
+# run 1's detailed route lay in three 25 um squares at that macro's ends. The band keeps its rows now and is closed to global placement
+# alone (top_gap_blockage.tcl), so that the repairs' buffers and the hold
+# buffers can stand on the wires they drive.
+proc fp::southern_gap_box { } {
   set gap_y1 [expr { $::fp::channel_y0(1) - $::fp::mouth_clear }]
   set gap_y0 [expr { $gap_y1 - $::fp::ma_height }]
-  lappend boxes [list [expr { $::fp::spine_x0 + $::fp::ma_bank_gap + $::fp::ma_width }] $gap_y0 \
-                      [expr { $::fp::spine_x1 - $::fp::ma_bank_gap - $::fp::ma_width }] $gap_y1]
-  return $boxes
+  return [list [expr { $::fp::spine_x0 + $::fp::ma_bank_gap + $::fp::ma_width }] $gap_y0 \
+               [expr { $::fp::spine_x1 - $::fp::ma_bank_gap - $::fp::ma_width }] $gap_y1]
 }

@@ -93,13 +93,19 @@ export PLACE_DENSITY          = 0.40
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
-export PRE_GLOBAL_PLACE_TCL   = flow/top_scan_hold.tcl
+export PRE_GLOBAL_PLACE_TCL   = flow/top_pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL  = flow/top_global_place.tcl
 
 # Repair puts buffers on straight Steiner segments, many of them over banks.
 # Legalization must reach the nearest row from a bank's middle, 37 um across
 # and 95 um along, where its default reach is 27 um.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1400 360}
+
+# A site kept free on each side of every cell from detailed placement on,
+# the tree's and the hold repair's legalization included, for pin access.
+# Beside the AXI slave's register file, at half use, the rows still drew
+# about 260 of the violations after release run 1's tenth routing pass.
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = flow/top_place_repair.tcl
 
 # ==============================================================================
