@@ -117,6 +117,10 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
 R1   global route         --           -28.2      -690.4    -10.6     0         --      ``make signoff`` from an empty   top_route_6.rst
                                                                                         build; run 24's tree, byte for
                                                                                         byte
-R1   detailed route,      --           --         --        --        --        --      8,627 violations after the       top_route_6.rst
-     running                                                                            seventh pass
+R1   detailed route,      --           --         --        --        --        --      4,684 violations after pass      top_route_7.rst
+     stopped                                                                            10 (from 0); stopped in pass 11
+R2   placement            40,589       -2.5       -5.4      -8.8      --        --      rows in the band between the     top_route_7.rst
+                                                                                        southern MA macros, padding
+R2   clock tree           52,388       -8.3       -35.6     +16.5     --        --      banks within 5.4 ps of their     top_route_7.rst
+                                                                                        spine registers
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -1,0 +1,173 @@
+==========================================================================
+Release runs 1 and 2: where the top's detailed route stuck, and the band
+==========================================================================
+
+Top route record 6 left release run 1 (``make signoff`` from an empty
+build folder at ``d8a4fcf``) in its detailed route. This record holds that
+route's end, where its violations lay, the placement change that follows
+from it, and release run 2, which resumed release run 1's build at the
+commit with that change. Every run used eight threads for the top and six
+for the bank, as the flow pins them.
+
+1. The end of release run 1
+===========================
+
+The detailed route was stopped in its twelfth pass (pass 11, counting from
+0) when the session that ran it ended, 3 h 54 min after it began, so it
+wrote no routed database and its top-final, top sign-off and own checks
+never ran. The router's own log and its reports after passes 5 and 10
+(``5_route_drc.rpt-5.rpt``, ``-10.rpt``) survive:
+
+==========  ==========  ==============================================
+Pass        Violations  Note
+==========  ==========  ==============================================
+0           49,488
+1           24,877
+2           24,777
+3           13,270
+4           10,655
+5           9,434       report written 2 h 19 min into the route
+6           8,627
+7           7,815
+8           7,194
+9           6,713
+10          4,684       report written 3 h 38 min into the route
+11          4,210       at 60% of the pass, when it was stopped
+==========  ==========  ==============================================
+
+2. Where the violations lay
+===========================
+
+Counted from the router's reports by 25 um square (lower left corner in
+um; the die is 237.9 by 789.5 um):
+
+==============  ===============  ================  ==========================
+Square          After pass 5     After pass 10     Beside
+==============  ===============  ================  ==========================
+(125, 350)      4,703            2,843             north end of lane 1's MA
+                                                   macro and of the band
+                                                   between the southern macros
+(125, 250)      1,676            985               south end of lane 1's macro
+(125, 225)      1,045            449               south of lane 1's macro
+(75, 350)       322              105               north end of lane 3's macro
+(100, 750)      305              93                AXI slave
+(125, 750)      243              89                AXI slave
+(125, 775)      520              63                AXI slave
+all others      620              57
+total           9,434            4,684
+==============  ===============  ================  ==========================
+
+After pass 10, 4,277 of the 4,684 violations lay in the three squares at
+lane 1's macro's ends. By kind: end-of-line keep-out 2,181 (M2 to M5),
+shorts 1,023 (M3 436, M2 246, M4 208, M5 107), metal spacing 480,
+end-of-line spacing 484, cut spacing 407 (V3 230, V4 149), cut shorts 50.
+The kinds span M2 to M5, so the wires over those squares, and not only
+the cells' pin access, ran out of room.
+
+The same squares on run 25's databases in the workspace (run 24's
+placement, which release run 1 repeats byte for byte), counted by the
+cells whose centres lie in them:
+
+====================  =========  ===========  =========  ==================
+Square (125, 350)     Cells      Cell area    Use of     Largest groups
+                                 (um2)        rows
+====================  =========  ===========  =========  ==================
+after global          1,124      252.4        0.41       515 scan flops
+placement
+after sizing          1,222      281.9        0.46       57 ``BUFx16f``
+(``3_4``)
+after the setup       1,800      436.7        0.72       382 ``BUFx16f``,
+repair (``3_place``)                                     101 ``BUFx12f``
+after the tree and    2,449      501.3        0.82       514 hold buffers
+hold repair
+====================  =========  ===========  =========  ==================
+
+Its rows from y = 351 to 358 um were full after the tree. Of the 472
+``BUFx12f`` and ``BUFx16f`` in the square after placement, 327 stand on
+nets whose driver lies on the far side of lane 1's macro or of the band
+beside it: 206 driven from south of y = 270 um, and 121 from the middle
+channel's mouth (y 375 to 403 um) towards registers south of y = 260 um,
+such as ``u_fanout_3``'s wire buffers. The band between the southern macros had lost
+its rows in run 22c, and the macros have none, so every buffer that the
+repair put on those wires was legalized to the nearest row: the macro's
+and the band's north and south ends. The square (75, 350) at lane 3's
+macro's north end is the same on the west side (0.67 after placement).
+The AXI slave's squares stood at 0.46 to 0.50 with the register file's
+read logic (``NAND2x1``, ``AO32x1``, ``OA211x2``).
+
+3. The change (commit ``f82cf11``)
+==================================
+
+* The band between the southern MA macros keeps its rows. A hard
+  placement blockage covers it for global placement alone
+  (``flow/top_gap_blockage.tcl``, from the hooks before and after global
+  placement), so that the netlist's cells are not spread into it, the
+  cause of run 21's detours. After global placement the blockage goes,
+  and the cells that the placer's last overlap left in the band move
+  straight to its nearer end, where detailed placement had put them
+  while the band had no rows; the repairs' buffers and the hold buffers
+  may then be legalized onto its rows. The first version stopped the
+  stage on any such cell, and did so on release run 2's first placement
+  (``FLW-0984``: 105 cells, section 4), so the cells are now moved. The
+  hook stops if the band's blockage is not found (``FLW-0983``, seen on
+  a copy of run 25's placement whose blockage had been removed once).
+* Detailed placement keeps a site free on each side of every cell
+  (``CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1``), which the tree's and the
+  hold repair's legalization use too, for pin access beside the AXI
+  slave's register file and in the spine's dense rows. A trial on run
+  25's sized placement with two sites a side moved few cells: the square
+  (125, 350) read 0.70 after the setup repair (0.72 without), since the
+  buffers had nowhere nearer to go.
+
+Global placement is unchanged, so the gain is to be read from the
+placement after the repair, the tree and the detailed route.
+
+4. Release run 2
+================
+
+Release run 1's clone was brought to ``f82cf11`` and ``make signoff`` was
+run again in it at 05:00 UTC on its own build folder. The bank's and the
+top's synthesis keys were unchanged, so those stages were taken from
+release run 1 (which built them from an empty folder); bank-signoff ran
+again and passed as before (``SIGNOFF PASS cfm_bank: 27 passed``, 13
+min). The top's floorplan key changed with the rows of the band, so the
+top was rebuilt from its floorplan on. Its global placement stopped in
+the hook after it: 105 cells stood in the band (``FLW-0984``, the first
+version of the check). With ``bd2a9b7``, which moves such cells to the
+band's ends, ``make top-final`` was started at 05:46 UTC in the same
+clone; the placement and the tree below are from it. Its outcome counts
+as release run 1 resumed, not as a run from an empty build.
+
+Placement (``3_place.odb``): 110 cells moved out of the band after global
+placement, 18.1 um on average; -2.5 ps setup, TNS -5.4 ps, 40,589 cells
+(run 22c's placement, which runs 24 and 25 used: -2.7 ps, TNS -12.6 ps,
+40,622). The same squares as in section 2, and the band:
+
+======================  ===============  ===============  ===============
+Square or box           Run 25 placed    R2 placed        R2 after tree
+======================  ===============  ===============  ===============
+(125, 350)              0.72             0.48             0.58
+(130, 240) to (155,     0.42             0.23             0.28
+260)
+(75, 350)               0.67             0.49             0.59
+AXI slave (115, 765)    0.46             0.46             0.50
+to (135, 785)
+band, south half        no rows          0.19             0.20
+band, north half        no rows          0.26             0.27
+======================  ===============  ===============  ===============
+
+(use of the rows by the cells whose centres lie in the box, not counting
+the site of padding on each side; run 25 after the tree: 0.82, 0.53,
+0.81 and 0.50.) After placement the band holds 985 ``BUFx16f``, 248 ``BUFx12f`` and
+290 scan flops among its 2,603 cells.
+
+Clock tree (``4_cts.odb``, 3,502 s in the hook): the banks' taps end
+within 5.4 ps of the spine registers that face them, by the hook's own
+measure on placement parasitics at the slow corner (bank 5 +5.4 ps,
+bank 2 -5.2 ps; run 25 +9.3 and -8.1 ps). aclk arrives 12.3 ps ahead of
+clk after its seven buffers. The hold repair met its 20 ps margin
+(``20.001``) with no ``RSZ-0064``. After it, on placement parasitics with
+the tree propagated (``flow/report_timing.tcl``, func): setup -8.3 ps
+(TNS -35.6 ps, at ``lane0_req_ready`` and the lane fronts' entry clock
+gates), hold +16.5 ps, 52,388 cells, 14.9% SLVT. Run 25 read -63.3 ps
+(TNS -1,250.2 ps) and +16.4 ps with 53,231 cells.
