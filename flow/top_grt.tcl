@@ -36,5 +36,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The flow sets its padding only after global routing, and its check after
+# the antenna repair then found 908 cells beside these buffers inside the
+# padding (release run 2), so it is set here first.
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 puts "MA read data: $count buffers"
