@@ -36,9 +36,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The flow sets its padding only after global routing, and its check after
-# the antenna repair then found 908 cells beside these buffers inside the
-# padding (release run 2), so it is set here first.
+# The flow sets its padding only after global routing. With these buffers
+# legalized before it, the flow's placement check after the antenna repair
+# found 908 cells inside the padding (release run 2), so it is set here.
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
