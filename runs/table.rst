@@ -123,4 +123,6 @@ R2   placement            40,589       -2.5       -5.4      -8.8      --        
                                                                                         southern MA macros, padding
 R2   clock tree           52,388       -8.3       -35.6     +16.5     --        --      banks within 5.4 ps of their     top_route_7.rst
                                                                                         spine registers
+R2   global route         --           -7.2       -40.9     -1.4      0         --      after 12 extra iterations;       top_route_7.rst
+                                                                                        2,639 slew pins (726 ps)
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -171,3 +171,22 @@ the tree propagated (``flow/report_timing.tcl``, func): setup -8.3 ps
 (TNS -35.6 ps, at ``lane0_req_ready`` and the lane fronts' entry clock
 gates), hold +16.5 ps, 52,388 cells, 14.9% SLVT. Run 25 read -63.3 ps
 (TNS -1,250.2 ps) and +16.4 ps with 53,231 cells.
+
+Global route (``5_1_grt.odb``). The first try stopped after the route:
+the flow's placement check after its antenna step found 908 cells inside
+the padding (``DPL-0011``, ``DPL-0033``). The hook before global routing
+(``flow/top_grt.tcl``) buffers the MA macros' read data and legalizes
+those buffers; it ran before the flow sets its padding, so it now sets
+the padding first (``9e68a65``, comment ``8d130e1``), and the stage was
+run again from the same tree at 07:48 UTC (only its key changed). It
+cleared its overflow after 12 extra iterations (run 25: 26, release run
+1: 28) in 1,045 s, with 596,752 vias and 1,663,810 um of wire (release
+run 1: 650,909 and 1,745,135 um). On the global routes' parasitics
+(``flow/top_grt_repair.tcl``): setup -7.2 ps (TNS -40.9 ps), hold
+-1.4 ps (TNS -4.9 ps); 2,639 pins over the slew limit, the worst
+726 ps at ``u_fanout_1``'s configuration fan-out (run 25: -27.1 ps,
+TNS -349.5 ps, hold +5.8 ps, 2,814 pins up to 1.72 ns). Per layer the
+usage was 15.1% (M2), 35.6% (M3), 12.8% (M4), 25.1% (M5), 12.5% (M6) and
+21.7% (M7).
+
+The detailed route started at 08:11 UTC.
