@@ -161,6 +161,14 @@ the site of padding on each side; run 25 after the tree: 0.82, 0.53,
 0.81 and 0.50.) After placement the band holds 985 ``BUFx16f``, 248 ``BUFx12f`` and
 290 scan flops among its 2,603 cells.
 
+.. image:: cfm_top_placed_r2.png
+   :width: 150
+
+The picture is release run 2's placement (``3_place.odb``), drawn by
+``flow/top_image.tcl`` as the placement density over the macros and pins.
+The band between the southern MA macros is the low-density box between the
+two lower macro outlines.
+
 Clock tree (``4_cts.odb``, 3,502 s in the hook): the banks' taps end
 within 5.4 ps of the spine registers that face them, by the hook's own
 measure on placement parasitics at the slow corner (bank 5 +5.4 ps,
