@@ -125,4 +125,6 @@ R2   clock tree           52,388       -8.3       -35.6     +16.5     --        
                                                                                         spine registers
 R2   global route         --           -7.2       -40.9     -1.4      0         --      after 12 extra iterations;       top_route_7.rst
                                                                                         2,639 slew pins (726 ps)
+R2   detailed route       --           --         --        --        --        --      0 violations after 20 passes,    top_route_7.rst
+                                                                                        1 h 52 min
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

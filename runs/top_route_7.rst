@@ -197,4 +197,20 @@ TNS -349.5 ps, hold +5.8 ps, 2,814 pins up to 1.72 ns). Per layer the
 usage was 15.1% (M2), 35.6% (M3), 12.8% (M4), 25.1% (M5), 12.5% (M6) and
 21.7% (M7).
 
-The detailed route started at 08:11 UTC.
+Detailed route (``5_route.odb``), started at 08:11 UTC: no violation
+left after its last pass, in 1 h 52 min at 39.8 GB peak (8 threads). The
+violations after each of the twenty passes (0 to 19):
+
+    32,614  10,767  9,548  1,736  670  300  183  123  62  48
+    24  18  4  3  3  3  1  1  1  0
+
+Release run 1 stood at 49,488, 24,877, 24,777, 13,270 and 10,655 after
+its first five passes, and run 19 (363 left after 12 passes) at 38,896,
+12,455, 10,887, 3,317 and 2,077. After pass 10 the 24 left lay at the
+scheduler beside the middle channel (x 100 to 150, y 475 to 500 um; 18)
+and at the AXI slave (6). The route has 1,545,028 um of wire (M2
+170,757, M3 595,220, M4 170,274, M5 324,721, M6 96,214, M7 187,840) and
+757,195 vias; the antenna check after it found no violation (the kit's
+LEF has no antenna rules, as noted in the configuration). It
+reached zero in the last pass that the configuration allows (20), so the
+limit left no margin.
