@@ -214,3 +214,41 @@ and at the AXI slave (6). The route has 1,545,028 um of wire (M2
 LEF has no antenna rules, as noted in the configuration). It
 reached zero in the last pass that the configuration allows (20), so the
 limit left no margin.
+
+Finishing: fill cells, fill, the final report (10 min 45 s, with the
+top's own extraction) and the GDS merge with the bank's layout ended
+``make top-final`` at 10:15 UTC. The flow's own analysis in the final
+report, with the analysis's default supply sources (not sign-off's bump
+model), gave 96.1 mW and a static drop of 1.83% on VDD and 1.70% on
+VSS; sign-off's power and IR items judge the top on the bumps.
+
+.. image:: cfm_top_routed_r2.png
+   :width: 150
+
+The picture is release run 2's final database (``6_final.odb``), drawn
+by ``flow/top_routed_image.tcl`` (the wires by layer over the macro and
+bank outlines).
+
+5. Sign-off of release run 2
+============================
+
+``make signoff`` was run once more in the clone at 10:15 UTC, so that its
+steps after the top's build (bank-signoff again, top-build with nothing
+left to do, top-signoff in both modes and the own checks) run in one
+invocation on these databases. It was still running when this record was
+written; its outcome is recorded when it has run to its end.
+
+6. Next fixes
+=============
+
+* Sign-off of release run 2's top (section 5), then ECO rounds on the
+  routed database (``make top-eco``) for what it finds: the 2,639 slew
+  pins seen on the global routes, setup at the lane fronts' entry clock
+  gates, and hold as sign-off reads it.
+* The detailed route reached zero only in the last of its 20 passes; the
+  limit is to be raised, so that a route with a few more violations
+  left still ends clean.
+* ``make signoff`` from an empty build folder at the current commit:
+  bank about 50 minutes with its sign-off, the top to GDS about 4 h on
+  this run's stage times, then the top's sign-off and the own
+  checks.
