@@ -235,8 +235,52 @@ bank outlines).
 ``make signoff`` was run once more in the clone at 10:15 UTC, so that its
 steps after the top's build (bank-signoff again, top-build with nothing
 left to do, top-signoff in both modes and the own checks) run in one
-invocation on these databases. It was still running when this record was
-written; its outcome is recorded when it has run to its end.
+invocation on these databases. bank-signoff passed again (``SIGNOFF PASS
+cfm_bank: 27 passed``), top-build had nothing to do, and ``signoff run
+signoff/cfm_top.toml -j 6`` started at 10:31 UTC. By 11:28 UTC it had
+reported these groups (tool lines, reasons from the pending rows left
+out)::
+
+    PASS  rebuilt, design, size, structure, equiv, crossings, bench,
+          placement, coverage, gatesim, rtl, mutants, grid, macros, corners
+    N/A   frozen, lock (no locked limits outside the workspace), antenna
+    FAIL  lvs          7 of 8 items passed
+            fail pending/*: nothing fails under the pending row cfm_top:lvs: remove the row
+    FAIL  power        4 of 5 items passed
+            fail pending/*: nothing fails under the pending row cfm_top:power: remove the row
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row cfm_top:ir: remove the row
+    FAIL  parasitics   3 of 4 items passed
+            fail pending/*: nothing fails under the pending row cfm_top:parasitics: remove the row
+    OPEN  electrical   1 of 13 items passed
+            fail slew/func/SS: 2569 pins over; worst u_fanout_1/_1053_/Y 0.7373 ns (at most 0.32)
+            fail capacitance/func/SS: 1 pins over; worst u_fanout_1/_1053_/Y 46.67 fF (at most 46.08)
+            fail slew/func/TT: 266 pins over; worst input389/A 0.5613 ns (at most 0.32)
+            fail slew/func/FF: 230 pins over; worst input389/A 0.5423 ns (at most 0.32)
+            (the same in shift mode, and 1 capacitance pin at TT and FF)
+    OPEN  slack        35 of 45 items passed
+            fail setup/func/SS: -0.091846 ns (at least 0), u_indirect/rsp_seq[0]$_SDFFE_PN0P_/QN to
+                 u_axi_regs/u_data_gate/u_icg_1/ENA; 365 of 25048 endpoints miss, by 9.326 ns in all
+            fail output_setup/func/SS: -0.018426 ns (at least 0), u_crossbar/lane_data_n_q[232]$_DFFE_PP_/QN
+                 to lane1_rsp_data[104]; 2 of 569 endpoints miss
+            fail hold/func/SS: -0.012948 ns (at least 0), lane0_req_data[66] to u_lane_front_0/e0_lm[10]$_DFFE_PP_/D;
+                 4 of 25042 endpoints miss
+            fail hold/func/FF: -0.014533 ns (at least 0), s_axi_wdata[11] to u_axi_regs/w_data_q[11]$_DFFE_PP_/D;
+                 25 of 25042 endpoints miss, by 0.1033 ns in all
+            (the same in shift mode, and hold at TT)
+
+The checks of layout-versus-schematic (no shorts, against run 19's 32),
+power, static drop and parasitics now pass on the routed top, so their
+pending rows went: each of them failed only because its row no longer
+had anything to excuse. Setup at sign-off is -91.8 ps over 365 endpoints
+(run 19: -1,654.7 ps over 695) and hold -14.5 ps at FF over 25 (run 19:
+-62.6 ps). The slew misses are the long nets that the flow's repair did
+not buffer after global routing (2,639 pins seen there; the worst on
+``u_fanout_1``'s configuration fan-out), and the worst at TT and FF are the
+input buffers of ports (``input389``, ``input232``). The remaining groups, among them
+``routing``, ``clocks`` and ``drc``, and the own checks after them were
+still running when this record was written, so the verdict is not yet known; the pending
+rows of those groups keep run 19's figures until they are read.
 
 6. Next fixes
 =============
