@@ -277,9 +277,14 @@ had anything to excuse. Setup at sign-off is -91.8 ps over 365 endpoints
 -62.6 ps). The slew misses are the long nets that the flow's repair did
 not buffer after global routing (2,639 pins seen there; the worst on
 ``u_fanout_1``'s configuration fan-out), and the worst at TT and FF are the
-input buffers of ports (``input389``, ``input232``). The remaining groups, among them
-``routing``, ``clocks`` and ``drc``, and the own checks after them were
-still running when this record was written, so the verdict is not yet known; the pending
+input buffers of ports (``input389``, ``input232``). By 11:43 UTC ``exceptions``, ``constrained`` and
+``sdc`` had passed as well, and ``clocks`` passed 16 of its 17 items,
+the 17th being its pending row, which no longer excused anything
+(``nothing fails under the pending row cfm_top:clocks: remove the row``),
+so that row went too: the port registers' clock arrivals, which missed
+on run 19 by up to 69.3 ps, are within sign-off's limit. The groups
+``routing`` and ``drc`` and the own checks after them were still running
+when this record was written, so the verdict is not yet known; the pending
 rows of those groups keep run 19's figures until they are read.
 
 6. Next fixes
