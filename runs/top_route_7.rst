@@ -282,9 +282,23 @@ input buffers of ports (``input389``, ``input232``). By 11:43 UTC ``exceptions``
 the 17th being its pending row, which no longer excused anything
 (``nothing fails under the pending row cfm_top:clocks: remove the row``),
 so that row went too: the port registers' clock arrivals, which missed
-on run 19 by up to 69.3 ps, are within sign-off's limit. The groups
-``routing`` and ``drc`` and the own checks after them were still running
-when this record was written, so the verdict is not yet known; the pending
+on run 19 by up to 69.3 ps, are within sign-off's limit. At 11:50
+and 11:51 UTC ``routing`` (6 of 7) and ``drc`` (3 of 4) ended the same
+way, each failing only on its pending row, which no longer excused
+anything; both rows went, so the GDS of the routed top has no DRC
+marker and no routing miss at sign-off (run 19: 44 markers, 363 router
+violations). The run ended::
+
+    SIGNOFF FAIL cfm_top (not signed off): 20 passed; failed: routing, power, ir, drc, lvs,
+    parasitics, clocks; open: slack, electrical, record; not applicable: lock, frozen, antenna,
+    faults
+
+Every "failed" group there failed only on a pending row that is now
+removed, so on these databases the misses left are setup and hold
+(``slack``), slew and capacitance (``electrical``) and the top's figures
+not yet in the record (``record``), each with its pending row. The own
+checks that ``make signoff`` runs after the top's sign-off were still
+running when this record was written, so the verdict is not yet known; the pending
 rows of those groups keep run 19's figures until they are read.
 
 6. Next fixes
