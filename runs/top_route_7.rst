@@ -297,8 +297,27 @@ Every "failed" group there failed only on a pending row that is now
 removed, so on these databases the misses left are setup and hold
 (``slack``), slew and capacitance (``electrical``) and the top's figures
 not yet in the record (``record``), each with its pending row. The own
-checks that ``make signoff`` runs after the top's sign-off were still
-running when this record was written, so the verdict is not yet known; the pending
+checks that ``make signoff`` then ran (summary lines as written)::
+
+    flat-timing-func-slow   FAIL  func/slow setup WNS -91.8 TNS -9408.6, hold WNS -23.5 TNS -56.3, 0 drivers not annotated
+    flat-timing-func-fast   FAIL  func/fast setup WNS 128.4 TNS 0.0, hold WNS -14.5 TNS -79.7, 0 drivers not annotated
+    flat-timing-shift-slow  FAIL  shift/slow setup WNS -91.8 TNS -5290.3, hold WNS 30.2 TNS 0.0, 0 drivers not annotated
+    flat-timing-shift-fast  PASS  shift/fast setup WNS 150.0 TNS 0.0, hold WNS 10.4 TNS 0.0, 0 drivers not annotated
+    boundary-skew-slow      FAIL  func/slow worst skew -24.0 ps over 8 banks (at most 8.0)
+    boundary-skew-fast      FAIL  func/fast worst skew +15.9 ps over 8 banks (at most 8.0)
+    slvt-share              PASS  SLVT 28646 of 192132 cells, 14.9% (at most 28.0%)
+    channel-widths          PASS  widest plain channel 12.000 um of 18 (at most 12.0 um)
+    bank-utilization        PASS  utilization 52.00% (52.0% +/- 0.66)
+    bank-latency            PASS  latency 11 to 12 cycles in 8 banks, spread 0
+    fourstate               PASS  tb/cfm_fourstate_tb.sv:195: $finish called at 59073305 (1ps)
+
+Flat timing of both levels agrees with the top's sign-off on setup
+(-91.8 ps) and finds hold 9 ps worse inside the banks at SS (-23.5 ps
+against -12.9 ps at the top alone). The boundary skew on the routed top
+is -24.0 ps at SS and +15.9 ps at FF (own limit 8 ps; run 19 -91.7 ps):
+the tree hook's 5.4 ps on placement parasitics did not hold through
+routing. The scan flush of both levels was still running when this
+record was written, so the verdict is not yet known; the pending
 rows of those groups keep run 19's figures until they are read.
 
 6. Next fixes
