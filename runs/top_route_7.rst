@@ -312,8 +312,9 @@ checks that ``make signoff`` then ran (summary lines as written)::
     fourstate               PASS  tb/cfm_fourstate_tb.sv:195: $finish called at 59073305 (1ps)
 
 Flat timing of both levels agrees with the top's sign-off on setup
-(-91.8 ps) and finds hold 9 ps worse inside the banks at SS (-23.5 ps
-against -12.9 ps at the top alone). The boundary skew on the routed top
+(-91.8 ps) and reads hold at SS 10.6 ps worse than the top's sign-off
+alone (-23.5 ps against -12.9 ps); which paths make the difference was
+not read. The boundary skew on the routed top
 is -24.0 ps at SS and +15.9 ps at FF (own limit 8 ps; run 19 -91.7 ps):
 the tree hook's 5.4 ps on placement parasitics did not hold through
 routing. The scan flush of both levels was still running when this
