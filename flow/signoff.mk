@@ -15,23 +15,29 @@ record = scripts/record_check.sh $(OWN_SUMMARY) $(1) $(OWN)/$(2).log
 # Every level, then the own checks
 # ==============================================================================
 # Every step runs even when an earlier one fails. The summary decides the
-# exit status at the end.
+# exit status at the end. Steps that share no input run side by side: the
+# bank's sign-off and the checks of the RTL and of the bank beside the top's
+# build, and the checks of the top's own databases beside its sign-off. The
+# flat timing, the boundary skew and the latency read what the sign-off runs
+# wrote, so they come last. A step's line joins the summary when it ends.
 signoff: OWN_SUMMARY = $(OWN)/signoff_summary.txt
 signoff:
 	@mkdir -p $(OWN) && rm -f $(OWN_SUMMARY)
 	-$(call record,bank-build,bank_build) $(MAKE) --no-print-directory bank-final bank-views
-	-$(call record,bank-signoff,bank_signoff) signoff run signoff/cfm_bank.toml -j 6 --out build/signoff/cfm_bank
-	-$(call record,top-build,top_build) $(MAKE) --no-print-directory top-final
-	-$(call record,top-signoff,top_signoff) signoff run signoff/cfm_top.toml -j 6 --out build/signoff/cfm_top
+	-{ $(call record,bank-signoff,bank_signoff) signoff run signoff/cfm_bank.toml -j 6 --out build/signoff/cfm_bank; \
+	   $(MAKE) --no-print-directory own-bank-utilization OWN_SUMMARY=$(OWN_SUMMARY); \
+	   $(call record,scan-flush-bank,scan_flush_bank) scripts/scan_flush.sh bank; \
+	   $(call record,fourstate,fourstate) scripts/fourstate.sh; } & \
+	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final; \
+	 wait
+	-{ $(call record,top-signoff,top_signoff) signoff run signoff/cfm_top.toml -j 6 --out build/signoff/cfm_top; } & \
+	 $(MAKE) --no-print-directory own-slvt-share OWN_SUMMARY=$(OWN_SUMMARY); \
+	 $(MAKE) --no-print-directory own-channel-widths OWN_SUMMARY=$(OWN_SUMMARY); \
+	 $(call record,scan-flush-top,scan_flush_top) scripts/scan_flush.sh top; \
+	 wait
 	-$(MAKE) --no-print-directory own-flat-timing OWN_SUMMARY=$(OWN_SUMMARY)
 	-$(MAKE) --no-print-directory own-boundary-skew OWN_SUMMARY=$(OWN_SUMMARY)
-	-$(MAKE) --no-print-directory own-slvt-share OWN_SUMMARY=$(OWN_SUMMARY)
-	-$(MAKE) --no-print-directory own-channel-widths OWN_SUMMARY=$(OWN_SUMMARY)
-	-$(MAKE) --no-print-directory own-bank-utilization OWN_SUMMARY=$(OWN_SUMMARY)
 	-$(MAKE) --no-print-directory own-bank-latency OWN_SUMMARY=$(OWN_SUMMARY)
-	-$(call record,fourstate,fourstate) scripts/fourstate.sh
-	-$(call record,scan-flush-bank,scan_flush_bank) scripts/scan_flush.sh bank
-	-$(call record,scan-flush-top,scan_flush_top) scripts/scan_flush.sh top
 	scripts/record_check.sh $(OWN_SUMMARY)
 
 # ==============================================================================

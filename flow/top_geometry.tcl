@@ -177,8 +177,9 @@ proc fp::rowless_boxes { } {
 # wires crossing it and the macros beside it were legalized to the nearest
 # rows, at the macros' ends: 472 buffers of x12 and x16 drive stood in the
 # 25 um square north of lane 1's macro, whose rows were full after the
-# tree, and 4,277 of the 4,684 violations after the tenth pass of release
-# run 1's detailed route lay in three 25 um squares at that macro's ends. The band keeps its rows now and is closed to global placement
+# tree, and 4,277 of the 4,684 violations after pass 10 of release run 1's
+# detailed route lay in three 25 um squares at that macro's ends. The band
+# keeps its rows now and is closed to global placement
 # alone (top_gap_blockage.tcl), so that the repairs' buffers and the hold
 # buffers can stand on the wires they drive.
 proc fp::southern_gap_box { } {

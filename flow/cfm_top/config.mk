@@ -104,7 +104,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1400 360}
 # A site kept free on each side of every cell from detailed placement on,
 # the tree's and the hold repair's legalization included, for pin access.
 # Beside the AXI slave's register file, at half use, the rows still drew
-# about 260 of the violations after release run 1's tenth routing pass.
+# about 260 of the violations after pass 10 of release run 1's detailed route.
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_DETAIL_PLACE_TCL = flow/top_place_repair.tcl
 
@@ -156,12 +156,14 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 50 -congestion_report_it
 export SKIP_REPORT_METRICS     = 1
 
 # Detailed route. The kit's LEF has no antenna rules, so the repair after
-# routing finds nothing, as on the bank. The router stops after 20 passes:
-# on top run 19 the passes after the eighth each took a few minutes and
-# left the violations at the AXI slave where they were, so more passes
-# only delay the report.
+# routing finds nothing, as on the bank. The router stops after 30 passes.
+# Release run 2 reached no violation only in pass 20, the last that the
+# limit of 20 then allowed (1, 1, 1, 0 in passes 17 to 20), so the limit
+# leaves room; on top run 19 the passes after the eighth each took a few
+# minutes and left the violations at the AXI slave where they were, so a
+# route that stalls costs at most ten more such passes.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Fill and finishing. Decap cells put in after routing can break spacing to
 # the wires, so the rows take plain fillers of each threshold voltage. The
