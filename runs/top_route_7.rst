@@ -310,6 +310,12 @@ checks that ``make signoff`` then ran (summary lines as written)::
     bank-utilization        PASS  utilization 52.00% (52.0% +/- 0.66)
     bank-latency            PASS  latency 11 to 12 cycles in 8 banks, spread 0
     fourstate               PASS  tb/cfm_fourstate_tb.sv:195: $finish called at 59073305 (1ps)
+    scan-flush-bank         PASS  SCAN FLUSH PASS bank: 4 chains, netlist build/cfm_bank/results/asap7/cfm_bank/base/6_final.v
+    scan-flush-top          PASS  SCAN FLUSH PASS top: 9 chains, netlist build/cfm_top/results/asap7/cfm_top/base/6_final.v
+
+The invocation (from 10:15 UTC) ended at 12:13 UTC with make's
+``Error 1`` on the summary's failing lines, as it should while setup,
+hold, slew and boundary skew miss.
 
 Flat timing of both levels agrees with the top's sign-off on setup
 (-91.8 ps) and reads hold at SS 10.6 ps worse than the top's sign-off
@@ -317,9 +323,9 @@ alone (-23.5 ps against -12.9 ps); which paths make the difference was
 not read. The boundary skew on the routed top
 is -24.0 ps at SS and +15.9 ps at FF (own limit 8 ps; run 19 -91.7 ps):
 the tree hook's 5.4 ps on placement parasitics did not hold through
-routing. The scan flush of both levels was still running when this
-record was written, so the verdict is not yet known; the pending
-rows of those groups keep run 19's figures until they are read.
+routing. The scan flush shifted through all four chains of the
+routed bank and all nine of the routed top (the bank's chains threaded
+through the top's scan ports) and passed at both levels.
 
 6. Next fixes
 =============
