@@ -10,16 +10,17 @@ if { [info exists ::env(CFM_ECO_HOOK)] && $::env(CFM_ECO_HOOK) ne "" } {
 set block [ord::get_db_block]
 
 # ==============================================================================
-# Sign-off's parasitics
+# Extracted parasitics
 # ==============================================================================
-# Repair reads the extracted wires of the last sign-off run, so nothing
-# estimates parasitics before it.
-set spef_dir $::env(CFM_ECO_SPEF_DIR)
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  if { ![file exists $spef_dir/$file] } {
-    utl::error FLW 970 "No sign-off parasitics $spef_dir/$file."
-  }
-  read_spef -corner $corner $spef_dir/$file
+# Repair reads the routed top's extracted wires at both corners, so nothing
+# estimates parasitics before it. Sign-off extracts the same wires for SS
+# and FF; the corners differ in their cells.
+set spef $::env(CFM_ECO_SPEF)
+if { ![file exists $spef] } {
+  utl::error FLW 970 "No extracted parasitics $spef."
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
 }
 set_propagated_clock [all_clocks]
 
@@ -35,12 +36,13 @@ report_slack before
 # Pins of every net before the edits
 # ==============================================================================
 # A net whose pins change or move loses its wires, so that the detailed
-# router routes it again from its new guide.
+# router routes it again from its new guide. A resized cell's pins have new
+# shapes, so its master is part of the key.
 proc net_key { net } {
   set key {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend key "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    lappend key "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend key [$bterm getName]
@@ -52,6 +54,12 @@ set keys [dict create]
 foreach net [$block getNets] {
   if { [$net isSpecial] } continue
   dict set keys [$net getName] [net_key $net]
+}
+
+# Cells and their masters before the edits
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 # ==============================================================================
@@ -67,7 +75,27 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Only new and resized cells move: the others are locked while the new
+# ones are legalized, so that their wires stay as routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" } continue
+  if { ![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] } continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set added 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters [$inst getName]] } {
+    incr added
+  }
+}
+puts "ECO: [llength $locked] cells locked, $added cells new"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0
@@ -93,8 +121,13 @@ if { [info exists ::env(ENABLE_RESISTANCE_AWARE)] && $::env(ENABLE_RESISTANCE_AW
 }
 global_route -end_incremental -allow_congestion {*}$resistance_aware \
   -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+# This estimate replaces the extracted parasitics of every net, so it
+# reads the whole top on global routes, not the ECO alone.
 estimate_parasitics -global_routing
-report_slack "after repair, global routes"
+report_slack "after repair, every net on its global route"
+
+# Saved before the detailed route, which holds about 39 GB at the top.
+orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
 
 # ==============================================================================
 # Routing and fill

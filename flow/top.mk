@@ -132,20 +132,27 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key
 # ==============================================================================
 # ECO on the routed top
 # ==============================================================================
-# A round repairs on the parasitics of the last sign-off run, routes what
-# changed and finishes as the flow variant "eco".
+# A round repairs on the extracted parasitics of the routed top, routes what
+# changed and finishes as the flow variant "eco". The flow's own extraction
+# (6_final.spef, from the kit's extraction rules) was the same file as
+# sign-off's parasitics at SS and at FF, but for its header, on release
+# run 2. Sign-off still reads the top before the ECO: the ECO's detailed
+# route has not yet been run to its end.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco
-TOP_ECO_SPEF    ?= build/signoff/cfm_top/parasitics
+TOP_ECO_FILES   := flow/eco.tcl flow/top_reach.tcl
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.gds flow/eco.tcl
+$(TOP_KEYS)/eco.key: $(TOP_RESULTS)/6_final.gds FORCE
+	$(call top_key,$@,$(TOP_KEYS)/final.key $(TOP_ECO_FILES),Routing and finishing)
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 	mkdir -p $(TOP_ECO_RESULTS)
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
-	  CFM_ECO_SPEF_DIR=$(abspath $(TOP_ECO_SPEF)) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
+	  CFM_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
