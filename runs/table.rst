@@ -35,6 +35,8 @@ Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  
                                                                                          SIGNOFF PASS
 R1   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       ``make signoff`` from an empty   top_route_6.rst
                                                                                          build, SIGNOFF PASS
+R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       ``make signoff`` from an empty   top_route_8.rst
+                                                                                         build, SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -47,8 +49,10 @@ estimate: before the tree up to run 3, and on placement parasitics with
 the built tree from run 4. For runs that were stopped during the tree's
 repair, WNS is before repair. The overflow is the global placer's up to
 run 3 and in runs 10 and 11, and the global router's total after its
-first routing in runs 7, 14 and 15 to 19. R1 is the release run, built
-by ``make signoff`` from an empty build folder at one commit.
+first routing in runs 7, 14 and 15 to 19. R1 and R3 are release runs,
+built by ``make signoff`` from an empty build folder at one commit; R2
+resumed R1's build. E1 is the first ECO round, on R2's routed top. The
+sign-off rows give sign-off's figures on extracted parasitics.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 Run  Stage reached        Cells        WNS (ps)   TNS (ps)  Hold      Overflow  DRC     Area                             Record
@@ -127,4 +131,14 @@ R2   global route         --           -7.2       -40.9     -1.4      0         
                                                                                         2,639 slew pins (726 ps)
 R2   detailed route       --           --         --        --        --        --      0 violations after 20 passes,    top_route_7.rst
                                                                                         1 h 52 min
+R2   sign-off             --           -91.8      -9,326    -14.5     --        0       SIGNOFF FAIL on slack and        top_route_7.rst
+                                                                                        electrical; 2,569 slew pins
+R3   detailed route       --           --         --        --        --        --      ``make signoff`` from an empty   top_route_8.rst
+                                                                                        build; every database as R2's
+R3   sign-off             --           -91.8      -9,326    -14.5     --        0       SIGNOFF OPEN on slack,           top_route_8.rst
+                                                                                        electrical and record
+E1   ECO repair           --           +0.3       --        +20.0     --        --      on R2's routed top; new nets     top_route_8.rst
+                                                                                        without wire
+E1   ECO route,           --           -237.9     -26,410   -2.8      --        open    2 router shorts after 20         top_route_8.rst
+     sign-off                                                                           passes; 310 slew pins
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
