@@ -59,13 +59,18 @@ DR-12   medium     Slot arithmetic fails at the window's edge    Bank maps of 18
 DR-13   medium     Channels and lane port paths are too narrow   Lane channels 12 um, MA macros clear of the   Top run 7 (global route by
                    and too long                                  mouths, lane registers split by channel       channel: channels 0 and 2 clear,
                                                                                                                channel 1 833 tracks over after
-                                                                                                               the tree); lane port slack
-                                                                                                               -101.7 ps placed, -119.0 ps after
-                                                                                                               the tree (top sign-off 1); on top
-                                                                                                               run 19 routed, lanes 1 and 3
-                                                                                                               inputs -167.1 and -435.2 ps,
-                                                                                                               outputs -55.8 ps at worst (top
-                                                                                                               route record 3); open
+                                                                                                               the tree); lane port slack -101.7
+                                                                                                               ps placed, -119.0 ps after the
+                                                                                                               tree (top sign-off 1); on release
+                                                                                                               runs 2 and 3 routed, no overflow
+                                                                                                               after the global route's
+                                                                                                               iterations, so none in any
+                                                                                                               channel, and at sign-off lane
+                                                                                                               outputs -18.4 ps (setup,
+                                                                                                               lane1_rsp_data[104]) and lane
+                                                                                                               inputs -12.9 ps (hold at SS,
+                                                                                                               lane0_req_data[66]) (top route
+                                                                                                               records 7 and 8); open
 DR-14   low        Unit and latency tables disagree on stage     One spine stage each way at each row          ``test=latency``
                    counts
 DR-15   high       The asynchronous reset edge reaches           Two plain registers after the synchronizer    ``test=handover`` (each reset at
