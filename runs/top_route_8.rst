@@ -192,8 +192,9 @@ reached its own detailed route.
 The ECO's database was signed off at 16:45 UTC in a scratch clone at
 ``9eb0960``, whose configuration was pointed at the ECO's layout (files
 ``odb`` and ``gds`` of the flow variant ``eco``; not committed), with
-``--only`` on the layout's groups, beside release run 3's own sign-off.
-Its lines (pending rows' text left out)::
+``--only`` on the layout's groups, beside release run 3's own sign-off,
+with a guard that stopped it if memory ran short. Its lines (pending
+rows' text left out)::
 
     OPEN  electrical   7 of 13 items passed, 1257 s
             fail slew/func/SS: 310 pins over; worst input389/A 0.4992 ns (at most 0.32), hold44211/A 0.4938 ns (at most 0.32)
@@ -228,8 +229,10 @@ that it made without parasitics (``EST-0027``: wire load models, of
 which the kit's Liberty has none), so its +0.3 ps counted the new nets
 as having no wire; and the route's pass 0 rerouted the other nets as
 well. ``lvs``, ``ir`` and ``macros`` passed as well; ``routing`` and
-``drc`` had not ended when this record was written (18:05 UTC), so the
-router's own 2 shorts stand as the round's routing figure.
+``drc`` were stopped unfinished at 17:44 UTC by the guard that ended the
+study when less than 4 GB of memory was left beside release run 3's
+sign-off, so the router's own 2 shorts stand as the round's routing
+figure.
 Sign-off keeps reading the top before the ECO, and ``make signoff``
 does not run the round.
 
