@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 0.889
 uncertainty_ns = [0.008, 0.027]
+
+# Outline: 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 14000

@@ -87,3 +87,14 @@ max = 13
 [[goal]]
 figure = "bench_latency_bank_spread"
 max = 0
+
+# Outline: a 1:4 north-south strip around banks at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 196000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 3.96
+max = 4.04
