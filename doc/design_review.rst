@@ -9,8 +9,10 @@ fix that the design carries, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=...``) and are listed in
 ``design.json``. Flow runs are recorded in ``runs/``. DR-15 to DR-17 came
 from a later reading of the plan, DR-18 and DR-19 from the reference
-model after design work had begun, and DR-20 from the top's first global
-route.
+model after design work had begun, DR-20 from the top's first global
+route, and DR-21 to DR-26 from a review of the 1:4 outline (specification,
+sections 4.2 and 8), made on the requirements and that floorplan alone
+before the first top run on it.
 
 1. Findings
 ===========
@@ -110,6 +112,38 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                                                                                                                28 extra iterations at -28.2 ps
                                                                                                                (top route record 5); its detailed
                                                                                                                route is open
+DR-21   medium     Lane pins and channels: the pin section sent  One assignment stated in sections 8.4 and     Top run 26 (global route on the
+                   each third of the pin span to channels 0, 1   8.5: northern lanes' inputs by channel 0,     1:4 outline, open)
+                   and 2 (151 wires a channel half), the guides  southern lanes' by channel 2, every output
+                   send the northern lane's inputs to channel    by channel 1; the strip keeps M5 and M7
+                   0, the southern one's to channel 2 and every
+                   output to channel 1 (97, 260, 97), and the
+                   strip then carries up to 226 wires on about
+                   265 tracks (85%)
+DR-22   medium     The row pin guides of rows 1 and 2 lie under  The guide strip of each pin in front of a     Top run 26 (placement on the 1:4
+                   the MA macros: the 3 um gap to the bank       macro, and the row's fan-out strip over       outline, open)
+                   holds no row, and the macro covers 77.7 of    that span, start past the macro's far edge
+                   the 114.8 um pin span of banks 2 to 5, so     (top_guides.tcl)
+                   those registers cannot stand level with
+                   their pins
+DR-23   medium     The clk-to-aclk paths between the spine's     Indirect result launched into aclk            Top run 26 (open); ``test=indirect``
+                   middle and the north end run up to 474 um in  registers beside the AXI4-Lite slave, so
+                   one ``clk`` period, into the AXI4-Lite        that the long run has no logic (section
+                   slave's clock-gate enable, and the clk        3.6), aclk's tree delayed to clk's mean
+                   tree reaches sinks about 870 um from its pin  arrival (top_post_cts.tcl)
+DR-24   low        Section 5.3 gave the fan-out and return       Section 5.3 gives about 420 and 500 um        --
+                   stages as about 300 um; on the 1:4 outline
+                   they run 422 um (fan-out) and 502 um
+                   (return) from door to door
+DR-25   low        Section 8.4 counted about 770 horizontal      About 720 tracks with the straps, 749 on      --
+                   tracks in a 12 um channel from the LEF's M2   the M2 track grid without them
+                   pitch; the kit's M2 track grid gives 749,
+                   about 720 after the straps
+DR-26   low        Arithmetic of sections 4.2 and 8.1: bank run  Core aspect stated as 2.57, the 95-group      --
+                   17's die aspect is 2.48 (2.57 is its          case named, die area 191,650 um2
+                   core's), the 14,018 um2 die is that of a
+                   core 95 groups high, and the top's die is
+                   191,650 um2
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

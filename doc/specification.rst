@@ -285,35 +285,38 @@ The bank is sized at 52% utilization, measured as standard cells, taps and
 macros over the core on the placed database before clock tree synthesis.
 The four macros take 4,213 um2 (two of 16.72 x 84 um and two of
 16.72 x 42 um). The counter column stands two 84 um macros on top of each
-other, so the core is at least 168 um high plus its halos. The outline
-script sizes the core at an aspect of 2.57 from the synthesized cell area,
-the area that the scan flops add, an estimate of the taps and an allowance
-for placement repair. The allowance is 1.2% of the synthesized cell area,
-which is what repair added on the placement of bank run 15. The core
-height is rounded to the nearest multiple of eight rows, and the core
-starts 2.16 um inside the die, so that the macros, which stand flush with
-the core, have every M4 pin on the M4 track grid at both ends of the bank
-(bank run 12).
+other, so the core is at least 168 um high plus its halos.
 
-The outline as built is given below (bank run 17).
+The bank's height is set by the top's outline (section 8.1) and its width
+by the area. The core is 94 groups of eight rows high (203.04 um), and the
+outline script takes the width from the synthesized cell area, the area
+that the scan flops add, an estimate of the taps and an allowance for
+placement repair, rounded up to a whole site. The allowance is 1.2% of
+the synthesized cell area, which is what repair added on the placement of
+bank run 15. The core starts 2.16 um inside the die at the north and south
+edges, so that the macros, which stand flush with the core, have every M4
+pin on the M4 track grid at both ends of the bank (bank run 12), and
+1.08 um inside it at the east and west edges. With 2.16 um on every side
+the die of a core 95 groups high came to 66.906 x 209.52 um (14,018 um2),
+and one 94 groups high would be about 67.5 x 207.36 um (about 14,010 um2), both
+over the 14,000 um2 that the bank may take.
+
+The outline as built is given below (bank run 19).
 
 ==============================  ======================
 Figure                          Value
 ==============================  ======================
-Die                             74.952 x 185.76 um
-Core                            70.632 x 181.44 um
-Core area                       12,815 um2
-Placed standard cells and taps  2,446 um2
-Utilization, placed             51.96%
+Die                             65.394 x 207.36 um
+Core                            63.234 x 203.04 um
+Die area                        13,560 um2 (at most 14,000)
+Core area                       12,839 um2
 ==============================  ======================
 
-Utilization is held to 52% within 0.65 points. One group of eight rows of
-core height (2.16 of about 182 um) moves it by about 0.6 points and one
-site column (0.054 of about 71 um) by 0.04 points, so the band is the
-smallest that one outline on the row grid can always reach. Rounding the
-height up rather than to the nearest group can therefore spend nearly the
-whole band. With an allowance of 5% the bank was one group of rows taller
-(75.384 x 187.92 um) and placed at 51.08% (own checks run 1).
+Utilization is held to 52% within 0.65 points, the step of one group of
+eight rows on the earlier outline that was sized by aspect. With the
+height fixed, one site column (0.054 of about 63 um) moves it by about
+0.04 points. Bank run 17's outline, 74.952 x 185.76 um with a core
+aspect of 2.57 (181.44 over 70.632 um), gave a top of 1:3.3.
 
 Inside the east copy, the two counter macros stand in a column at the east
 (outer) edge with their pins facing west. The two session macros stand at
@@ -390,7 +393,8 @@ ports run in both directions it binds either way.
 The paths planned to bind are the MA macro read into the MA entry register,
 the scheduler's reservation, the one-cycle counter update from the
 read data register to the macro write port, the fan-out and return stages of
-up to about 300 um, and the lane ports across a channel. The placed bank's
+up to about 420 um (fan-out) and 500 um (return) on the 1:4 outline, and
+the lane ports across a channel. The placed bank's
 worst path runs from the tick counter through the queue slot compare, the
 grant and the address select to a session macro's address pins
 (bank run 7).
@@ -461,18 +465,41 @@ The die measures
 * ``H = 2 e + 4 h_b + 3 c``, rounded up to a pair of rows (0.54 um).
 
 The rounding is shared between the two strips and the two end margins.
-With the bank at 74.952 x 185.76 um this gives 237.924 x 789.48 um, an
-aspect ratio of 1:3.3.
+The Barathea-CFM requirements (Floorplan) set the outline as a 1:4
+north-south strip, because the slot between the two pipeline clusters
+sets it, and the locked limits hold the aspect ``H / W`` between 3.96 and
+4.04 and the die under 196,000 um2. With the other rules fixed, the
+aspect is set by the bank's own shape. For a bank of area ``A`` at 52%
+(about 13,560 um2 with the margins of section 4.2), ``H = 4 W`` gives
+``4 h_b + 46 = 8 w_b + 352``, so ``h_b`` is about ``2 w_b + 76.5`` and the
+bank about 65.4 x 207.4 um. The bank's core height moves in groups of
+eight rows (2.16 um), and each group moves the aspect by about 0.06:
 
-The spine was first 48 um wide, as the architecture's estimate had it. The
-four MA macros then took 33 um of it over the middle 196 um, where about
-2,125 nets crossed about 2,150 vertical tracks on M3, M5 and M7, and global
-routing overflowed there by 81,057 tracks (top run 14, design review
-DR-20). At 72 um the band has about 3,700 tracks. The outline is therefore
-1:3.3 and not the 1:4 of the Barathea-CFM requirements (Floorplan). A 1:4
-strip leaves the spine about 48 um beside banks of this size, which the
-MA macros' blockage and the spine's 34,462 cells (against an estimate of
-17,000) do not leave routable.
+=================  =================  ====================  =======
+Bank core height   Bank die           Top die               Aspect
+=================  =================  ====================  =======
+93 groups          66.09 x 205.20 um  220.2 x 866.8 um      3.94
+94 groups          65.39 x 207.36 um  218.8 x 875.9 um      4.00
+95 groups          64.75 x 209.52 um  217.5 x 884.1 um      4.06
+=================  =================  ====================  =======
+
+The bank is therefore 94 groups high. With the bank at 65.394 x 207.36 um
+(bank run 19) the die measures 218.808 x 875.88 um (191,650 um2), an
+aspect of 4.003.
+
+The other lever was a narrower spine, with vertical buses on M7 over the
+banks. At the old bank shape a 1:4 strip leaves the spine about 48 um.
+The spine was first 48 um wide, as the architecture's estimate had it,
+and the four MA macros then took 33 um of it over the middle 196 um,
+where about 2,125 nets crossed about 2,150 vertical tracks on M3, M5 and
+M7, and global routing overflowed there by 81,057 tracks (top run 14,
+design review DR-20). The bank's aspect keeps the 72 um spine and its
+about 3,700 tracks in that band, and leaves the rules above unchanged.
+
+The longer strip costs wire. The rows' centres stand 109.7 um (rows 1 and
+2) and 329.0 um (rows 0 and 3) from the middle channel, against 99.0 and
+296.6 um on the 1:3.3 outline, and the north end, where the AXI4-Lite
+slave stands, is 437.9 um from the middle, against 394.7 um.
 
 8.2 Banks and channels
 ----------------------
@@ -499,8 +526,9 @@ mouth's southern edge and the global route's detours cost up to 1.7 ns
 reach the spine over them on M5 and M6.
 
 An 84 um macro cannot stand beside a bank clear of its pins, which take
-46 to 140 um of the bank's 186 um edge, without covering a channel's mouth:
-the southern macro of lane 1 stands in front of 517 of bank 4's 615 signal
+46 to 161 um of the bank's 207 um edge (46 to 140 um of 186 um on the
+1:3.3 outline), without covering a channel's mouth. On the 1:3.3 outline
+the southern macro of lane 1 stood in front of 517 of bank 4's 615 signal
 pins. On the third try of top run 22, their nets ran up to 600 um of
 detours on M2 and M3 through the 3 um gap for 80 um of distance. Top run 23
 moved the macros 12 um from the bank columns, so that 8 um of rows held the
@@ -520,11 +548,16 @@ The lane pins take the middle third of the long edges on M4, evenly
 spaced, in the neighbor's order from north to south: ``laneN_req_valid``,
 ``laneN_req_ready``, ``laneN_req_data[0]`` to ``[95]``, ``laneN_rsp_valid``,
 ``laneN_rsp_data[0]`` to ``[127]``. Lanes 0 and 1 are on the east edge and
-lanes 2 and 3 on the west edge, 454 pins to an edge, about 0.59 um apart.
-The pins of the north, middle and south third of that span reach the spine
-through channels 0, 1 and 2 respectively, about 151 wires in each half of
-a channel against about 770 horizontal tracks on M2, M4 and M6. Pins in
-front of a bank reach their channel on M5 and M7 in the strip.
+lanes 2 and 3 on the west edge, 454 pins to an edge, about 0.64 um apart.
+The inputs of the northern lane of each edge (lanes 0 and 2) reach the
+spine through channel 0, those of the southern lane (lanes 1 and 3)
+through channel 2, and every lane output and ``req_ready`` through
+channel 1 (section 8.5). Each half of channel 1 then carries 260 wires and
+each half of channels 0 and 2 carries 97, against about 720 horizontal
+tracks on M2, M4 and M6 once the straps are counted (749 on the kit's M2
+track grid without them). Pins in front of a bank reach their channel on
+M5 and M7 in the strip, where up to 226 wires share about 265 tracks on
+the 1:4 outline.
 
 The north edge carries, from west to east within the spine, ``scan_in``,
 ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, the

@@ -163,7 +163,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 # ==============================================================================
 # Checks and records
 # ==============================================================================
-.PHONY: top-check top-image top-image-routed top-timing top-early top-congestion top-lanes top-clock top-signoff
+.PHONY: top-check top-plan-check top-image top-image-routed top-timing top-early top-congestion top-lanes top-clock top-signoff
 
 # Run an OpenROAD script in the flow's environment on one database.
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
@@ -178,6 +178,9 @@ top-check: $(TOP_RESULTS)/3_place.odb
 	  $(TOP_CHECK_EXCEPTIONS)
 	$(call top_run,flow/check_placed.tcl,check_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_LEGAL=1 \
 	  $(TOP_CHECK_EXCEPTIONS) CFM_CHECK_GATE_TEST=test_mode
+
+top-plan-check: $(TOP_RESULTS)/2_floorplan.odb
+	$(call top_run,scripts/check_top_plan.tcl,check_top_plan,$<)
 
 top-image: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/top_image.tcl,save_image,$<) CFM_IMAGE=$(abspath runs/cfm_top_placed.png) CFM_IMAGE_WIDTH=300

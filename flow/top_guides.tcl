@@ -189,6 +189,50 @@ guide north [list [list $inner_x0 $north_y0 $inner_x1 $north_y1]] $north_cells
 set row_guide_width 8.0
 set pin_slack       0.5
 
+# In front of an MA macro the 3 um gap to the bank holds no row, so the
+# strip for those pins starts past the macro.
+set ::ma_spans {}
+for { set lane 0 } { $lane < 4 } { incr lane } {
+  lassign [fp::ma_slot $lane] ma_x ma_y orient
+  lappend ::ma_spans [list [expr { $lane < 2 ? "east" : "west" }] \
+    [expr { $ma_y - $fp::row_halo }] [expr { $ma_y + $fp::ma_height + $fp::row_halo }] \
+    [expr { $ma_x - $fp::row_halo }] [expr { $ma_x + $fp::ma_width + $fp::row_halo }]]
+}
+
+proc pin_strip { side pin_y x0 x1 } {
+  set width [expr { $x1 - $x0 }]
+  foreach span $::ma_spans {
+    lassign $span ma_side y0 y1 ma_x0 ma_x1
+    if { $ma_side != $side || $pin_y < $y0 || $pin_y > $y1 } continue
+    if { $side == "east" } {
+      return [list [expr { $ma_x0 - $width }] $ma_x0]
+    }
+    return [list $ma_x1 [expr { $ma_x1 + $width }]]
+  }
+  return [list $x0 $x1]
+}
+
+# The strip over a pin span, cut where an MA macro stands in front of it
+proc strip_boxes { side y0 y1 x0 x1 } {
+  set cuts [list $y0 $y1]
+  foreach span $::ma_spans {
+    lassign $span ma_side span_y0 span_y1
+    if { $ma_side != $side } continue
+    foreach y [list $span_y0 $span_y1] {
+      if { $y > $y0 && $y < $y1 } { lappend cuts $y }
+    }
+  }
+  set cuts [lsort -real $cuts]
+  set boxes {}
+  for { set index 1 } { $index < [llength $cuts] } { incr index } {
+    set low  [lindex $cuts [expr { $index - 1 }]]
+    set high [lindex $cuts $index]
+    lassign [pin_strip $side [expr { ($low + $high) / 2.0 }] $x0 $x1] box_x0 box_x1
+    lappend boxes [list $box_x0 $low $box_x1 $high]
+  }
+  return $boxes
+}
+
 for { set row 0 } { $row < 4 } { incr row } {
   set pinned  0
   set moved   0
@@ -230,7 +274,8 @@ for { set row 0 } { $row < 4 } { incr row } {
       } else {
         set registers [registers_before $net 4]
       }
-      set box [list $x0 [expr { $pin_y - $pin_slack }] $x1 [expr { $pin_y + $pin_slack }]]
+      lassign [pin_strip [expr { $bank % 2 == 0 ? "east" : "west" }] $pin_y $x0 $x1] box_x0 box_x1
+      set box [list $box_x0 [expr { $pin_y - $pin_slack }] $box_x1 [expr { $pin_y + $pin_slack }]]
       foreach inst $registers {
         if { ![claim $inst row_$row] } continue
         incr pinned
@@ -240,7 +285,8 @@ for { set row 0 } { $row < 4 } { incr row } {
     if { $pin_y0 == {} } {
       utl::error FLW 977 "Bank u_bank_$bank has no placed signal pin."
     }
-    lappend strips [list $x0 [expr { $pin_y0 - $fp::row_halo }] $x1 [expr { $pin_y1 + $fp::row_halo }]]
+    lappend strips {*}[strip_boxes [expr { $bank % 2 == 0 ? "east" : "west" }] \
+      [expr { $pin_y0 - $fp::row_halo }] [expr { $pin_y1 + $fp::row_halo }] $x0 $x1]
   }
   puts [format "Guide row_%d pins     %5d registers level with their bank pins, %5d moved" $row $pinned $moved]
   guide row_$row $strips [unit_cells u_fanout_$row]

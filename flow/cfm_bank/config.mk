@@ -52,18 +52,27 @@ export CFM_GATE_MIN_FLOPS      = 4
 # ==============================================================================
 # Floorplan
 # ==============================================================================
-# The outline keeps the architecture's 74 x 190 um shape (2.57), but never
-# less than the counter column's height.
+# The bank's height sets the top's aspect (specification, Bank outline and
+# Top-level floorplan): the top is 2 x 8 + 2 x w + 72 um wide and
+# 2 x 5 + 4 x h + 3 x 12 um high for a bank of w x h. At 52% the bank's
+# core is about 12,840 um2. 94 groups of eight rows (203.04 um of core,
+# 207.36 um of die) give a core about 63.3 um wide, a bank die of about
+# 65.4 x 207.4 um (13,560 um2) and a top of about 218.8 x 875.4 um, 1:4.00.
+# 93 and 95 groups give 1:3.94 and 1:4.06, outside the 3.96 to 4.04 band.
 export PRE_FLOORPLAN_TCL    = flow/cfm_bank/outline.tcl
 export CFM_UTILIZATION      = 0.52
-export CFM_ASPECT           = 2.57
+export CFM_ROW_GROUPS       = 94
 
 # The macros' M4 pins stand 288 nm apart, 60 nm above each macro's lower
 # edge, and the M4 tracks are at 12 nm plus multiples of 48 nm. A macro
 # flush with the core's edge has its pins on tracks only where that edge
 # is a multiple of 48 nm. At 1.08 um every pin fell between two tracks, and
-# the router left 104 shorts at the macro edges.
-export CFM_CORE_MARGIN      = 2.16
+# the router left 104 shorts at the macro edges. That holds for the north
+# and south margins only. East and west, 1.08 um (20 sites) keeps the
+# bank's die under the specification's 14,000 um2: with 2.16 um on all
+# sides it came to 66.906 x 209.52 um, 14,018 um2.
+export CFM_CORE_MARGIN_X    = 1.08
+export CFM_CORE_MARGIN_Y    = 2.16
 
 # Placement repair is allowed for at its growth on bank run 15's placement.
 # Its 2,084 um2 of netlist cells and 286 um2 of scan flops placed as

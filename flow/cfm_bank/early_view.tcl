@@ -11,6 +11,21 @@ source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(CFM_CHECK_ODB)
 
+# ==============================================================================
+# Abstract
+# ==============================================================================
+# The top's plan check in CI floorplans the top on this abstract.
+if { [info exists ::env(CFM_VIEW_LEF)] } {
+  file mkdir [file dirname $::env(CFM_VIEW_LEF)]
+  write_abstract_lef -bloat_occupied_layers $::env(CFM_VIEW_LEF)
+}
+if { ![info exists ::env(CFM_VIEW_LIB)] } {
+  return
+}
+
+# ==============================================================================
+# Timing view
+# ==============================================================================
 set corner $::env(CORNERS)
 if { [llength $corner] != 1 } {
   utl::error FLW 972 "A timing view is written with one corner loaded, not '$corner'."

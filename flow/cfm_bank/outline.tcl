@@ -54,15 +54,22 @@ foreach inst [$block getInsts] {
 # Core size
 # ==============================================================================
 # Taps depend on the outline, so the core is sized twice.
-set tap_area    [master_area $tap_master]
-set utilization $::env(CFM_UTILIZATION)
-set aspect      $::env(CFM_ASPECT)
-set taps        0
+# The height is set in groups of eight rows (2.16 um) by the top's outline
+# (CFM_ROW_GROUPS), and the width follows from the area, so that the
+# utilization is met within one site column.
+set tap_area     [master_area $tap_master]
+set utilization  $::env(CFM_UTILIZATION)
+set group_height [expr { 8 * $row_height }]
+set row_groups   $::env(CFM_ROW_GROUPS)
+if { $row_groups * $group_height < $column_height } {
+  utl::error FLW 902 "CFM_ROW_GROUPS $row_groups gives a core lower than the counter column ($column_height um)."
+}
+set core_height  [expr { $row_groups * $group_height }]
+set taps         0
 
 for { set pass 0 } { $pass < 2 } { incr pass } {
   set placed_area [expr { $cell_area + $scan_area + $repair_area + $taps * $tap_area + $macro_area }]
   set core_area   [expr { $placed_area / $utilization }]
-  set core_height [expr { max(sqrt($core_area * $aspect), $column_height) }]
   set core_width  [expr { $core_area / $core_height }]
 
   # Two end caps in each row, and a tap every 50 um of row, since the taps
@@ -76,21 +83,16 @@ for { set pass 0 } { $pass < 2 } { incr pass } {
 # put the north macros, flush with the top edge, at the same phase of the
 # 48 nm M4 track pitch as the south ones. At the other phase the router
 # found no track through their pins (DRT-0419) and left a read data pin
-# open.
-# The height goes to the nearest group, never below the counter column.
-# One group moves utilization by 0.61 points, so rounding up could spend
-# nearly the whole band.
-set group_height [expr { 8 * $row_height }]
+# open. One site column moves utilization by about 0.04 points.
 set sites        [expr { int(ceil($core_width / $site_width)) }]
-set row_groups   [expr { max(round($core_height / $group_height), int(ceil($column_height / $group_height))) }]
 set core_width   [expr { $sites * $site_width }]
-set core_height  [expr { $row_groups * $group_height }]
-set margin       $::env(CFM_CORE_MARGIN)
+set margin_x     $::env(CFM_CORE_MARGIN_X)
+set margin_y     $::env(CFM_CORE_MARGIN_Y)
 
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
-  [expr { $margin + $core_width }] [expr { $margin + $core_height }]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
+  [expr { $margin_x + $core_width }] [expr { $margin_y + $core_height }]]
 set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 \
-  [expr { 2 * $margin + $core_width }] [expr { 2 * $margin + $core_height }]]
+  [expr { 2 * $margin_x + $core_width }] [expr { 2 * $margin_y + $core_height }]]
 
 # ==============================================================================
 # Record
