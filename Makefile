@@ -203,3 +203,4 @@ bank-timing: $(BANK_RESULTS)/$(BANK_STAGE).odb
 -include flow/ci.mk
 -include flow/scan.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
