@@ -244,6 +244,18 @@ the bank's ``cfg`` port, and its answer returns on ``rsp_data`` with
 empty, then reads the row, merges the 32-bit entry and writes the row back
 (two macro cycles). The other lanes do not stall.
 
+The AXI4-Lite slave stands at the north end and the engine in the middle of
+the spine, about 440 um apart. Every path between them crosses the two
+clocks and has one ``clk`` period, so each side registers what it receives
+before any decision. The engine registers the command's valid and sequence
+number on ``clk``. The slave registers the engine's result, sequence number
+and idle flag on ``aclk``, and its sequence compare, write response,
+STATUS.busy and data word enable read only these copies. A read result and
+its sequence number change on one ``clk`` edge and hold until the slave's
+next command starts, so the copies taken at one ``aclk`` edge always belong
+together. The copy adds one ``aclk`` cycle to every command that reaches the
+engine.
+
 After the core reset the spine and every bank run a clear walk that writes
 zero to rows 0 to 255 of every macro, at ticks 0 to 255. The spine releases
 the lanes and the indirect engine at tick 260.
@@ -394,7 +406,10 @@ The paths planned to bind are the MA macro read into the MA entry register,
 the scheduler's reservation, the one-cycle counter update from the
 read data register to the macro write port, the fan-out and return stages of
 up to about 420 um (fan-out) and 500 um (return) on the 1:4 outline, and
-the lane ports across a channel. The placed bank's
+the lane ports across a channel. The paths from the
+indirect engine to the AXI4-Lite slave run about 440 um in one ``clk``
+period with no logic, from the engine's result registers to the slave's
+copies of them (section 3.6). The placed bank's
 worst path runs from the tick counter through the queue slot compare, the
 grant and the address select to a session macro's address pins
 (bank run 7).

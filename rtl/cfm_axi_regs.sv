@@ -156,11 +156,44 @@ module cfm_axi_regs
                              | write_pending | write_enable | write_read_only);
 
   // ---------------------------------------------------------------------------
+  // Engine result capture
+  // ---------------------------------------------------------------------------
+  // The engine's result, sequence number and idle flag come from the middle of
+  // the spine with one clk period to arrive, so they are registered here on
+  // aclk before any compare, enable or clock gate reads them. A read result and
+  // its sequence number change on one clk edge and hold until the slave's next
+  // command starts, so the copies taken at one aclk edge belong together.
+  logic                       rsp_valid_q;
+  logic [IND_SEQ_W-1:0]       rsp_seq_q;
+  logic [127:0]               rsp_data_q;
+  logic                       engine_idle_q;
+  logic                       result_clk;
+  logic                       cmd_busy_q;
+
+  always_ff @(posedge aclk) begin
+    rsp_valid_q   <= rsp_valid;
+    rsp_seq_q     <= rsp_seq;
+    engine_idle_q <= engine_idle;
+  end
+
+  // The data copy is clocked only while a command waits for its result. It has
+  // no reset, so the gate's enable carries none.
+  cfm_clock_gate u_result_gate (
+    .clk     (aclk),
+    .en      (cmd_busy_q),
+    .test_en (test_mode),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    rsp_data_q <= rsp_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // Indirect command
   // ---------------------------------------------------------------------------
   logic [14:0]                ind_addr_q;
   logic [127:0]               ind_data_q;
-  logic                       cmd_busy_q;
   logic [IND_SEQ_W-1:0]       cmd_seq_q;
   logic [1:0]                 cmd_op_q;
   logic                       error_q;
@@ -182,11 +215,11 @@ module cfm_axi_regs
   // A write to IND_CMD waits for the engine to be idle, which matters only
   // while the engine finishes a command of the slave before its last reset.
   assign write_exec = aw_full_q & w_full_q & ~bvalid_q & ~cmd_busy_q
-                    & (~write_ind_cmd | engine_idle);
+                    & (~write_ind_cmd | engine_idle_q);
 
   assign cmd_issue      = write_exec & write_ind_cmd & ~new_refused;
   assign cmd_end_reset  = cmd_busy_q & core_reset;
-  assign cmd_end_result = cmd_busy_q & ~core_reset & rsp_valid & (rsp_seq == cmd_seq_q);
+  assign cmd_end_result = cmd_busy_q & ~core_reset & rsp_valid_q & (rsp_seq_q == cmd_seq_q);
   assign result_load    = cmd_end_result & cmd_op_q == IND_READ;
 
   always_ff @(posedge aclk) begin
@@ -196,7 +229,7 @@ module cfm_axi_regs
       cmd_op_q   <= IND_READ;
     end else if (cmd_issue) begin
       cmd_busy_q <= 1'b1;
-      cmd_seq_q  <= rsp_seq + 1'b1;
+      cmd_seq_q  <= rsp_seq_q + 1'b1;
       cmd_op_q   <= new_op;
     end else if (cmd_end_reset || cmd_end_result) begin
       cmd_busy_q <= 1'b0;
@@ -272,7 +305,7 @@ module cfm_axi_regs
     if (!rst_n) begin
       ind_data_q <= '0;
     end else if (result_load) begin
-      ind_data_q <= rsp_data;
+      ind_data_q <= rsp_data_q;
     end else if (write_exec && write_ind_data) begin
       for (int w = 0; w < 4; w++) begin
         for (int b = 0; b < 4; b++) begin
@@ -334,7 +367,7 @@ module cfm_axi_regs
     end
   end
 
-  assign status_word = {28'd0, error_q, core_ready, core_reset, cmd_busy_q | ~engine_idle};
+  assign status_word = {28'd0, error_q, core_ready, core_reset, cmd_busy_q | ~engine_idle_q};
 
   always_comb begin
     read_data  = '0;
