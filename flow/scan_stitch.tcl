@@ -100,8 +100,20 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
   }
 
-  # Stitch from scan_in[k] through SI and QN.
-  set net [[find_port "scan_in\[$chain\]"] getNet]
+  # Stitch from scan_in[k] through SI and QN. The flow's port buffering
+  # leaves the scan inputs out, and a chain's first flop can stand 110 um
+  # from its pin (bank run 19: scan_in[0] into a flop at the north end, with
+  # no buffer between and hold missed by 9 ps at SS), so each scan input
+  # gets a buffer at its pin.
+  set scan_in [find_port "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block \
+    [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set net [odb::dbNet_create $block "scan_in_$chain"]
+  [$buffer findITerm Y] connect $net
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  $buffer setLocation [[$block getCoreArea] xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $net

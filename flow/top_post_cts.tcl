@@ -37,6 +37,18 @@ if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.
 }
 close $view
 
+# Mean of the early and late clock tree path of a bank view, in ps
+proc view_clock_path { path } {
+  set view [open $path]
+  set text [read $view]
+  close $view
+  if { ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> late] ||
+       ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> early] } {
+    utl::error FLW 968 "No clock tree path in [file tail $path]."
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
 set banks {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "cfm_bank" } {
@@ -318,6 +330,126 @@ foreach bank $banks {
 }
 
 # ==============================================================================
+# Banks at both corners
+# ==============================================================================
+# The places above are chosen at the slow corner. A tap's wire scales less
+# between the corners than the cells do, so a bank on a long tap that meets
+# its spine registers at the slow corner came out 13 to 27 ps later than
+# them at the fast one (release run 2's tree on placement parasitics),
+# and up to 22 ps apart after routing, against the boundary skew limit of
+# 8 ps. Closer repeaters put more of the tap's delay in cells. Each bank's
+# repeater spacing and delay count are therefore chosen together, for the
+# offset nearest the target at the worse of the two corners. The target is
+# +8 ps, because on release run 2 the routed offsets read 4 to 15 ps (9.6
+# on average) below those of the tree on placement parasitics at both
+# corners.
+set ::bank_view_latency(slow) [view_clock_path $::env(CFM_BANK_SLOW)]
+set ::bank_view_latency(fast) [view_clock_path $::env(CFM_BANK_FAST)]
+set bank_skew_target 8.0
+set tap_segments     {120 100 80 70 60 50}
+
+proc corner_arrival { pin corner } {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if { ![dict exists $times clk $corner] } {
+    utl::error FLW 967 "No clk arrival at [get_full_name $pin] at the $corner corner."
+  }
+  return [expr { [dict get $times clk $corner] * 1e12 }]
+}
+
+proc spine_means { bank } {
+  sta::worst_slack_cmd max
+  set means {}
+  foreach corner {slow fast} {
+    set sum 0.0
+    foreach clock_pin $::facing($bank) {
+      set sum [expr { $sum + [corner_arrival $clock_pin $corner] }]
+    }
+    dict set means $corner [expr { $sum / [llength $::facing($bank)] }]
+  }
+  return $means
+}
+
+# The spine registers' arrivals stay as they are while a bank's own tap
+# changes, because the tap's input is the only load on the tree's net.
+proc corner_offsets { bank means } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set pin [get_pins [$bank getName]/clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    dict set offsets $corner [expr { [corner_arrival $pin $corner] + $::bank_view_latency($corner) - [dict get $means $corner] }]
+  }
+  return $offsets
+}
+
+proc bank_delay_count { bank } {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match "clkbuf_[$bank getName]_clk_delay_*" [$inst getName]] } { incr count }
+  }
+  return $count
+}
+
+# Takes every delay buffer off a bank's clock path.
+proc undelay_bank { bank } {
+  set block [ord::get_db_block]
+  set tap [$block findInst clkbuf_[$bank getName]_tap]
+  set pin [expr { $tap != "NULL" ? [$tap findITerm A] : [$bank findITerm clk] }]
+  while { 1 } {
+    set driver [net_driver [$pin getNet]]
+    if { $driver eq "" || ![string match "clkbuf_[$bank getName]_clk_delay_*" [$driver getName]] } break
+    set extra [$pin getNet]
+    set net   [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $extra
+    $pin connect $net
+  }
+}
+
+proc set_bank_tap { bank segment delays } {
+  set ::bank_tap_segment [ord::microns_to_dbu $segment]
+  if { [[ord::get_db_block] findInst clkbuf_[$bank getName]_tap] != "NULL" } {
+    unrepeat_bank $bank
+    repeat_bank $bank
+  }
+  undelay_bank $bank
+  if { $delays > 0 } {
+    delay_bank $bank $delays
+  }
+}
+
+proc corner_cost { offsets target } {
+  return [expr { max(abs([dict get $offsets slow] - $target), abs([dict get $offsets fast] - $target)) }]
+}
+
+foreach bank $banks {
+  set means  [spine_means $bank]
+  set delays [bank_delay_count $bank]
+  set start  [corner_offsets $bank $means]
+  set best   [list [corner_cost $start $bank_skew_target] 120 $delays $start]
+  set segments {120}
+  if { [$block findInst clkbuf_[$bank getName]_tap] != "NULL" } {
+    set segments $tap_segments
+  }
+  foreach segment $segments {
+    foreach count [list [expr { $delays - 1 }] $delays [expr { $delays + 1 }]] {
+      if { $count < 0 || ($segment == 120 && $count == $delays) } continue
+      set_bank_tap $bank $segment $count
+      set offsets [corner_offsets $bank $means]
+      if { [corner_cost $offsets $bank_skew_target] < [lindex $best 0] } {
+        set best [list [corner_cost $offsets $bank_skew_target] $segment $count $offsets]
+      }
+    }
+  }
+  lassign $best cost segment count offsets
+  set_bank_tap $bank $segment $count
+  set ::bank_tap_segment [ord::microns_to_dbu 120.0]
+  estimate_parasitics -placement
+  puts [format "Clock: %s %+.1f ps slow, %+.1f fast from its spine registers, was %+.1f and %+.1f; repeaters every %d um, %d delay buffers" \
+    [$bank getName] [dict get $offsets slow] [dict get $offsets fast] [dict get $start slow] [dict get $start fast] $segment $count]
+}
+
+# ==============================================================================
 # aclk against clk
 # ==============================================================================
 # aclk's tree is small and near its port, while clk's reaches the south
@@ -398,6 +530,59 @@ write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Each clock gate's enable now drives all its copies, up to 85 fF and 580 ps
 # of slew on one gate, which repair_design buffers ahead of timing repair.
+estimate_parasitics -placement
+repair_design_helper
+
+# repair_design leaves a driver that is a little over its limit as it was:
+# on release run 3's tree it reported 65 nets repaired, and the 65 fan-out
+# inverters stayed at 320 to 353 ps. Inverters and buffers still over half
+# the limit are sized up one step a round, ahead of the timing repairs,
+# which then see their loads. Clock buffers keep their size.
+set slew_target 160.0
+set strengths   [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind strength fast vt] } {
+      dict lappend strengths $kind$fast$vt [list $strength $master]
+    }
+  }
+}
+
+proc stronger_master { strengths master } {
+  if { ![regexp {^(INV|BUF)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} [$master getName] -> kind strength fast vt] } {
+    return NULL
+  }
+  foreach member [lsort -integer -index 0 [dict get $strengths $kind$fast$vt]] {
+    if { [lindex $member 0] > $strength } {
+      return [lindex $member 1]
+    }
+  }
+  return NULL
+}
+
+set sized 0
+for { set round 0 } { $round < 6 } { incr round } {
+  estimate_parasitics -placement
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string match clkbuf* [file tail $name]] || [string match clkload* [file tail $name]] } continue
+    if { ![regexp {^(INV|BUF)x} [[$inst getMaster] getName]] || [$inst isFixed] || [$inst isDoNotTouch] } continue
+    set output [$inst findITerm Y]
+    if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] ne "SIGNAL" } continue
+    set pin [get_pins -quiet $name/Y]
+    if { $pin eq "" || [llength [get_property $pin clocks]] > 0 || [get_property $pin slew_max] <= $slew_target } continue
+    set master [stronger_master $strengths [$inst getMaster]]
+    if { $master == "NULL" } continue
+    $inst swapMaster $master
+    incr changed
+  }
+  incr sized $changed
+  if { $changed == 0 } break
+}
+puts "Design rules: $sized inverters and buffers sized up, to [format %.0f $slew_target] ps"
+
+# Larger inverters load their own drivers more.
 estimate_parasitics -placement
 repair_design_helper
 

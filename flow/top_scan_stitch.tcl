@@ -228,7 +228,10 @@ foreach iterm [$enable_net getITerms] {
   dict lappend tiles "[expr { int($x / $tile_size) }],[expr { int($y / $tile_size) }]" [list $iterm $x $y]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+# A tile holds up to about 86 enables. On release run 3 a BUFx4 drove them
+# at 261 to 318 ps on placement parasitics, under the repair's limit, and
+# at 324 to 377 ps after global routing (2,275 of its 2,639 slew pins).
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set index 0
 dict for {tile pins} $tiles {
   set x [expr { [tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / [llength $pins] }]

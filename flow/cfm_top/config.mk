@@ -90,6 +90,15 @@ export POST_PDN_TCL = flow/top_bumps.tcl
 # by about 18,000 (top runs 17 and 18). The spine's cells fill a fifth of
 # its free area, so a lower density costs no length.
 export PLACE_DENSITY          = 0.40
+
+# Repair on placement parasitics keeps 20% of the slew and capacitance
+# limits in hand, as the bank's does. Without it, 218 of the 241 nets over
+# the slew limit at release run 3's global route (2,602 of 2,639 pins) had
+# been left between 80% and 100% of the limit on placement, and global
+# routing takes the configuration fan-out's nets round the spine's middle
+# at two to three times their estimated length.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_KEEP_OVERFLOW      = 0
 export GPL_ROUTABILITY_DRIVEN = 0
