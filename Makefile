@@ -63,6 +63,7 @@ BANK_FLOORPLAN_FILES := flow/cfm_bank/outline.tcl flow/scan_insert.tcl flow/cfm_
                         flow/cfm_bank/pins.tcl flow/cfm_bank/pdn.tcl
 BANK_PLACE_FILES     := flow/scan_stitch.tcl flow/post_place.tcl
 BANK_CTS_FILES       := flow/cfm_bank/rc.tcl flow/cfm_bank/cts.tcl flow/cfm_bank/post_cts.tcl flow/post_cts.tcl
+BANK_GRT_FILES       := flow/cfm_bank/grt.tcl
 
 $(BANK_KEYS)/synth.key: FORCE
 	$(call write_key,$@,$(BANK_RTL) $(BANK_SDC) $(BANK_SYNTH_FILES),Synthesis)
@@ -77,7 +78,7 @@ $(BANK_KEYS)/cts.key: $(BANK_RESULTS)/3_place.odb FORCE
 	$(call write_key,$@,$(BANK_KEYS)/place.key $(BANK_CTS_FILES),Clock tree)
 
 $(BANK_KEYS)/grt.key: $(BANK_RESULTS)/4_cts.odb FORCE
-	$(call write_key,$@,$(BANK_KEYS)/cts.key,Global routing)
+	$(call write_key,$@,$(BANK_KEYS)/cts.key $(BANK_GRT_FILES),Global routing)
 
 $(BANK_KEYS)/route.key: $(BANK_RESULTS)/5_1_grt.odb FORCE
 	$(call write_key,$@,$(BANK_KEYS)/grt.key,Detailed routing)

@@ -123,14 +123,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cfm_bank/post_cts.tcl
 
 # Hold inside a block read 4 to 6 ps worse in flat timing of its top than
-# alone, so repair leaves room, after the tree and at global routing. With
-# 10 ps, bank run 19's extracted hold missed by 0.4 ps at FF (req2_valid).
-export HOLD_SLACK_MARGIN      = 15
+# alone, so repair leaves 10 ps after the tree (raised at global routing).
+export HOLD_SLACK_MARGIN      = 10
 
 # ==============================================================================
 # Global routing
 # ==============================================================================
-export SKIP_REPORT_METRICS = 1
+export SKIP_REPORT_METRICS  = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/cfm_bank/grt.tcl
 
 # ==============================================================================
 # Detailed routing
