@@ -159,11 +159,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 # Written on the way by the stages above
 $(TOP_RESULTS)/4_1_cts_tree.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.gds
 
 # ==============================================================================
 # Checks and records
 # ==============================================================================
-.PHONY: top-check top-plan-check top-image top-image-routed top-timing top-early top-congestion top-lanes top-clock top-signoff
+.PHONY: top-check top-plan-check top-image top-image-routed top-picture top-timing top-early top-congestion top-lanes top-clock top-signoff
 
 # Run an OpenROAD script in the flow's environment on one database.
 top_run = $(TOP_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CFM_CHECK_ODB=$(abspath $(3))
@@ -191,6 +192,15 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 
 top-image-routed: $(TOP_RESULTS)/6_final.odb
 	$(call top_run,flow/top_routed_image.tcl,save_image_routed,$<) CFM_IMAGE=$(abspath runs/cfm_top_routed.png) CFM_IMAGE_WIDTH=300
+
+# README picture from the merged GDS, or from another run's results:
+# make top-picture TOP_PICTURE_RESULTS=<results folder> TOP_PICTURE=<png>
+TOP_PICTURE_RESULTS ?= $(TOP_RESULTS)
+TOP_PICTURE         ?= runs/cfm_top_layout.png
+TOP_MACRO_LEFS      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+top-picture: $(TOP_PICTURE_RESULTS)/6_final.gds $(TOP_PICTURE_RESULTS)/6_final.def
+	$(or $(PYTHON_EXE),$(PYTHON)) flow/top_picture.py $^ $(TOP_BANK_LEF) $(TOP_MACRO_LEFS) --out $(TOP_PICTURE)
 
 # Clock arrival by register group, of the tree before repair or of a later
 # stage (extracted at the final one): make top-clock TOP_CLOCK_STAGE=6_final
