@@ -12,13 +12,17 @@ set block [ord::get_db_block]
 # ==============================================================================
 # Extracted parasitics
 # ==============================================================================
-# Repair reads the routed top's extracted wires at both corners, so nothing
-# estimates parasitics before it. Sign-off extracts the same wires for SS
-# and FF; the corners differ in their cells.
+# Repair reads the routed top's extracted wires at both corners. Sign-off
+# extracts the same wires for SS and FF; the corners differ in their cells.
+# Every net is first estimated on its placement, and the extraction is read
+# over that, so that the nets that the repair makes are estimated again. With
+# the extraction alone, ECO round 1 timed its new nets with no wire
+# (EST-0027), met setup by its own figures and read -237.9 ps at sign-off.
 set spef $::env(CFM_ECO_SPEF)
 if { ![file exists $spef] } {
   utl::error FLW 970 "No extracted parasitics $spef."
 }
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -126,47 +130,7 @@ global_route -end_incremental -allow_congestion {*}$resistance_aware \
 estimate_parasitics -global_routing
 report_slack "after repair, every net on its global route"
 
-# Saved before the detailed route, which holds about 39 GB at the top.
+# The route runs in a session of its own (eco_route.tcl), without this
+# session's timing data and parasitics, which held 3.5 GB more than a full
+# route's session at pin access (ECO round 1).
 orfs_write_db $::env(RESULTS_DIR)/5_eco_repaired.odb
-
-# ==============================================================================
-# Routing and fill
-# ==============================================================================
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-# The router can stop on a pin without an access point, on a net that the
-# repair left alone (DRT-1231). Such nets lose their wires too, and the
-# route runs again.
-set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$route_args } message] } break
-  set stream [open $log_file]
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
-    lappend pins $pin
-  }
-  close $stream
-  set pins [lsort -unique $pins]
-  if { $attempt == 3 || ![string match *DRT-1231* $message] || $pins == {} } {
-    utl::error FLW 971 "Detailed route of the ECO failed: $message"
-  }
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if { $iterm == "NULL" } {
-      utl::error FLW 972 "No pin $pin in the database."
-    }
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: detailed route again, [llength $pins] nets without an access point"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

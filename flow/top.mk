@@ -139,7 +139,7 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key
 # run 2. Sign-off still reads the top before the ECO: the ECO's detailed
 # route has not yet been run to its end.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco
-TOP_ECO_FILES   := flow/eco.tcl flow/top_reach.tcl
+TOP_ECO_FILES   := flow/eco.tcl flow/eco_route.tcl flow/top_reach.tcl
 
 .PHONY: top-eco
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -153,6 +153,8 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
 	  CFM_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
+	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route \
+	  CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
