@@ -3,7 +3,7 @@
 # Sign-off of every level and the project's own checks
 # ==============================================================================
 .PHONY: signoff own-flat-timing own-boundary-skew own-slvt-share own-channel-widths \
-        own-bank-utilization own-bank-latency
+        own-bank-utilization own-bank-latency own-bank-latency-netlist
 
 OWN         ?= build/own_checks
 OWN_SUMMARY ?= $(OWN)/summary.txt
@@ -38,6 +38,7 @@ signoff:
 	-$(MAKE) --no-print-directory own-flat-timing OWN_SUMMARY=$(OWN_SUMMARY)
 	-$(MAKE) --no-print-directory own-boundary-skew OWN_SUMMARY=$(OWN_SUMMARY)
 	-$(MAKE) --no-print-directory own-bank-latency OWN_SUMMARY=$(OWN_SUMMARY)
+	-$(MAKE) --no-print-directory own-bank-latency-netlist OWN_SUMMARY=$(OWN_SUMMARY) LATENCY_NETLIST_RUN='make signoff'
 	scripts/record_check.sh $(OWN_SUMMARY)
 
 # ==============================================================================
@@ -118,3 +119,23 @@ own-bank-utilization:
 own-bank-latency:
 	$(call record,bank-latency,bank_latency) $(PYTHON) scripts/bank_latency.py '$(LATENCY_LOG)' \
 	  --out $(OWN)/latency/bank_latency.rst --copy runs/bank_latency.rst
+
+# The same run on the routed netlists of both levels. The table names the
+# commit that it is given, and the commit of the checkout by default.
+LATENCY_TOP_NETLIST    ?= $(TOP_RESULTS)/6_final.v
+LATENCY_BANK_NETLIST   ?= $(BANK_RESULTS)/6_final.v
+LATENCY_NETLIST_OUT    ?= build/latency_netlist
+LATENCY_NETLIST_COMMIT ?= $(shell git describe --always --dirty --abbrev=7 2> /dev/null)
+LATENCY_NETLIST_RUN    ?=
+LATENCY_NETLIST_COPY   ?= runs/bank_latency_netlist.rst
+
+own-bank-latency-netlist:
+	status=0; \
+	$(call record,bank-latency-netlist-run,bank_latency_netlist_run) env TOP_NETLIST='$(LATENCY_TOP_NETLIST)' \
+	  BANK_NETLIST='$(LATENCY_BANK_NETLIST)' LATENCY_NETLIST_OUT='$(LATENCY_NETLIST_OUT)' \
+	  scripts/latency_netlist.sh || status=1; \
+	$(call record,bank-latency-netlist,bank_latency_netlist) $(PYTHON) scripts/bank_latency.py \
+	  '$(LATENCY_NETLIST_OUT)/run.test=latency.log' --netlist '$(LATENCY_TOP_NETLIST)' \
+	  --netlist '$(LATENCY_BANK_NETLIST)' --commit '$(LATENCY_NETLIST_COMMIT)' --run '$(LATENCY_NETLIST_RUN)' \
+	  --out $(OWN)/latency/bank_latency_netlist.rst --copy '$(LATENCY_NETLIST_COPY)' || status=1; \
+	exit $$status
