@@ -19,30 +19,29 @@ if { [info exists ::env(CFM_VIEW_LEF)] } {
   file mkdir [file dirname $::env(CFM_VIEW_LEF)]
   write_abstract_lef -bloat_occupied_layers $::env(CFM_VIEW_LEF)
 }
-if { ![info exists ::env(CFM_VIEW_LIB)] } {
-  return
-}
 
 # ==============================================================================
 # Timing view
 # ==============================================================================
-set corner $::env(CORNERS)
-if { [llength $corner] != 1 } {
-  utl::error FLW 972 "A timing view is written with one corner loaded, not '$corner'."
+if { [info exists ::env(CFM_VIEW_LIB)] } {
+  set corner $::env(CORNERS)
+  if { [llength $corner] != 1 } {
+    utl::error FLW 972 "A timing view is written with one corner loaded, not '$corner'."
+  }
+
+  rename set_driving_cell cfm_set_driving_cell
+  proc set_driving_cell { args } {}
+  read_sdc $::env(CFM_SDC_FILE)
+  rename set_driving_cell {}
+  rename cfm_set_driving_cell set_driving_cell
+
+  if { [info exists ::env(LAYER_PARASITICS_FILE)] } {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(SET_RC_TCL)
+  }
+  estimate_parasitics -placement
+
+  file mkdir [file dirname $::env(CFM_VIEW_LIB)]
+  write_timing_model -library_name cfm_bank_$corner -cell_name cfm_bank $::env(CFM_VIEW_LIB)
 }
-
-rename set_driving_cell cfm_set_driving_cell
-proc set_driving_cell { args } {}
-read_sdc $::env(CFM_SDC_FILE)
-rename set_driving_cell {}
-rename cfm_set_driving_cell set_driving_cell
-
-if { [info exists ::env(LAYER_PARASITICS_FILE)] } {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $::env(SET_RC_TCL)
-}
-estimate_parasitics -placement
-
-file mkdir [file dirname $::env(CFM_VIEW_LIB)]
-write_timing_model -library_name cfm_bank_$corner -cell_name cfm_bank $::env(CFM_VIEW_LIB)
