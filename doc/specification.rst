@@ -409,7 +409,16 @@ up to about 420 um (fan-out) and 500 um (return) on the 1:4 outline, and
 the lane ports across a channel. The paths from the
 indirect engine to the AXI4-Lite slave run about 440 um in one ``clk``
 period with no logic, from the engine's result registers to the slave's
-copies of them (section 3.6). The placed bank's
+copies of them (section 3.6). The defect events run from the crossbar's
+return registers to input registers of ``cfm_defect_irq`` in one ``clk``
+period with no logic. Inside the unit, a hold stage keeps an event that
+arrives in the first ``clk`` cycle of an ``aclk`` period, and the pending
+and first-defect registers take the held and the current event at the next
+``aclk`` edge, on a path of one ``clk`` period. An event is therefore in
+IRQ_PENDING, DEFECT_FIRST and ``irq`` at the third or fourth ``clk`` edge
+after the bank's ``defect_valid`` cycle begins, as the ``aclk`` phase falls.
+The unit's paths from and to the AXI4-Lite slave have one ``aclk`` period.
+The placed bank's
 worst path runs from the tick counter through the queue slot compare, the
 grant and the address select to a session macro's address pins
 (bank run 7).
@@ -623,8 +632,9 @@ The lane fronts, the scheduler and the crossbar's selection logic are
 placed freely, and settle in the middle of the spine around the MA macros.
 The indirect engine and the defect interrupt logic are placed freely too,
 unlike the architecture's plan of the north end. The engine's MA row access
-and the defect events from the rows are not registered for a run of up to
-700 um, so at the north end they missed the period by 165 to 807 ps (top
+is not registered for a run of up to 700 um, and neither were the defect
+events from the rows before the unit had input registers for them (section
+5.3). At the north end these paths missed the period by 165 to 807 ps (top
 run 3's trials).
 
 8.6 Power grid

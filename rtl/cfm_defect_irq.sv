@@ -23,6 +23,27 @@ module cfm_defect_irq
 );
 
   // ---------------------------------------------------------------------------
+  // Event input registers
+  // ---------------------------------------------------------------------------
+  // The events cross half the die from the crossbar, so they are registered
+  // on clk before any logic. The data copy has no enable because the
+  // crossbar holds its data between events.
+  logic [BANKS-1:0]               defect_valid_q;
+  logic [BANKS-1:0][DEFECT_W-1:0] defect_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      defect_valid_q <= '0;
+    end else begin
+      defect_valid_q <= defect_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    defect_data_q <= defect_data;
+  end
+
+  // ---------------------------------------------------------------------------
   // aclk phase seen from clk
   // ---------------------------------------------------------------------------
   // The toggle flips at every aclk edge. Its clk copy differs from it exactly
@@ -60,7 +81,7 @@ module cfm_defect_irq
     if (!rst_n) begin
       hold_valid_q <= '0;
     end else begin
-      hold_valid_q <= defect_valid & {BANKS{after_aclk_edge}};
+      hold_valid_q <= defect_valid_q & {BANKS{after_aclk_edge}};
     end
   end
 
@@ -73,13 +94,13 @@ module cfm_defect_irq
 
   for (genvar b = 0; b < BANKS; b++) begin : g_event
     always_ff @(posedge clk) begin
-      if (after_aclk_edge && defect_valid[b]) begin
-        hold_data_q[b] <= defect_data[b];
+      if (after_aclk_edge && defect_valid_q[b]) begin
+        hold_data_q[b] <= defect_data_q[b];
       end
     end
 
-    assign event_valid[b] = hold_valid_q[b] | defect_valid[b];
-    assign event_data[b]  = hold_valid_q[b] ? hold_data_q[b] : defect_data[b];
+    assign event_valid[b] = hold_valid_q[b] | defect_valid_q[b];
+    assign event_data[b]  = hold_valid_q[b] ? hold_data_q[b] : defect_data_q[b];
   end
 
   // ---------------------------------------------------------------------------

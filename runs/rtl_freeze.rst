@@ -146,3 +146,124 @@ Synthesis, gate simulation, equivalence, the crossing check and the layout
 have not been run on the changed RTL, so its setup at sign-off is not yet
 known. The slave gains 132 ``aclk`` flops and one clock gate, so scan chain
 8 will be longer than its 376 flops of scan flush run 1.
+
+3.2 Defect events registered at the interrupt unit
+--------------------------------------------------
+
+Top run 26, on the 1:4 outline, misses setup after the placement repair by
+76.9 ps at SS. The worst endpoints are the first-defect registers of
+``u_defect_irq`` (``aclk``), reached from the crossbar's defect event
+registers (``clk``). The repair's last line is below.
+
+::
+
+    final |      23 |     267 |       34 |     11 |    16 |    +0.0% |  -76.933 |   -21442.8 |     -884.7 |     18 | u_defect_irq/defect_first\[105\]$_SDFFE_PN0P_/D
+
+An earlier placement of the same RTL timed the same path at -11.3 ps. Its
+report shows two long wires, one on each side of the event logic.
+
+::
+
+    Startpoint: u_crossbar/defect_valid[7]$_SDFF_PN0_
+    Endpoint: u_defect_irq/defect_first[111]$_SDFFE_PN0P_
+         2   21.9   37.5  184.9 1263.0 v u_defect_irq/wire34116/Y (BUFx16f_ASAP7_75t_SL)
+         2    3.8   71.8   81.7 1344.8 ^ u_defect_irq/_1019_/Y (OAI21x1_ASAP7_75t_SL)
+         1   23.3   37.0  173.6 1560.9 ^ u_defect_irq/wire27297/Y (BUFx12f_ASAP7_75t_SL)
+                                 -11.3   slack (VIOLATED)
+
+``cfm_defect_irq`` took ``defect_valid`` and ``defect_data`` from the
+crossbar's return registers straight into its event logic (``event_valid``,
+``event_data``, ``pending_kept``) and on into the ``aclk`` pending,
+first-defect and ``irq`` registers. A path from ``clk`` to ``aclk`` has one
+``clk`` period. The same ``aclk`` registers also take the AXI4-Lite
+slave's clear and enable writes from the north end, so wherever the unit
+was placed, one side of the logic had a long wire.
+
+The unit now registers ``defect_valid`` and ``defect_data`` on ``clk`` at its
+input (``defect_valid_q``, ``defect_data_q``), ahead of the existing hold
+stage, and every later stage reads these copies. The valid copy has the
+unit's synchronous reset and the data copy no enable, since the crossbar
+holds its data between events. The run from the crossbar is then a path of
+one ``clk`` period with no logic. The capture into the ``aclk`` registers is
+a path of one ``clk`` period inside the unit, and the unit's paths to and
+from the slave have one ``aclk`` period. No timing exception is used.
+Module, instance and port names are unchanged, and no other RTL file
+changed.
+
+The hold stage works on whatever event stream reaches it, so a uniform
+delay of one cycle cannot lose or double an event. An event in the first
+``clk`` cycle of an ``aclk`` period is held for one cycle, and the ``aclk``
+registers take the held event and the event of the second cycle together,
+the held one first for DEFECT_FIRST. Each ``aclk`` edge therefore takes the
+events of exactly the two ``clk`` cycles before it. The valid copy is
+cleared by ``rst_n`` with the hold stage, and ``aresetn`` alone still drops
+the events that arrive while it is asserted. The minimum reset lengths
+(specification 2.3) are unchanged.
+
+Each event now reaches IRQ_PENDING, DEFECT_FIRST and ``irq`` one ``clk``
+cycle later, at the third or fourth ``clk`` edge after the bank's
+``defect_valid`` cycle begins. The Barathea-CFM interface (section 7,
+Registers) gives no latency for defect events, so neither it nor the bench
+changed. The specification states the path and the latency in section 5.3.
+
+The figures before and after the change are compared below. The figures
+before it are those of section 3.1 after its change.
+
+==================================  ======================  ======================
+Figure                              Before                  After the change
+==================================  ======================  ======================
+Setup after placement repair, SS    -76.9 ps (top run 26)   not run
+Bench runs passing                  12 of 12                12 of 12
+``desc_per_kcycle``                 3058                    3058
+``hot_bank_desc_per_kcycle``        492                     492
+``latency_uncontended_max``         12                      12
+``latency_bank_spread``             0                       0
+Defect event to IRQ_PENDING         2 or 3 ``clk`` edges    3 or 4 ``clk`` edges
+Lines covered                       100 %, 883 of 883       100 %, 890 of 890
+Branches covered                    98.417 %, 373 of 379    98.425 %, 375 of 381
+Mutants caught, all                 29 of 30                29 of 30
+Mutants caught, control             18 of 20                18 of 20
+Survivors                           No. 28, 93 and 106      No. 28, 93 and 106
+==================================  ======================  ======================
+
+The run after the change used the command below and printed the lines that
+follow.
+
+::
+
+    signoff run signoff/cfm_top.toml --only lock,design,bench,coverage,mutants -j 3 --out build/signoff/rtlfix2
+
+    PASS  bench        16 of 16 items passed, 220 s
+    PASS  coverage     3 of 3 items passed, 224 s
+    PASS  mutants      2 of 2 items passed, 592 s
+        note: survivor 28 (all): rtl/cfm_bank_issue.sv:89: bit 3 of a constant inverted in 'slot_wait >= LATE_MIN', in the logic of u_bank_1.u_issue.lane_late (Yosys's $ge, pin B, bit 3 of 5)
+        note: survivor 93 (control): rtl/cfm_bank_issue.sv:106: u_bank_4.u_issue.port_free stuck at 1 in 'cfg_due & port_free', in the logic of u_bank_4.u_issue.cfg_grant
+        note: survivor 106 (control): rtl/cfm_rmw.sv:114: u_bank_1.u_rmw.s2_lane_op stuck at 1
+    figures: bench_desc_per_kcycle=3058 bench_hot_bank_desc_per_kcycle=492 bench_latency_uncontended_max=12 bench_latency_bank_spread=0
+
+The draw moved in ``cfm_defect_irq``. Its mutant No. 14 now inverts the
+held data of a bank while it is not loaded, which the tool proved changes
+no output, and No. 30 takes its place. The draw before the change had
+``after_aclk_edge`` stuck at 0 as No. 15, caught by ``test=resets``. With
+the hold stage disabled in a copy of the changed RTL, all 12 bench runs
+still pass. Every defect event of the bench now reaches the unit in the
+second ``clk`` cycle of an ``aclk`` period, where no hold is needed, and
+before the change every one came in the first. The bench therefore checks
+one phase only, and a run that releases ``rst_n`` at the other ``aclk``
+phase is needed to cover the hold stage again. A simulation of the unit
+alone, not kept in the repository, drove random events in every cycle with
+random clears and enable writes (about 400,000 events in each of three
+seeds, split evenly between the two phases) and matched a model that takes
+each event at the first ``aclk`` edge at least two ``clk`` edges after the
+cycle in which it reaches the unit, with no error. The same simulation
+fails with the hold stage disabled, and with the unit before the change.
+
+The four-state run passes (``FOURSTATE PASS``, lane ready 267 cycles after
+release), and the model's self-test passes 25 of 25 cases.
+
+Synthesis, gate simulation, equivalence, the crossing check and the layout
+have not been run on the changed RTL, so its setup after placement is not
+yet known. The placer must still keep the unit's ``aclk`` registers beside
+its new input registers, since only that side of the unit has a full
+``aclk`` period to the slave. The unit gains 104 ``clk`` flops, which join
+the spine's ``clk`` scan chains.
