@@ -154,17 +154,19 @@ set inner_x0 [expr { $fp::spine_x0 + $fp::row_halo }]
 set inner_x1 [expr { $fp::spine_x1 - $fp::row_halo }]
 
 # ==============================================================================
-# North end: AXI4-Lite slave and reset synchronizers
+# North end: AXI4-Lite slave, defect interrupts and reset synchronizers
 # ==============================================================================
-# The indirect engine and the defect interrupt logic are placed freely. At
-# the north end the engine's one-cycle handshake with the scheduler crossed
-# 400 um each way (-807 ps), and the defect events from row 3 crossed 700 um
-# into the aclk side (-165 ps). Their paths to the AXI slave are crossings of
-# the two clocks, which have a period of clk between edges at the least.
+# The indirect engine is placed freely. At the north end its one-cycle
+# handshake with the scheduler crossed 400 um each way (-807 ps). The
+# defect interrupt logic registers its events on clk first, so it stands
+# here with the slave and keeps aclk's sinks together: placed freely, in the
+# spine's middle, it drew aclk's tree there, and the slave's gated
+# registers saw aclk 147 ps after its mean, which hold repair could not
+# make up at the AXI inputs (-83.0 ps at FF after the tree, top run 26).
 # The box's depth follows from its cells' area at a quarter of the rows'
 # density. At half, repair and hold buffers filled it, and all 363 of run
 # 19's detailed routing violations lay there, under the AXI pins.
-set north_units [concat [top_units cfm_axi_regs] [top_units cfm_reset_sync]]
+set north_units [concat [top_units cfm_axi_regs] [top_units cfm_defect_irq] [top_units cfm_reset_sync]]
 set north_cells [unit_cells $north_units]
 
 set north_area 0.0
