@@ -159,10 +159,11 @@ set inner_x1 [expr { $fp::spine_x1 - $fp::row_halo }]
 # The indirect engine is placed freely. At the north end its one-cycle
 # handshake with the scheduler crossed 400 um each way (-807 ps). The
 # defect interrupt logic registers its events on clk first, so it stands
-# here with the slave and keeps aclk's sinks together: placed freely, in the
-# spine's middle, it drew aclk's tree there, and the slave's gated
-# registers saw aclk 147 ps after its mean, which hold repair could not
-# make up at the AXI inputs (-83.0 ps at FF after the tree, top run 26).
+# here with the slave and keeps aclk's sinks together. Placed freely, its
+# cells spread from 165 to 862 um up the spine and drew aclk's root buffer
+# to 523 um, and the slave's gated registers saw aclk 147 ps after its
+# mean, which hold repair could not make up at the AXI inputs (-83.0 ps at
+# FF after the tree, top run 26).
 # The box's depth follows from its cells' area at a quarter of the rows'
 # density. At half, repair and hold buffers filled it, and all 363 of run
 # 19's detailed routing violations lay there, under the AXI pins.
