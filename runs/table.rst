@@ -37,6 +37,10 @@ R1   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
                                                                                          build, SIGNOFF PASS
 R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         0       ``make signoff`` from an empty   top_route_8.rst
                                                                                          build, SIGNOFF PASS
+19   GDS, sign-off        --           +16.7      0.0       -9.0      0         0       65.394 x 207.36 um die, 52.03%   bank_place_4.rst
+                                                                                         placed, SIGNOFF FAIL
+20   GDS, sign-off        --           +13.2      0.0       +11.3     0         0       scan input buffers, 15 ps hold   bank_place_4.rst
+                                                                                         margin at global route
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
