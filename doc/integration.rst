@@ -205,7 +205,7 @@ The block has nine scan chains (specification, section 6). Chains 0 to 7
 run on ``clk`` and hold about 5,050 flops each. Chain ``k`` (0 to 3) passes
 through bank chain ``k`` of ``u_bank_0``, ``u_bank_2``, ``u_bank_4`` and
 ``u_bank_6`` in turn and then through the spine's eastern flops, and chains
-4 to 7 do the same through the western banks. Chain 8 holds the 376 flops of
+4 to 7 do the same through the western banks. Chain 8 holds the 508 flops of
 the ``aclk`` domain. Every chain starts at ``scan_in[k]`` and ends at
 ``scan_out[k]`` on the north edge.
 

@@ -441,8 +441,9 @@ The bank has four chains of about 980 flops. The top has nine. Chain ``k``
 climbs the spine's eastern ``clk`` flops to ``scan_out[k]`` on the north
 edge. Chains 4 to 7 do the same through the west banks and the spine's
 western flops. Each of these holds about 5,050 flops. Chain 8 holds the
-376 ``aclk`` flops of the spine, from and back to the north edge (scan flush
-run 1). No chain ends on a synchronizer's first stage.
+``aclk`` flops of the spine, from and back to the north edge: 376 in scan
+flush run 1, and 508 since the AXI4-Lite slave registers the indirect
+engine's result (top run 26). No chain ends on a synchronizer's first stage.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. ``test_mode`` opens
 every clock gate and makes both reset synchronizers follow their reset pins,

@@ -1095,6 +1095,121 @@
     reg_expect(REG_IND_DATA2, 32'h5EED_0002);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Defect events at both aclk phases
+  // ---------------------------------------------------------------------------
+  // Every sweeper visit lies a fixed, even number of clk cycles after the edge
+  // that releases rst_n, so the aclk level at that edge sets the aclk phase of
+  // every defect event until the next core reset.
+  task automatic core_reset_at_aclk(logic level);
+    @(negedge clk);
+    if (aclk !== level)
+      @(negedge clk);
+    core_reset(RST_MIN_CLK);
+    if (aclk !== level)
+      fail($sformatf("rst_n was released with aclk at %0d, not %0d", aclk, level));
+  endtask
+
+  function automatic session_t defect_session(int mep, logic [2:0] flags);
+    session_t session;
+    session           = session_of(mep, 4);
+    session.loc       = flags[0];
+    session.error_ccm = flags[1];
+    session.rdi       = flags[2];
+    return session;
+  endfunction
+
+  task automatic expect_irq(logic value, string where);
+    wait_cycles(16);
+    if (irq !== value)
+      fail($sformatf("%s: irq is %0d, expected %0d", where, irq, value));
+  endtask
+
+  // Two defective endpoints in every bank, the first set visited well ahead
+  // of the second. The odd banks are cleared between the two without an
+  // acknowledge, so their second event must raise the bit again and replace
+  // DEFECT_FIRST, while the even banks keep their first endpoint.
+  task automatic defects_at_aclk(logic level);
+    int          entry;
+    int          first_mep    [BANKS];
+    int          second_mep   [BANKS];
+    logic [2:0]  first_flags  [BANKS];
+    logic [2:0]  second_flags [BANKS];
+    longint      first_done;
+    longint      second_start;
+    longint      second_done;
+    string       where;
+
+    core_reset_at_aclk(level);
+    wait_walk();
+    reg_write(REG_IRQ_PENDING, 32'h0000_00FF);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00A5);
+
+    // Sessions with their defects already set and not acknowledged. The
+    // flags move with the level, so no bank reads the same DEFECT_FIRST at
+    // both levels.
+    entry = entry_visited_after(cycle + 1200);
+    for (int b = 0; b < BANKS; b++) begin
+      first_mep[b]    = mep_of(b, entry + b % 3);
+      second_mep[b]   = mep_of(b, entry + 8 + b % 2);
+      first_flags[b]  = 3'(1 + (b + 5 * level) % 7);
+      second_flags[b] = 3'(1 + (b + 3 + 5 * level) % 7);
+    end
+    first_done   = visit_of(mep_of(0, entry + 2)) + 100;
+    second_start = visit_of(mep_of(0, entry + 8));
+    second_done  = visit_of(mep_of(0, entry + 9)) + 100;
+    $display("resets: rst_n released at aclk %0d, defect visits near cycles %0d and %0d",
+             level, visit_of(mep_of(0, entry)), second_start);
+    for (int b = 0; b < BANKS; b++) begin
+      indirect_write(KIND_SESSION, first_mep[b], {64'd0, defect_session(first_mep[b], first_flags[b])});
+      indirect_write(KIND_SESSION, second_mep[b], {64'd0, defect_session(second_mep[b], second_flags[b])});
+    end
+    if (cycle > visit_of(mep_of(0, entry)) - 64)
+      fail($sformatf("defect set-up at aclk %0d ran past the first visit", level));
+    where = $sformatf("aclk %0d, before the visits", level);
+    check_irq(where);
+    reg_expect(REG_IRQ_PENDING, 32'h0, 32'hFF);
+    expect_irq(1'b0, where);
+
+    // First event of every bank
+    wait_window(first_done);
+    where = $sformatf("aclk %0d, after the first visits", level);
+    check_irq(where);
+    reg_expect(REG_IRQ_PENDING, 32'hFF, 32'hFF);
+    for (int b = 0; b < BANKS; b++)
+      defect_first(b, first_mep[b], first_flags[b], where);
+    expect_irq(1'b1, where);
+
+    // Odd banks cleared, enable moved onto them
+    reg_write(REG_IRQ_PENDING, 32'h0000_00AA);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00AA);
+    where = $sformatf("aclk %0d, after the odd banks were cleared", level);
+    reg_expect(REG_IRQ_PENDING, 32'h55, 32'hFF);
+    for (int b = 1; b < BANKS; b += 2)
+      reg_expect(REG_DEFECT_FIRST + 12'(4 * b), {17'd0, first_flags[b], 12'(first_mep[b])});
+    expect_irq(1'b0, where);
+    if (cycle > second_start - IRQ_TOL)
+      fail($sformatf("the clear at aclk %0d ran past the second visits", level));
+
+    // Second event of every bank
+    wait_window(second_done);
+    where = $sformatf("aclk %0d, after the second visits", level);
+    check_irq(where);
+    reg_expect(REG_IRQ_PENDING, 32'hFF, 32'hFF);
+    for (int b = 0; b < BANKS; b++) begin
+      if (b % 2 == 0)
+        defect_first(b, first_mep[b], first_flags[b], where);
+      else
+        defect_first(b, second_mep[b], second_flags[b], where);
+    end
+    expect_irq(1'b1, where);
+
+    reg_write(REG_IRQ_PENDING, 32'h0000_00FF);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    reg_expect(REG_IRQ_PENDING, 32'h0, 32'hFF);
+    expect_irq(1'b0, $sformatf("aclk %0d, after every bank was cleared", level));
+  endtask
+
   task automatic test_resets();
     logic [127:0] result;
     int           mep;
@@ -1228,6 +1343,10 @@
     keep_fed(4'hF, 0, 12, 400, 1'b0);
     drain("after both resets");
     readback_routes();
+
+    // Defect events at both aclk phases
+    defects_at_aclk(1'b0);
+    defects_at_aclk(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
