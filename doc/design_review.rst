@@ -113,24 +113,26 @@ DR-20   high       The spine's middle band cannot be routed:     Spine 72 um wid
                                                                                                                (top route record 5); its detailed
                                                                                                                route is open
 DR-21   medium     Lane pins and channels: the pin section sent  One assignment stated in sections 8.4 and     Top run 26 (global route on the
-                   each third of the pin span to channels 0, 1   8.5: northern lanes' inputs by channel 0,     1:4 outline, open)
-                   and 2 (151 wires a channel half), the guides  southern lanes' by channel 2, every output
+                   each third of the pin span to channels 0, 1   8.5: northern lanes' inputs by channel 0,     1:4 outline with no overflow after
+                   and 2 (151 wires a channel half), the guides  southern lanes' by channel 2, every output    13 extra iterations)
                    send the northern lane's inputs to channel    by channel 1; the strip keeps M5 and M7
                    0, the southern one's to channel 2 and every
                    output to channel 1 (97, 260, 97), and the
                    strip then carries up to 226 wires on about
                    265 tracks (85%)
-DR-22   medium     The row pin guides of rows 1 and 2 lie under  The guide strip of each pin in front of a     Top run 26 (placement on the 1:4
-                   the MA macros: the 3 um gap to the bank       macro, and the row's fan-out strip over       outline, open)
-                   holds no row, and the macro covers 77.7 of    that span, start past the macro's far edge
+DR-22   medium     The row pin guides of rows 1 and 2 lie under  The guide strip of each pin in front of a     Top run 26 (placement: 548 and 593
+                   the MA macros: the 3 um gap to the bank       macro, and the row's fan-out strip over that  registers of rows 1 and 2 moved
+                   holds no row, and the macro covers 77.7 of    span, start past the macro's far edge         into 4 boxes each)
                    the 114.8 um pin span of banks 2 to 5, so     (top_guides.tcl)
                    those registers cannot stand level with
                    their pins
-DR-23   medium     The clk-to-aclk paths between the spine's     Indirect result launched into aclk            Top run 26 (open); ``test=indirect``
-                   middle and the north end run up to 474 um in  registers beside the AXI4-Lite slave, so
-                   one ``clk`` period, into the AXI4-Lite        that the long run has no logic (section
-                   slave's clock-gate enable, and the clk        3.6), aclk's tree delayed to clk's mean
-                   tree reaches sinks about 870 um from its pin  arrival (top_post_cts.tcl)
+DR-23   medium     The clk-to-aclk paths between the spine's     Indirect result launched into aclk registers  Top run 26 (the indirect path no
+                   middle and the north end run up to 474 um in  beside the AXI4-Lite slave, so that the long  longer binds; defect paths -12.3
+                   one ``clk`` period, into the AXI4-Lite        run has no logic (section 3.6), aclk's tree   ps and AXI input hold -85.9 ps in
+                   slave's clock-gate enable, and the clk tree   delayed to clk's mean arrival                 flat timing); top run 27 with the
+                   reaches sinks about 870 um from its pin       (top_post_cts.tcl); defect events registered  defect stage (open);
+                                                                 on clk first and the defect unit in the       ``test=indirect``
+                                                                 north guide
 DR-24   low        Section 5.3 gave the fan-out and return       Section 5.3 gives about 420 and 500 um        --
                    stages as about 300 um; on the 1:4 outline
                    they run 422 um (fan-out) and 502 um
