@@ -100,8 +100,8 @@ block's drop was analysed with those sources.
 
 The static drop limit of 3% per rail is shared as 1.0% inside a bank and
 2.0% at the top, because the drops of the two levels add. The bank's drop
-is 0.56% (bank run 18), and the top's passes its share at sign-off
-(release runs 2 and 3). Both rest on the macros' assumed power of 2.0 mW for
+is 0.63% (bank run 20), and the top's is 0.90% on VDD and 0.74% on VSS
+at sign-off (top run 26). Both rest on the macros' assumed power of 2.0 mW for
 each active 256x128 macro and 1.2 mW for each 256x64 macro, so they are
 estimates.
 
@@ -294,20 +294,20 @@ clock tree and its parasitics in the session. Each mode file sets
 10. Known limits
 ================
 
-The design is not signed off. What is open is listed below.
+The design is not signed off. What is open is listed below, on top run 26,
+the first top built on the 1:4 outline (top route record 9).
 
-* The routed top misses setup by 91.8 ps at SS and hold by 14.5 ps at FF,
-  and has 2,569 pins over the slew limit at SS (release run 2, equal in
-  release run 3). An ECO round left hold at -2.8 ps and 310 slew pins, but
-  read setup -237.9 ps, so the views are of the top before the ECO.
-* The ECO's detailed route is not incremental, and ended with 2 shorts at
-  bank 3's edge.
-* Boundary skew is -24.0 ps at SS and +15.9 ps at FF against the project's
-  limit of 8 ps.
-* The top's sign-off figures are not yet recorded.
-* The views of release run 3 are of the earlier outline of 237.924 x
-  789.48 um (1:3.3) with the bank at 74.952 x 185.76 um. Section 1 gives
-  the outline that replaces it.
-* The bank is 27% under and the spine twice its size estimate, with
+* The routed top misses setup by 91.3 ps at SS, most of it clock skew
+  between the spine's middle and its south end, and hold by 85.9 ps at FF
+  on the AXI inputs, and has 278 pins over the slew limit at SS.
+* Its detailed route stopped at 4 violations on M3 at the AXI slave.
+* Boundary skew is within 10 ps at banks 0 to 5 at both corners, and up to
+  +51.8 ps at banks 6 and 7, against the project's limit of 8 ps.
+* The top's sign-off figures are not yet recorded, and its last sign-off
+  left out the DRC deck, the bench groups and the equivalence checks.
+* The views of release run 3, with which the hand-off was tried, are of
+  the earlier outline of 237.924 x 789.48 um (1:3.3).
+* The bank is under and the spine twice its size estimate, with
   ``QUEUE_DEPTH`` at 8.
-* Four mutants survive the bench on the current RTL.
+* Four mutants survive the bench; none changes an output under the port
+  sequences that the interface allows.

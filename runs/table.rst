@@ -55,7 +55,9 @@ repair, WNS is before repair. The overflow is the global placer's up to
 run 3 and in runs 10 and 11, and the global router's total after its
 first routing in runs 7, 14 and 15 to 19. R1 and R3 are release runs,
 built by ``make signoff`` from an empty build folder at one commit; R2
-resumed R1's build. E1 is the first ECO round, on R2's routed top. The
+resumed R1's build. E1 is the first ECO round, on R2's routed top. Run 26a is the first
+placement of run 26, before the repair margins, and runs 26 and 27 are on
+the 1:4 outline. The
 sign-off rows give sign-off's figures on extracted parasitics.
 
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
@@ -145,4 +147,16 @@ E1   ECO repair           --           +0.3       --        +20.0     --        
                                                                                         without wire
 E1   ECO route,           --           -237.9     -26,410   -2.8      --        open    2 router shorts after 20         top_route_8.rst
      sign-off                                                                           passes; 310 slew pins
+26a  placement            --           -11.3      -59.4     --        --        --      218.8 x 875.9 um die (1:4.00),   top_route_9.rst
+                                                                                        indirect result stage
+26   placement            --           -76.9      --        --        --        --      repair margins 20%, 10,129       top_route_9.rst
+                                                                                        buffers; repair's own figure
+26   clock tree           --           -62.3      --        -83.0     --        --      taps at both corners; 1,054      top_route_9.rst
+                                                                                        hold buffers, RSZ-0064
+26   global route         --           -15.5      -308.6    -51.2     0         --      after 13 extra iterations; 88    top_route_9.rst
+                                                                                        slew pins (422 ps)
+26   detailed route       --           --         --        --        --        4       30 passes, 2 h 11 min            top_route_9.rst
+26   sign-off             --           -91.3      -8,245    -85.9     --        --      clocks and lvs fail, partial     top_route_9.rst
+27   placement            --           +0.3       --        --        --        --      defect input stage, defect unit  top_route_9.rst
+                                                                                        in the north guide
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
