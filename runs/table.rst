@@ -159,4 +159,7 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 26   sign-off             --           -91.3      -8,245    -85.9     --        --      clocks and lvs fail, partial     top_route_9.rst
 27   placement            --           +0.3       --        --        --        --      defect input stage, defect unit  top_route_9.rst
                                                                                         in the north guide
+27   clock tree           --           +0.05      --        +6.2      --        --      555 hold buffers                 top_route_9.rst
+27   global route         --           -19.7      -192.9    -37.5     0         --      after 12 extra iterations; 68    top_route_9.rst
+                                                                                        slew pins (576 ps)
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

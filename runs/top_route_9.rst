@@ -153,8 +153,28 @@ at the north end (``u_defect_irq/defect_valid_q[6]``), to +0.05 ps with no
 endpoint failing, and hold repair ended at +6.2 ps with 555 hold buffers
 (RSZ-0064 against its 20 ps margin), against -83.0 ps and 1,054 buffers
 on run 26: the AXI inputs meet hold once aclk's tree stays at the north
-end. Its global route started at about 00:05 UTC and is not recorded
-here.
+end. Its make ended after writing the tree's database without an error
+line, so the tree's database was copied into place by hand and the global
+route run from it.
+
+Run 27's global route cleared its overflow after 12 extra iterations (17
+min) and read, against run 26's:
+
+==============================  =================  =================
+Figure at global route          Run 26             Run 27
+==============================  =================  =================
+Setup WNS, SS                   -15.5 ps           -19.7 ps
+Setup TNS                       -308.6 ps          -192.9 ps
+Hold WNS                        -51.2 ps           -37.5 ps
+Hold TNS                        -1,168.4 ps        -880.8 ps
+Pins over the slew limit        88                 68
+Worst slew                      422 ps             576 ps
+==============================  =================  =================
+
+Of its 68 slew pins, 40 are scan enable pins (24 in lane front 0), and
+the worst are in the indirect engine (``u_indirect/_3240_/A1`` at
+576 ps) and lane front 1. Its hold endpoints at global route were not
+read before this record was written. Run 27 was not routed further.
 
 6. Detailed route and sign-off of run 26
 ========================================
@@ -202,11 +222,24 @@ section 3.1). Its lines, each failure line cut at 130 characters::
     PASS  ir           2 of 2 items passed
     PASS  macros       11 of 11 items passed
 
-``routing``, ``levels``, ``goals`` and ``record`` had not ended when this
-record was written (00:10 UTC, 43 min into the run), so the run's verdict
-is not recorded here. ``clocks`` and ``lvs`` failed outside the pending
-rows of ``558a526``; both now have rows of their own. The static drop is
-0.90% on VDD and 0.74% on VSS (at most 2.0%).
+    FAIL  routing      4 of 7 items passed
+            fail rules/Short/M3: 3 in .../routing/violations.txt: VDD and u_axi_regs/_0185_ at 114.929 863.190 um, ...
+            fail shorts: 2 shorts: VDD to u_axi_regs/_0185_ on M3 at 114.928 863.190 um, VDD to u_axi_regs/_1844_ ...
+    FAIL  levels       0 of 1 items passed
+            fail cfm_bank: build/signoff/cfm_bank/report.json says FAIL
+    ERROR goals        3 of 7 items passed
+    OPEN  record       0 of 1 items passed
+    SIGNOFF FAIL cfm_top (not signed off): 16 passed; failed: routing, lvs, clocks, levels, goals;
+        open: slack, electrical, record; not applicable: frozen, antenna, faults; not run: bench, ...
+
+The run took 58 min at eight checks in parallel (23:27 to 00:25 UTC).
+``goals`` passes the die area (191,650 um2, at most 196,000) and the
+aspect (4.003, within 3.96 to 4.04), and errs on the four bench figures,
+which the bench groups left out would have measured. ``levels`` reads bank
+run 19's sign-off, which fails (bank run 20 passes). ``routing``, ``lvs``
+and ``clocks`` fail at the AXI slave, outside the pending rows of
+``558a526``; each now has a row of its own. The static drop is 0.90% on
+VDD and 0.74% on VSS (at most 2.0%).
 
 The project's own checks on run 26 with bank run 19 (summary lines, with
 the netlist paths shortened)::
