@@ -126,7 +126,14 @@ export POST_DETAIL_PLACE_TCL = flow/top_place_repair.tcl
 # After it, short branches get their missing levels and aclk is delayed to
 # clk's mean arrival (top_post_cts.tcl).
 export PRE_CTS_TCL            = flow/top_cts.tcl
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+#
+# The clusters are of at most 10 sinks within 50 um. Left to choose, the
+# builder took 10 on top runs 26 and 27 and 20 on run 28, whose tree hung
+# two south-end leaves from buffers 589 and 655 um away in the spine's
+# middle (hold at their registers -129 ps after repair); the tree check in
+# top_post_cts.tcl now stops such a tree.
+export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 50 \
+                                -repair_clock_nets -dont_use_dummy_load \
                                 -clk_nets {clk aclk} -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/top_post_cts.tcl
