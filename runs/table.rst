@@ -162,4 +162,17 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 27   clock tree           --           +0.05      --        +6.2      --        --      555 hold buffers                 top_route_9.rst
 27   global route         --           -19.7      -192.9    -37.5     0         --      after 12 extra iterations; 68    top_route_9.rst
                                                                                         slew pins (576 ps)
+28   placement            --           +0.3       --        --        --        --      wire parasitics scaled to        top_route_10.rst
+                                                                                        sign-off's extraction
+28   clock tree           --           -10.9      --        -129.3    --        --      clusters of 20, two leaves 589   top_route_10.rst
+                                                                                        and 655 um from their buffers
+28   global route         --           -39.5      -2,923    -106.9    0         --      after 12 extra iterations; 106   top_route_10.rst
+                                                                                        slew pins (484 ps)
+28   detailed route       --           --         --        --        --        3       30 passes, 2 h 7 min             top_route_10.rst
+28   sign-off             --           -90.9      -3,895    -99.0     --        3       lvs and aclk port skew pass;     top_route_10.rst
+                                                                                        219 slew pins, partial
+29   clock tree           --           +0.06      --        -6.8      --        --      clusters of 10 given, tree       top_route_10.rst
+                                                                                        check; 1,639 hold buffers
+29   global route         --           -47.5      -3,986    -14.0     0         --      after 12 extra iterations; 134   top_route_10.rst
+                                                                                        slew pins (551 ps); not routed
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
