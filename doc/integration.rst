@@ -100,8 +100,8 @@ block's drop was analysed with those sources.
 
 The static drop limit of 3% per rail is shared as 1.0% inside a bank and
 2.0% at the top, because the drops of the two levels add. The bank's drop
-is 0.63% (bank run 20), and the top's is 0.90% on VDD and 0.74% on VSS
-at sign-off (top run 26). Both rest on the macros' assumed power of 2.0 mW for
+is 0.63% (bank run 20), and the top's is 1.03% at sign-off (top run 28;
+0.90% on VDD and 0.74% on VSS on top run 26). Both rest on the macros' assumed power of 2.0 mW for
 each active 256x128 macro and 1.2 mW for each 256x64 macro, so they are
 estimates.
 
@@ -294,15 +294,19 @@ clock tree and its parasitics in the session. Each mode file sets
 10. Known limits
 ================
 
-The design is not signed off. What is open is listed below, on top run 26,
-the first top built on the 1:4 outline (top route record 9).
+The design is not signed off. What is open is listed below, on top run 28,
+the latest top routed on the 1:4 outline (top route record 10).
 
-* The routed top misses setup by 91.3 ps at SS, most of it clock skew
-  between the spine's middle and its south end, and hold by 85.9 ps at FF
-  on the AXI inputs, and has 278 pins over the slew limit at SS.
-* Its detailed route stopped at 4 violations on M3 at the AXI slave.
-* Boundary skew is within 10 ps at banks 0 to 5 at both corners, and up to
-  +51.8 ps at banks 6 and 7, against the project's limit of 8 ps.
+* The routed top misses setup by 90.9 ps at SS over 148 endpoints, worst
+  at the lane input ports, whose registers see clk up to 48 ps before the
+  mean arrival that the port budgets count from (the clk port skew check
+  fails by 3.6 ps), and hold by 99.0 ps at FF at the crossbar's bank 7
+  response registers behind two misplaced clock leaves, a tree that the
+  flow now refuses; it has 219 pins over the slew limit at SS.
+* Its detailed route stopped at 3 spacing violations on M3 at the north
+  end, beside the rails' via pads.
+* Boundary skew is within 15 ps at banks 0 to 5 at both corners, and up to
+  +31.3 ps at banks 6 and 7, against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded, and its last sign-off
   left out the DRC deck, the bench groups and the equivalence checks.
 * The views of release run 3, with which the hand-off was tried, are of
