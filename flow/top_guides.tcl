@@ -302,12 +302,20 @@ for { set row 0 } { $row < 4 } { incr row } {
 # runs towards the middle only. With the outputs split over all three
 # channels by pin place, every bank's return data ran both north and south,
 # and about 1,000 crossbar nets crossed the spine's middle band. Inputs of
-# the northern lane of each edge use channel 0 and those of the southern
-# lane channel 2. A lane's req_valid reaches the lookup enables at the
-# middle within a cycle, so it takes the channel nearest its pin: that of
-# lanes 1 and 3 stands level with the middle channel, and through channel 2
-# its path ran some 400 um and missed setup by 156.5 ps after the tree (top
-# run 20).
+# the northern lane of each edge use channel 0, and those of the southern
+# lane the middle channel. A lane's req_valid reaches the lookup enables at
+# the middle within a cycle: through channel 2 its path ran some 400 um and
+# missed setup by 156.5 ps after the tree (top run 20). On the 1:4 outline
+# the southern lanes' request pins stand 6 to 60 um north of the middle
+# channel and 150 to 210 um north of channel 2. Through channel 2, their
+# strip wires were long enough that the repairs buffered them, and with no
+# rows in the strip the buffers were legalized into the spine, so that the
+# nets ran pin, spine, port end and spine again: on top run 29's global
+# route those inputs had 4 to 60 ps of setup slack at SS against 100 to
+# 150 ps for the unbuffered ones, and on run 28 at sign-off the worst
+# (lane1_req_data[62]) took 466 ps from its port to its register and
+# missed by 90.9 ps. Run 29's global route has about 135 nets across each
+# half of the middle channel, so the southern lanes' 97 inputs a side fit.
 set mouth_depth 12.0
 set lane_middle [expr { ($fp::lane_y0 + $fp::lane_y1) / 2.0 }]
 
@@ -339,7 +347,7 @@ foreach bterm [$block getBTerms] {
     set channel [nearest_channel $y]
     lappend mouth($side,$channel) {*}[registers_after [$bterm getNet] 4]
   } elseif { [$bterm getIoType] eq "INPUT" } {
-    set channel [expr { $y > $lane_middle ? 0 : 2 }]
+    set channel [expr { $y > $lane_middle ? 0 : 1 }]
     lappend mouth($side,$channel) {*}[registers_after [$bterm getNet] 4]
   } else {
     set channel 1

@@ -666,6 +666,12 @@ foreach path $hop_paths {
 }
 estimate_parasitics -placement
 puts "Hold: $hop_buffers buffers in front of $hop_pins scan inputs of flops more than 30 ps short"
+
+# The repair after the tree keeps a setup margin for what the routes add
+# (CFM_CTS_SETUP_MARGIN in config.mk); the bank's repair, which shares
+# post_cts.tcl, keeps none.
+set ::env(SETUP_SLACK_MARGIN) $::env(CFM_CTS_SETUP_MARGIN)
+puts "Repair: setup margin $::env(SETUP_SLACK_MARGIN) ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 source [file join [file dirname [info script]] post_cts.tcl]
 
 # ==============================================================================

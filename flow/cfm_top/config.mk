@@ -139,6 +139,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/top_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 20
 
+# Setup margin of the repair after the tree, in ps. On top run 29 that
+# repair ended at +0.06 ps on placement parasitics, the global route read
+# -47.5 ps at SS, and on run 28 the spine's worst internal paths (scheduler
+# to lane front ends) lost about 40 ps more from the global route to
+# sign-off's extraction. The placement's repair keeps no margin.
+export CFM_CTS_SETUP_MARGIN   = 50
+
 # The flow passes the placement's legalization reach to no later stage.
 export CFM_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
