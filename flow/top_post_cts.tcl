@@ -527,6 +527,12 @@ puts "Clock: $::aclk_delays buffers in front of aclk, which arrives [format %.1f
 global_connect
 
 # ==============================================================================
+# Port registers against the mean
+# ==============================================================================
+source [file join [file dirname [info script]] top_port_clocks.tcl]
+global_connect
+
+# ==============================================================================
 # Budgets and repair
 # ==============================================================================
 # The tree before repair is kept for the clock reports.
