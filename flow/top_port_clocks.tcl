@@ -17,10 +17,14 @@
 # input, one a round. One with a port register more than port_clock_late
 # ps after the mean moves its clock input up the tree a level at a time,
 # at most three, and stops where a move would make its latest port
-# register no earlier or its earliest more than port_clock_late ps early. Sourced by top_post_cts.tcl after the banks and aclk are placed
+# register no earlier or the whole no better: the sum of squares of every
+# port register's excess over the two limits. A raised driver loads the
+# net above: on top run 30's tree, raises judged on their own driver alone
+# made another lane front end's input gates 31 to 34 ps late, and the hold
+# repair then put 209 buffers on lane input pin nets. Sourced by top_post_cts.tcl after the banks and aclk are placed
 # on the tree, and on its own (CFM_CHECK_ODB) to report only.
-set port_clock_early 15.0
-set port_clock_late  25.0
+set ::port_clock_early 15.0
+set ::port_clock_late  25.0
 set port_clock_rounds 3
 
 set ::port_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
@@ -135,6 +139,23 @@ proc raise_leaf { driver } {
   return $net
 }
 
+# Sum of squares of each port register's excess over the limits, in ps2
+proc port_clock_penalty { offsets } {
+  set penalty 0.0
+  dict for {clock drivers} $offsets {
+    dict for {name values} $drivers {
+      foreach value $values {
+        if { $value > $::port_clock_late } {
+          set penalty [expr { $penalty + ($value - $::port_clock_late) ** 2 }]
+        } elseif { $value < -$::port_clock_early } {
+          set penalty [expr { $penalty + ($value + $::port_clock_early) ** 2 }]
+        }
+      }
+    }
+  }
+  return $penalty
+}
+
 proc report_port_leaves { offsets title } {
   dict for {clock drivers} $offsets {
     set all {}
@@ -165,30 +186,33 @@ if { ![info exists ::env(CFM_CHECK_ODB)] } {
   set block [ord::get_db_block]
   set raised 0
   # A raised driver loads the net above, which can make its neighbours
-  # later, so the drivers are measured again after each round.
+  # later, so every move is judged on all port registers, and the drivers
+  # are measured again after each round.
   for { set round 0 } { $round < $port_clock_rounds } { incr round } {
     set moves 0
     set offsets [port_leaf_offsets $port_names]
+    set penalty [port_clock_penalty $offsets]
     dict for {clock drivers} $offsets {
       dict for {name values} $drivers {
         set offset [tcl::mathfunc::max {*}$values]
-        if { $offset <= $port_clock_late } continue
+        if { $offset <= $::port_clock_late } continue
         set driver [$block findInst $name]
         set start  $offset
         set levels 0
-        while { $offset > $port_clock_late && $levels < 3 } {
+        while { $offset > $::port_clock_late && $levels < 3 } {
           set left [raise_leaf $driver]
           if { $left eq "" } break
           set moved [port_leaf_offsets $port_names]
           set now   [tcl::mathfunc::max {*}[dict get $moved $clock $name]]
-          set early [tcl::mathfunc::min {*}[dict get $moved $clock $name]]
-          if { $now >= $offset || $early < -$port_clock_late } {
+          set after [port_clock_penalty $moved]
+          if { $now >= $offset || $after >= $penalty } {
             set input [clock_input $driver]
             $input disconnect
             $input connect $left
             break
           }
-          set offset $now
+          set offset  $now
+          set penalty $after
           incr levels
         }
         incr raised $levels
@@ -203,7 +227,7 @@ if { ![info exists ::env(CFM_CHECK_ODB)] } {
     set delayed 0
     dict for {clock drivers} $offsets {
       dict for {name values} $drivers {
-        if { [tcl::mathfunc::min {*}$values] >= -$port_clock_early || [tcl::mathfunc::max {*}$values] > 0.0 } continue
+        if { [tcl::mathfunc::min {*}$values] >= -$::port_clock_early || [tcl::mathfunc::max {*}$values] > 0.0 } continue
         delay_leaf [$block findInst $name]
         incr delayed
       }

@@ -10,6 +10,29 @@ set vt_tag $::env(PRIMARY_VT_TAG)
 # leaf far from its tree buffer stops the stage here.
 source [file join [file dirname [info script]] top_tree_check.tcl]
 
+# ==============================================================================
+# Lane pin nets
+# ==============================================================================
+# Each lane pin's net runs along the strip beside the bank columns, which
+# has no rows, to its port buffer at a channel's outer end. A buffer that a
+# repair puts on that net can only be legalized into the spine or another
+# channel's end, and the net then crosses a bank, where the top has M7
+# alone: on top run 30 the hold repair after the tree put 209 hold buffers
+# on lane input pin nets, two of them at the spine's west edge level with
+# their pins, and global routing could not clear the overflow over the
+# bank. The placement's repairs had left every lane pin net as one wire
+# (328 inputs and 520 outputs on run 30). The repairs from here on leave
+# them so, and buffer behind the port buffers instead.
+set lane_pin_nets 0
+foreach bterm [$block getBTerms] {
+  if { ![string match lane* [$bterm getName]] } continue
+  set net [$bterm getNet]
+  if { $net == "NULL" || [llength [$net getITerms]] == 0 } continue
+  $net setDoNotTouch 1
+  incr lane_pin_nets
+}
+puts "Lane pins: $lane_pin_nets pin nets kept as one wire from pin to port buffer"
+
 proc new_clock_net { name } {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
