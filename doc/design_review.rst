@@ -10,9 +10,9 @@ Bench runs are named by their plusargs (``test=...``) and are listed in
 ``design.json``. Flow runs are recorded in ``runs/``. DR-15 to DR-17 came
 from a later reading of the plan, DR-18 and DR-19 from the reference
 model after design work had begun, DR-20 from the top's first global
-route, and DR-21 to DR-26 from a review of the 1:4 outline (specification,
+route, DR-21 to DR-26 from a review of the 1:4 outline (specification,
 sections 4.2 and 8), made on the requirements and that floorplan alone
-before the first top run on it.
+before the first top run on it, and DR-27 from top runs 28 to 30.
 
 1. Findings
 ===========
@@ -146,6 +146,14 @@ DR-26   low        Arithmetic of sections 4.2 and 8.1: bank run  Core aspect sta
                    core's), the 14,018 um2 die is that of a
                    core 95 groups high, and the top's die is
                    191,650 um2
+DR-27   medium     The southern lanes' request pins stand 150    Southern lanes' inputs by channel 1, like     Top run 31 (global route: no lane
+                   to 210 um from channel 2, the strip has no    their req_valid; lane pin nets kept as one    port among the 27 setup misses,
+                   rows, and the repairs' buffers on those       wire from the tree on (sections 8.4 and       no overflow after 12 extra
+                   strip wires were legalized into the spine:    8.5)                                          iterations)
+                   lane1_req_data[62] took 466 ps from port to
+                   register and missed by 90.9 ps (top run 28);
+                   hold buffers on pin nets crossed the banks
+                   (top run 30, 339 tiles over)
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -476,7 +476,7 @@ Rule                    Value     Reason
 ======================  ========  ============================================
 Spine width ``S``       72 um     Between the two bank columns, for the middle band
 Strip width ``s``       8 um      Outside each column, for the lane wires' vertical runs
-Channel width ``c``     12 um     Between rows, each carries a third of the lanes
+Channel width ``c``     12 um     Between rows, for the lane wires (section 8.4)
 End margin ``e``        5 um      North of row 0 and south of row 3
 Core margin             1.08 um   Die edge to the first site and row
 MA to bank gap          3 um      Room for the vias of the banks' M4 pins
@@ -575,14 +575,22 @@ spaced, in the neighbor's order from north to south: ``laneN_req_valid``,
 ``laneN_rsp_data[0]`` to ``[127]``. Lanes 0 and 1 are on the east edge and
 lanes 2 and 3 on the west edge, 454 pins to an edge, about 0.64 um apart.
 The inputs of the northern lane of each edge (lanes 0 and 2) reach the
-spine through channel 0, those of the southern lane (lanes 1 and 3)
-through channel 2, and every lane output and ``req_ready`` through
-channel 1 (section 8.5). Each half of channel 1 then carries 260 wires and
-each half of channels 0 and 2 carries 97, against about 720 horizontal
-tracks on M2, M4 and M6 once the straps are counted (749 on the kit's M2
-track grid without them). Pins in front of a bank reach their channel on
-M5 and M7 in the strip, where up to 226 wires share about 265 tracks on
-the 1:4 outline.
+spine through channel 0, and those of the southern lane (lanes 1 and 3),
+every lane output and ``req_ready`` through channel 1 (section 8.5). Each
+half of channel 1 then carries 357 wires and each half of channel 0
+carries 97, against about 720 horizontal tracks on M2, M4 and M6 once the
+straps are counted (749 on the kit's M2 track grid without them). Pins in
+front of a bank reach their channel on M5 and M7 in the strip, where up to
+226 wires share about 265 tracks on the 1:4 outline.
+
+The southern lanes' request pins stand 6 to 60 um north of channel 1 and
+150 to 210 um north of channel 2. Through channel 2 their strip wires were
+long enough that the repairs buffered them, and since the strip has no
+rows, legalization took those buffers into the spine and the nets ran from
+the pin into the spine, back to the channel's outer end and into the spine
+again (top route record 11, section 2). For the same reason the lane pin
+nets are kept as one wire from pin to port buffer from the clock tree on,
+and the repairs buffer behind the port buffers.
 
 The north edge carries, from west to east within the spine, ``scan_in``,
 ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``aclk``, ``aresetn``, the
@@ -607,11 +615,11 @@ Row ``r`` pins   Registers within four cells of a pin of  1 um high, level with 
                                                           8 um deep beside that bank
 Row ``r``        The rest of ``u_fanout_r``               8 um deep beside each bank of the
                                                           row, over its pins' span
-Mouth 0 and 2    Lane input registers, the northern lane  12 um deep and 88 um high at each
-                 of each edge in channel 0 and the        end of the channel
-                 southern one in channel 2
-Mouth 1          Lane output registers of every lane      12 um deep and 88 um high at each
-                                                          end of channel 1
+Mouth 0          Input registers of the northern lane of  12 um deep and 88 um high at each
+                 each edge                                end of the channel
+Mouth 1          Output registers of every lane, input    12 um deep and 88 um high at each
+                 registers of the southern lane of each   end of channel 1
+                 edge
 ===============  =======================================  =================================
 
 Every lane output uses the middle channel, so that each bank's return data

@@ -41,6 +41,8 @@ R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
                                                                                          placed, SIGNOFF FAIL
 20   GDS, sign-off        --           +13.2      0.0       +11.3     0         0       scan input buffers, 15 ps hold   bank_place_4.rst
                                                                                          margin at global route
+20   sign-off             --           +13.2      0.0       +11.3     --        0       run 20 again at ``b8c84db``,     top_route_11.rst
+                                                                                         SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -175,4 +177,16 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
                                                                                         check; 1,639 hold buffers
 29   global route         --           -47.5      -3,986    -14.0     0         --      after 12 extra iterations; 134   top_route_10.rst
                                                                                         slew pins (551 ps); not routed
+30   placement            --           +0.46      --        --        --        --      southern lanes' inputs through   top_route_11.rst
+                                                                                        the middle channel
+30   clock tree           --           +19.3      --        -1.1      --        --      port clocks, 50 ps setup         top_route_11.rst
+                                                                                        margin; 2,015 hold buffers
+30   global route,        --           --         --        --        --        --      339 tiles over after 20 extra    top_route_11.rst
+     stopped                                                                            iterations, hold buffers on
+                                                                                        lane pin nets over the banks
+31   clock tree           --           +19.2      --        -12.5     --        --      lane pin nets kept, moves        top_route_11.rst
+                                                                                        judged on all port registers
+31   global route         --           -11.9      -159.5    -8.6      0         --      after 12 extra iterations; 171   top_route_11.rst
+                                                                                        slew pins (469 ps); SS and FF
+                                                                                        alone
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
