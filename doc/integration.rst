@@ -309,8 +309,8 @@ the latest top routed on the 1:4 outline (top route record 10).
   +31.3 ps at banks 6 and 7, against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded, and its last sign-off
   left out the DRC deck, the bench groups and the equivalence checks.
-* The views of release run 3, with which the hand-off was tried, are of
-  the earlier outline of 237.924 x 789.48 um (1:3.3).
+* The views were last built and read back on top run 28 and bank run 20
+  (hand-off run 1), so the top's views carry run 28's timing misses.
 * The bank is under and the spine twice its size estimate, with
   ``QUEUE_DEPTH`` at 8.
 * Four mutants survive the bench; none changes an output under the port
