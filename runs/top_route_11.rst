@@ -196,8 +196,9 @@ buffers to the indirect engine, nets that the repairs judged on placement
 parasitics and that the global route makes longer.
 
 Detailed routing of run 31 started at 10:20 UTC (``make top-final``, 8
-threads) and had not ended when this record was written; its result, the
-final report and sign-off belong to the next record.
+threads) and ended with its final GDS at 13:19 UTC (make exit status 0);
+its violation count, final report and sign-off were not read before this
+record was landed and belong to the next record.
 
 7. Not done
 ===========
