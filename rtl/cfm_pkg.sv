@@ -125,6 +125,9 @@ package cfm_pkg;
   localparam int C_ENTRY     = 5;   // [13:5]
   localparam int C_OP        = 14;  // [16:14]
   localparam int C_DATA      = 17;  // [144:17]
+  // An acknowledge's data word names the defects that software has been
+  // shown, in DEFECT_FIRST's flag layout: [12] loc, [13] error_ccm, [14] rdi.
+  localparam int ACK_SEEN    = 12;
 
   // ---------------------------------------------------------------------------
   // Counter entry, 128 bits, and session entry, 64 bits

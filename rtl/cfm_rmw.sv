@@ -319,7 +319,17 @@ module cfm_rmw
   assign error_ccm_new = (error_ccm_old & ~ccm_good) | ccm_bad;
   assign rdi_new       = ccm_good ? s2_fields[P_RDI] : rdi_old;
   assign defect_rise   = (loc_new & ~loc_old) | (error_ccm_new & ~error_ccm_old) | (rdi_new & ~rdi_old);
-  assign ack_new       = s2_ack | (ack_old & ~defect_rise);
+
+  // An acknowledge names in its data word, in DEFECT_FIRST's flag layout, the
+  // defects that software has been shown. It sets ack only if every defect
+  // set at its slot is among them, so that a defect no event reported stays
+  // unacknowledged and the next visit reports it.
+  logic [2:0] ack_seen;
+  logic       ack_covers;
+
+  assign ack_seen   = cfg_payload[ACK_SEEN +: 3];
+  assign ack_covers = ~((loc_new & ~ack_seen[0]) | (error_ccm_new & ~ack_seen[1]) | (rdi_new & ~ack_seen[2]));
+  assign ack_new    = (s2_ack & ack_covers) | (ack_old & ~defect_rise);
 
   // ---------------------------------------------------------------------------
   // Write port
