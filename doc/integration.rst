@@ -141,8 +141,9 @@ lengths (specification, section 2.3).
 =========  ===========  ==============================  =============================================
 Reset      Domain       Minimum length                  After release
 =========  ===========  ==============================  =============================================
-rst_n      ``clk``      16 ``clk`` cycles (8 ``aclk``)  Lane ``ready`` stays 0 until the clear walk
-                                                        ends, at tick 260 after release. Indirect
+rst_n      ``clk``      16 ``clk`` cycles (8 ``aclk``)  Lane ``ready`` is set at the edge that ends
+                                                        tick 260 after release, so the first
+                                                        descriptor is taken in tick 261. Indirect
                                                         commands end with SLVERR until STATUS.ready
                                                         is 1.
 aresetn    ``aclk``     8 ``aclk`` cycles (16 ``clk``)  The AXI ready outputs stay 0 until the slave

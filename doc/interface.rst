@@ -57,9 +57,10 @@ A descriptor is transferred at a rising edge of ``clk`` at which
 is a register output and does not depend on ``laneN_req_valid``. A response
 is valid for exactly the one cycle in which ``laneN_rsp_valid`` is 1, and the
 neighbor always takes it. ``laneN_rsp_data`` holds the last response while
-``laneN_rsp_valid`` is 0. ``aclk`` rises at every second rising edge of
-``clk``. Both clocks run while either reset is asserted. In functional mode
-``scan_en`` and ``test_mode`` are 0.
+``laneN_rsp_valid`` is 0, except at a core reset, where it can change once
+with ``laneN_rsp_valid`` at 0 (specification, section 2.3). ``aclk`` rises
+at every second rising edge of ``clk``. Both clocks run while either reset
+is asserted. In functional mode ``scan_en`` and ``test_mode`` are 0.
 
 2. Descriptor
 =============
@@ -149,13 +150,15 @@ outcome uses no bank, and its counter fields are 0.
 ==  =================================================  ============  =================  ======================
 #   Condition                                          Operation     Action             Flags
 ==  =================================================  ============  =================  ======================
-1   class 2 or 3                                       lane-only     forward            no_mep unless a MEP
+1   class 2 or 3                                       lane-only     forward            no_mep unless a MEP,
+                                                                                        invalid if mip_mask
+                                                                                        is 0 too
 2   no MEP, CFM, mip_mask[level], opcode LBM or LTM    lane-only     copy CPU           no_mep, mip_hit
 3   no MEP, any other descriptor                       lane-only     forward            no_mep, invalid if
                                                                                         mip_mask is 0
 4   MEP, data frame, or CFM above mep_level            data rx/tx    forward            mep_rx
 5   MEP, CFM below mep_level                           lane-only     drop               level, mep_rx
-6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx intercept,      seq_error (rx)
+6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx intercept,      seq_error, mep_rx (rx)
                                                                      tx forward
 7   MEP, CFM at mep_level, LMM or LMR                  LM read       rx intercept,      mep_rx
                                                                      tx forward
@@ -205,18 +208,18 @@ matches if its remote MEP ID and interval code equal ``rmep`` and
 ``interval``. A match clears ``timer``, ``loc`` and ``error_ccm`` and loads
 ``rdi`` from the CCM. A mismatch sets ``error_ccm``. On a disabled session a
 received CCM updates the counter entry and leaves the session unchanged.
+``seq_error`` is computed for every received CCM, on a disabled session too.
 Any of ``loc``, ``error_ccm`` or ``rdi`` that changes from 0 to 1 clears
-``ack``.
+``ack``. An indirect session write stores the entry as given, and does not
+apply the rule that clears ``ack``.
 
 The sweeper visits each endpoint once every 65,536 cycles. On an enabled
 session it increments ``timer``, and sets ``loc`` when ``timer`` after the
-increment is at or above the threshold for the session's interval. A
-disabled session is left unchanged and sends no event. ``seq_error`` is
-computed for every received CCM, on a disabled session too. An indirect
-session write stores the entry as given, and does not apply the rule that
-clears ``ack``. After the update, if any of the three
-defects is set and ``ack`` is 0, the bank sends a defect event for the
-endpoint. A defect therefore repeats its event at every visit until software
+increment is at or above the threshold for the session's interval. After
+the visit's update, if any of the three defects is set and ``ack`` is 0, the
+bank sends a defect event for the endpoint. Only a sweeper visit sends a
+defect event. A disabled session is left unchanged and sends no event. A
+defect therefore repeats its event at every visit until software
 acknowledges it.
 
 The threshold table resets to the values below, the smallest number of sweeps
@@ -261,10 +264,16 @@ Offset   Register        Type  Fields
 0x05C    DEFECT_FIRST7   RO    Bank 7, same layout
 =======  ==============  ====  ============================================================
 
+Bits that a register's fields do not name read as 0 and are ignored on
+write. IND_CMD ignores bits [31:2], and a threshold command (kind 3) ignores
+bits [11:6] of the index. An address whose bits [1:0] are not 0 is not
+decoded as its word and gives SLVERR.
+
 STATUS bits: ``busy`` is 1 while an indirect command is in progress,
 ``core_reset`` is 1 while the ``clk`` domain is in reset, ``ready`` is 1 once
 the clear walk has ended, and ``error`` is 1 if the last command ended with
-SLVERR.
+SLVERR. ``busy`` falls when the command's write response becomes valid, or
+one ``aclk`` cycle later after a command that ``rst_n`` ended.
 
 The indirect kinds are listed below.
 

@@ -87,12 +87,21 @@ aresetn    8 ``aclk`` cycles (16 ``clk``)   Synchronizer (2), retiming (2), the 
                                             view of ``axi_reset`` (2 ``clk``)
 =========  ===============================  =================================================
 
-``rst_n`` alone clears every ``clk`` register, and after release a clear walk
+``rst_n`` alone resets the ``clk`` domain, and after release a clear walk
 writes zero to every row of all 36 macros (256 cycles). Lane ``ready`` is
-low from the edge at which ``rst_n`` falls until the walk ends, which is
-tick 260 after release. An indirect command in progress ends with SLVERR, and
-new commands get SLVERR until STATUS.ready is 1. The AXI registers, pending
-bits and the interrupt enable keep their values.
+low from the edge at which ``rst_n`` falls until the walk ends. It is set at
+the edge that ends tick 260, so the first descriptor is taken in tick 261.
+The AXI registers, pending bits and the interrupt enable keep their values.
+
+The synchronous reset reaches the lane outputs at the fourth ``clk`` edge
+after ``rst_n`` falls, so responses can still leave at the first three. At
+the fourth, ``laneN_rsp_valid`` falls and ``laneN_rsp_data`` can change once
+more. The response data registers are not cleared, so ``laneN_rsp_data``
+then holds until the next response. A descriptor that has not been answered
+by the fourth edge gets no response. An indirect command whose write
+response becomes valid by the fifth ``clk`` edge after ``rst_n`` falls ends
+with OKAY, a read with the entry as it stood before the reset. A later one
+ends with SLVERR, and new commands get SLVERR until STATUS.ready is 1.
 
 ``aresetn`` alone clears the AXI4-Lite slave, IRQ_PENDING, IRQ_ENABLE and
 DEFECT_FIRST, and holds ``irq`` low. The AXI ready outputs are low from the
@@ -203,6 +212,12 @@ sweeper's read and write, and the scheduler never reserves them. A lane never
 has two responses in one slot, so the crossbar never meets two responses for
 one lane.
 
+One lane alone carries up to about one descriptor with a bank per cycle when
+its descriptors spread over two or more banks, and one in two cycles at a
+single bank. Its four lane-only entries hold its lane-only descriptors to
+four in seven cycles, because an entry reserved at ``now`` with slot
+``now + 3`` is free again from ``now + 7``.
+
 The reservation register (E4) holds each lane's request with the slot found
 at its head's bank, and each bank's grant as one bit per lane. The fan-out
 register at the bank's row selects the granted lane's request. The indirect
@@ -232,7 +247,8 @@ and forwarding.
 
 The sweeper owns slot 64 of every 128 ticks in every bank, and visits entry
 ``k`` (0 to 511) in turn, so one sweep takes 65,536 cycles (58.254 us). It is
-idle until the clear walk ends.
+idle until the clear walk ends. After a core reset it visits entry 0 first,
+at tick 320.
 
 3.6 Indirect access and clear walk
 ----------------------------------
