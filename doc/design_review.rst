@@ -80,7 +80,9 @@ DR-15   high       The asynchronous reset edge reaches           Two plain regis
                    indirect write can go to the wrong entry      output only forces ready low
 DR-16   medium     A second loss-of-continuity defect in one     Acknowledge bit per session; the sweeper      ``test=indirect``, model self-test
                    bank is never reported after the first is     resends the event of every unacknowledged
-                   handled                                       defect at each visit
+                   handled                                       defect at each visit. An acknowledge sets
+                                                                 the bit only if it names every defect set
+                                                                 at its slot
 DR-17   medium     Lane wires cannot reach the neighbouring      Strip of 8 um outside the banks on both long  Top run 7 (global route: both
                    channels over the banks, since M7 is the      edges for the lanes' vertical runs, port      strips clear); port paths open
                    only free layer there                         paths timed over that length                  with DR-13

@@ -225,8 +225,10 @@ The AXI4-Lite slave has a 12-bit address and 32-bit data. Its register map,
 the indirect access kinds and the rules of a command are those of the
 Barathea-CFM interface, section 7 (Registers). Software must wait for
 STATUS.ready to be 1 after a core reset before it issues an indirect
-command, and must acknowledge a defect endpoint before it clears the bank's
-pending bit, as that section gives.
+command. On a defect interrupt it reads the bank's DEFECT_FIRST, writes
+that register's bits [14:12] to IND_DATA0, acknowledges the endpoint
+(kind 2, op 2) and then clears the bank's pending bit, as that section
+gives.
 
 9. Hand-off views
 =================

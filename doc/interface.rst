@@ -199,7 +199,7 @@ Bits         Field        Meaning
 [44]         loc          Loss-of-continuity defect
 [45]         error_ccm    Error-CCM defect
 [46]         rdi          Remote defect indication
-[47]         ack          The current defect has been acknowledged
+[47]         ack          The defects set have been acknowledged
 [63:48]      spare        Kept; written only by an indirect write
 ===========  ===========  =====================================================
 
@@ -220,7 +220,8 @@ the visit's update, if any of the three defects is set and ``ack`` is 0, the
 bank sends a defect event for the endpoint. Only a sweeper visit sends a
 defect event. A disabled session is left unchanged and sends no event. A
 defect therefore repeats its event at every visit until software
-acknowledges it.
+acknowledges it, and an acknowledge sets ``ack`` only if it names every
+defect set at its slot (section 7).
 
 The threshold table resets to the values below, the smallest number of sweeps
 that covers 3.5 CCM intervals at 58.254 us a sweep.
@@ -284,7 +285,8 @@ Kind  Entry       Index                                   Data words
 1     Counter     [11:0] MEP index                        DATA0 txfcl, DATA1 rxfcl,
                                                           DATA2 tx_seq, DATA3 rx_seq
 2     Session     [11:0] MEP index                        DATA0 bits [31:0],
-                                                          DATA1 bits [63:32]
+                                                          DATA1 bits [63:32],
+                                                          acknowledge DATA0 [14:12]
 3     Threshold   [5:3] bank, [2:0] interval code         DATA0 [27:0]
 ====  ==========  ======================================  =============================
 
@@ -294,24 +296,32 @@ effect or a read result is in the data words, SLVERR if the ``clk`` domain is
 in reset or its clear walk has not ended, if the kind is 4 to 7, or if the op
 is acknowledge on a kind other than session or is 3. A read returns the
 entry's value as it stands at the command's slot. A write replaces the whole
-entry. Acknowledge sets the session's ``ack`` bit and changes nothing else.
-The slave accepts one write at a time, so a command cannot be issued while
-another is in progress. A read that ends with OKAY writes all four data words,
-with 0 in every bit that its kind does not use, and a write or acknowledge
-leaves the data words unchanged. IND_CMD ignores
+entry. An acknowledge names in IND_DATA0 the defects that software has been
+shown, in DEFECT_FIRST's flag layout ([12] loc, [13] error_ccm, [14] rdi),
+and the other bits of the data words are ignored. It sets the session's
+``ack`` bit only if every defect set at its slot is among them. Otherwise
+``ack`` keeps its value, and the next sweeper visit reports the endpoint
+again with all its set defects. An acknowledge changes nothing else and
+answers OKAY either way. The slave accepts one write at a time, so a command
+cannot be issued while another is in progress. A read that ends with OKAY
+writes all four data words, with 0 in every bit that its kind does not use,
+and a write or acknowledge leaves the data words unchanged. IND_CMD ignores
 ``s_axi_wstrb``. A write to a read-only register is ignored and answered with
 OKAY.
 
 A defect event from bank ``b`` sets IRQ_PENDING[b]. If that bit was 0, the
 event's endpoint and flags are stored in DEFECT_FIRST\ ``b``. ``irq`` is 1
 while any bit of IRQ_PENDING AND IRQ_ENABLE is 1. Software reads
-DEFECT_FIRST, acknowledges the endpoint (kind 2, op 2) and then clears the
-pending bit. A later unacknowledged defect in the bank raises the bit again
-at its next sweep. An event in the same cycle as the clear leaves the bit set
-with the event's endpoint stored. A clear needs the byte 0 strobe.
-DEFECT_FIRST keeps its fields after a clear and reads with bit 31 at 0.
-Events that arrive while ``aresetn`` is asserted are dropped, and the defect
-is reported again at its next visit.
+DEFECT_FIRST\ ``b``, writes its bits [14:12] to IND_DATA0, acknowledges the
+endpoint (kind 2, op 2) and then clears the pending bit. A defect that rises
+between the event and the acknowledge, or that a later visit reported while
+the pending bit was still set (DEFECT_FIRST keeps the first event's flags),
+is therefore reported again rather than covered. A later unacknowledged
+defect in the bank raises the bit again at its next sweep. An event in the
+same cycle as the clear leaves the bit set with the event's endpoint stored.
+A clear needs the byte 0 strobe. DEFECT_FIRST keeps its fields after a clear
+and reads with bit 31 at 0. Events that arrive while ``aresetn`` is asserted
+are dropped, and the defect is reported again at its next visit.
 
 8. Where requests meet
 ======================
@@ -397,7 +407,8 @@ Bits       Field       Meaning
 [16:14]    op          0 read counter, 1 write counter, 2 read session,
                        3 write session, 4 acknowledge session,
                        5 read threshold, 6 write threshold
-[144:17]   data        Counter [127:0], session [63:0], threshold [27:0]
+[144:17]   data        Counter [127:0], session [63:0], threshold [27:0],
+                       defects named by an acknowledge [14:12]
 =========  ==========  ===================================================
 
 A response to a request (``rsp_cfg`` 0) has the layout of section 3, with the
