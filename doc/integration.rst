@@ -141,8 +141,9 @@ lengths (specification, section 2.3).
 =========  ===========  ==============================  =============================================
 Reset      Domain       Minimum length                  After release
 =========  ===========  ==============================  =============================================
-rst_n      ``clk``      16 ``clk`` cycles (8 ``aclk``)  Lane ``ready`` stays 0 until the clear walk
-                                                        ends, at tick 260 after release. Indirect
+rst_n      ``clk``      16 ``clk`` cycles (8 ``aclk``)  Lane ``ready`` is set at the edge that ends
+                                                        tick 260 after release, so the first
+                                                        descriptor is taken in tick 261. Indirect
                                                         commands end with SLVERR until STATUS.ready
                                                         is 1.
 aresetn    ``aclk``     8 ``aclk`` cycles (16 ``clk``)  The AXI ready outputs stay 0 until the slave
@@ -224,8 +225,10 @@ The AXI4-Lite slave has a 12-bit address and 32-bit data. Its register map,
 the indirect access kinds and the rules of a command are those of the
 Barathea-CFM interface, section 7 (Registers). Software must wait for
 STATUS.ready to be 1 after a core reset before it issues an indirect
-command, and must acknowledge a defect endpoint before it clears the bank's
-pending bit, as that section gives.
+command. On a defect interrupt it reads the bank's DEFECT_FIRST, writes
+that register's bits [14:12] to IND_DATA0, acknowledges the endpoint
+(kind 2, op 2) and then clears the bank's pending bit, as that section
+gives.
 
 9. Hand-off views
 =================

@@ -57,9 +57,10 @@ A descriptor is transferred at a rising edge of ``clk`` at which
 is a register output and does not depend on ``laneN_req_valid``. A response
 is valid for exactly the one cycle in which ``laneN_rsp_valid`` is 1, and the
 neighbor always takes it. ``laneN_rsp_data`` holds the last response while
-``laneN_rsp_valid`` is 0. ``aclk`` rises at every second rising edge of
-``clk``. Both clocks run while either reset is asserted. In functional mode
-``scan_en`` and ``test_mode`` are 0.
+``laneN_rsp_valid`` is 0, except at a core reset, where it can change once
+with ``laneN_rsp_valid`` at 0 (specification, section 2.3). ``aclk`` rises
+at every second rising edge of ``clk``. Both clocks run while either reset
+is asserted. In functional mode ``scan_en`` and ``test_mode`` are 0.
 
 2. Descriptor
 =============
@@ -149,13 +150,15 @@ outcome uses no bank, and its counter fields are 0.
 ==  =================================================  ============  =================  ======================
 #   Condition                                          Operation     Action             Flags
 ==  =================================================  ============  =================  ======================
-1   class 2 or 3                                       lane-only     forward            no_mep unless a MEP
+1   class 2 or 3                                       lane-only     forward            no_mep unless a MEP,
+                                                                                        invalid if mip_mask
+                                                                                        is 0 too
 2   no MEP, CFM, mip_mask[level], opcode LBM or LTM    lane-only     copy CPU           no_mep, mip_hit
 3   no MEP, any other descriptor                       lane-only     forward            no_mep, invalid if
                                                                                         mip_mask is 0
 4   MEP, data frame, or CFM above mep_level            data rx/tx    forward            mep_rx
 5   MEP, CFM below mep_level                           lane-only     drop               level, mep_rx
-6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx intercept,      seq_error (rx)
+6   MEP, CFM at mep_level, CCM                         CCM rx/tx     rx intercept,      seq_error, mep_rx (rx)
                                                                      tx forward
 7   MEP, CFM at mep_level, LMM or LMR                  LM read       rx intercept,      mep_rx
                                                                      tx forward
@@ -196,7 +199,7 @@ Bits         Field        Meaning
 [44]         loc          Loss-of-continuity defect
 [45]         error_ccm    Error-CCM defect
 [46]         rdi          Remote defect indication
-[47]         ack          The current defect has been acknowledged
+[47]         ack          The defects set have been acknowledged
 [63:48]      spare        Kept; written only by an indirect write
 ===========  ===========  =====================================================
 
@@ -205,19 +208,20 @@ matches if its remote MEP ID and interval code equal ``rmep`` and
 ``interval``. A match clears ``timer``, ``loc`` and ``error_ccm`` and loads
 ``rdi`` from the CCM. A mismatch sets ``error_ccm``. On a disabled session a
 received CCM updates the counter entry and leaves the session unchanged.
+``seq_error`` is computed for every received CCM, on a disabled session too.
 Any of ``loc``, ``error_ccm`` or ``rdi`` that changes from 0 to 1 clears
-``ack``.
+``ack``. An indirect session write stores the entry as given, and does not
+apply the rule that clears ``ack``.
 
 The sweeper visits each endpoint once every 65,536 cycles. On an enabled
 session it increments ``timer``, and sets ``loc`` when ``timer`` after the
-increment is at or above the threshold for the session's interval. A
-disabled session is left unchanged and sends no event. ``seq_error`` is
-computed for every received CCM, on a disabled session too. An indirect
-session write stores the entry as given, and does not apply the rule that
-clears ``ack``. After the update, if any of the three
-defects is set and ``ack`` is 0, the bank sends a defect event for the
-endpoint. A defect therefore repeats its event at every visit until software
-acknowledges it.
+increment is at or above the threshold for the session's interval. After
+the visit's update, if any of the three defects is set and ``ack`` is 0, the
+bank sends a defect event for the endpoint. Only a sweeper visit sends a
+defect event. A disabled session is left unchanged and sends no event. A
+defect therefore repeats its event at every visit until software
+acknowledges it, and an acknowledge sets ``ack`` only if it names every
+defect set at its slot (section 7).
 
 The threshold table resets to the values below, the smallest number of sweeps
 that covers 3.5 CCM intervals at 58.254 us a sweep.
@@ -261,10 +265,16 @@ Offset   Register        Type  Fields
 0x05C    DEFECT_FIRST7   RO    Bank 7, same layout
 =======  ==============  ====  ============================================================
 
+Bits that a register's fields do not name read as 0 and are ignored on
+write. IND_CMD ignores bits [31:2], and a threshold command (kind 3) ignores
+bits [11:6] of the index. An address whose bits [1:0] are not 0 is not
+decoded as its word and gives SLVERR.
+
 STATUS bits: ``busy`` is 1 while an indirect command is in progress,
 ``core_reset`` is 1 while the ``clk`` domain is in reset, ``ready`` is 1 once
 the clear walk has ended, and ``error`` is 1 if the last command ended with
-SLVERR.
+SLVERR. ``busy`` falls when the command's write response becomes valid, or
+one ``aclk`` cycle later after a command that ``rst_n`` ended.
 
 The indirect kinds are listed below.
 
@@ -275,7 +285,8 @@ Kind  Entry       Index                                   Data words
 1     Counter     [11:0] MEP index                        DATA0 txfcl, DATA1 rxfcl,
                                                           DATA2 tx_seq, DATA3 rx_seq
 2     Session     [11:0] MEP index                        DATA0 bits [31:0],
-                                                          DATA1 bits [63:32]
+                                                          DATA1 bits [63:32],
+                                                          acknowledge DATA0 [14:12]
 3     Threshold   [5:3] bank, [2:0] interval code         DATA0 [27:0]
 ====  ==========  ======================================  =============================
 
@@ -285,24 +296,32 @@ effect or a read result is in the data words, SLVERR if the ``clk`` domain is
 in reset or its clear walk has not ended, if the kind is 4 to 7, or if the op
 is acknowledge on a kind other than session or is 3. A read returns the
 entry's value as it stands at the command's slot. A write replaces the whole
-entry. Acknowledge sets the session's ``ack`` bit and changes nothing else.
-The slave accepts one write at a time, so a command cannot be issued while
-another is in progress. A read that ends with OKAY writes all four data words,
-with 0 in every bit that its kind does not use, and a write or acknowledge
-leaves the data words unchanged. IND_CMD ignores
+entry. An acknowledge names in IND_DATA0 the defects that software has been
+shown, in DEFECT_FIRST's flag layout ([12] loc, [13] error_ccm, [14] rdi),
+and the other bits of the data words are ignored. It sets the session's
+``ack`` bit only if every defect set at its slot is among them. Otherwise
+``ack`` keeps its value, and the next sweeper visit reports the endpoint
+again with all its set defects. An acknowledge changes nothing else and
+answers OKAY either way. The slave accepts one write at a time, so a command
+cannot be issued while another is in progress. A read that ends with OKAY
+writes all four data words, with 0 in every bit that its kind does not use,
+and a write or acknowledge leaves the data words unchanged. IND_CMD ignores
 ``s_axi_wstrb``. A write to a read-only register is ignored and answered with
 OKAY.
 
 A defect event from bank ``b`` sets IRQ_PENDING[b]. If that bit was 0, the
 event's endpoint and flags are stored in DEFECT_FIRST\ ``b``. ``irq`` is 1
 while any bit of IRQ_PENDING AND IRQ_ENABLE is 1. Software reads
-DEFECT_FIRST, acknowledges the endpoint (kind 2, op 2) and then clears the
-pending bit. A later unacknowledged defect in the bank raises the bit again
-at its next sweep. An event in the same cycle as the clear leaves the bit set
-with the event's endpoint stored. A clear needs the byte 0 strobe.
-DEFECT_FIRST keeps its fields after a clear and reads with bit 31 at 0.
-Events that arrive while ``aresetn`` is asserted are dropped, and the defect
-is reported again at its next visit.
+DEFECT_FIRST\ ``b``, writes its bits [14:12] to IND_DATA0, acknowledges the
+endpoint (kind 2, op 2) and then clears the pending bit. A defect that rises
+between the event and the acknowledge, or that a later visit reported while
+the pending bit was still set (DEFECT_FIRST keeps the first event's flags),
+is therefore reported again rather than covered. A later unacknowledged
+defect in the bank raises the bit again at its next sweep. An event in the
+same cycle as the clear leaves the bit set with the event's endpoint stored.
+A clear needs the byte 0 strobe. DEFECT_FIRST keeps its fields after a clear
+and reads with bit 31 at 0. Events that arrive while ``aresetn`` is asserted
+are dropped, and the defect is reported again at its next visit.
 
 8. Where requests meet
 ======================
@@ -388,7 +407,8 @@ Bits       Field       Meaning
 [16:14]    op          0 read counter, 1 write counter, 2 read session,
                        3 write session, 4 acknowledge session,
                        5 read threshold, 6 write threshold
-[144:17]   data        Counter [127:0], session [63:0], threshold [27:0]
+[144:17]   data        Counter [127:0], session [63:0], threshold [27:0],
+                       defects named by an acknowledge [14:12]
 =========  ==========  ===================================================
 
 A response to a request (``rsp_cfg`` 0) has the layout of section 3, with the
