@@ -316,7 +316,7 @@ module cfm_axi_regs
   end
 
   // defect registers live in cfm_defect_irq
-  assign pending_clear = write_exec & write_pending;
+  assign pending_clear = write_exec & write_pending & w_strb_q[0];
   assign enable_write  = write_exec & write_enable & w_strb_q[0];
   assign irq_wdata     = w_data_q[BANKS-1:0];
 
