@@ -72,7 +72,7 @@ flat_env = CFM_FLAT_DESIGN=cfm_top CFM_FLAT_MODE=$(1) CFM_FLAT_CORNER=$(2) \
            CFM_FLAT_SPEF="$(FLAT_TOP_SPEF_$(3))" CFM_FLAT_BLOCK_SPEF="$(FLAT_BANK_SPEF_$(3))" \
            CFM_FLAT_BLOCKS="$(foreach bank,0 1 2 3 4 5 6 7,u_bank_$(bank))" \
            CFM_FLAT_SDC=constraints/cfm_top_$(1).sdc CFM_FLAT_TREE=$(FLAT_TREE) \
-           CFM_FLAT_TYPICAL_ONLY=fakeram_256x64 CFM_FLAT_CLOCKS="clk aclk" \
+           CFM_FLAT_TYPICAL_ONLY=fakeram_256x64 CFM_FLAT_CLOCKS="clk aclk" CFM_FLAT_RELEASE=test_mode \
            CFM_FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED) CFM_SKEW_LIMIT=$(SKEW_LIMIT)
 flat_sta = sta -no_init -exit scripts/flat_timing.tcl
 skew_sta = sta -no_init -exit scripts/boundary_skew.tcl

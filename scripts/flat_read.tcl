@@ -2,9 +2,9 @@
 # flat_read.tcl
 # Reads both levels flat into one sta session
 # ==============================================================================
-# Sourced by flat_timing.tcl and boundary_skew.tcl. Every problem is added
-# to ::problems, which the caller reports; a file that can't be read stops
-# the session, so that no result is written.
+# Sourced by flat_timing.tcl, partition_budget.tcl and boundary_skew.tcl.
+# Every problem is added to ::problems, which the caller reports; a file
+# that can't be read stops the session, so that no result is written.
 set ::problems {}
 
 proc env_list { name } {
@@ -97,4 +97,111 @@ foreach name [env_list CFM_FLAT_CLOCKS] {
   if { [get_clocks -quiet $name] == {} } {
     lappend ::problems "clock $name is missing"
   }
+}
+
+# ==============================================================================
+# Clock-gate test enables
+# ==============================================================================
+# OpenSTA passes no rising edge through an ICG whose test enable is held at
+# 1, so every register behind such a gate would have no check at all. A port
+# named in CFM_FLAT_RELEASE that the mode holds at 1 is therefore released,
+# and each of its loads other than a clock-gate test enable is held at 1 in
+# its place, through buffers and across both levels. The released enables
+# are listed in ::released_pins.
+set ::released_pins {}
+
+proc leaf_name { pin } {
+  return [string map {\\ ""} [get_full_name $pin]]
+}
+
+# Leaf loads of a net, through buffers, and the buffers' pins
+proc release_loads { net } {
+  set loads {}
+  set passed {}
+  foreach pin [sta::net_load_pins $net] {
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell liberty_cell]
+    if { $master != {} && [get_property $master is_buffer] } {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lassign [release_loads [get_nets -of_objects $output]] below through
+      lappend loads {*}$below
+      lappend passed $pin $output {*}$through
+    } else {
+      lappend loads $pin
+    }
+  }
+  return [list $loads $passed]
+}
+
+# Leaf pins held at a constant, by name
+proc constant_pins { } {
+  set values [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    set value [sta::pin_sim_logic_value $pin]
+    if { $value in {0 1} } {
+      dict set values [leaf_name $pin] $value
+    }
+  }
+  return $values
+}
+
+foreach name [env_list CFM_FLAT_RELEASE] {
+  set port [get_ports -quiet $name]
+  set net  [get_nets -quiet $name]
+  if { $port == {} || $net == {} } {
+    error "the design has no port $name to release"
+  }
+  set value [sta::pin_case_logic_value [sta::find_pin $name]]
+  if { $value != 1 } {
+    puts "Note: $name is held at $value, which leaves the clock gates to their enables, so nothing is released"
+    continue
+  }
+
+  set before [constant_pins]
+  lassign [release_loads $net] loads passed
+  unset_case_analysis $port
+  set free [dict create]
+  set gates 0
+  set held  0
+  foreach pin $loads {
+    if { [regexp {^ICG} [get_property [get_cells -of_objects $pin] ref_name]]
+         && [get_property $pin lib_pin_name] == "SE" } {
+      lappend ::released_pins [leaf_name $pin]
+      dict set free [leaf_name $pin] 1
+      incr gates
+    } else {
+      set_case_analysis 1 $pin
+      incr held
+    }
+  }
+  foreach pin $passed {
+    dict set free [leaf_name $pin] 1
+  }
+
+  # Every other constant of the mode must stay as it was: only the port's
+  # buffers and the released enables may change.
+  set after [constant_pins]
+  set changed {}
+  set kept 0
+  dict for {pin was} $before {
+    if { [dict exists $free $pin] } continue
+    if { [dict exists $after $pin] && [dict get $after $pin] == $was } {
+      incr kept
+    } else {
+      lappend changed $pin
+    }
+  }
+  dict for {pin now} $after {
+    if { ![dict exists $before $pin] } {
+      lappend changed $pin
+    }
+  }
+  if { $changed != {} } {
+    lappend ::problems "releasing $name changed the constant at [llength $changed] other pins ([lrange $changed 0 9])"
+  }
+  if { $gates == 0 } {
+    lappend ::problems "$name reaches no clock-gate test enable"
+  }
+  puts [format "Note: %s released at %d clock-gate test enables, through %d buffers, and held at 1 on its %d other loads; %d other constants unchanged" \
+          $name $gates [expr { [llength $passed] / 2 }] $held $kept]
 }

@@ -71,6 +71,9 @@ foreach instance $blocks {
   }
   set times [dict get $reference $instance]
   dict set clocked $instance [llength $times]
+  if { [llength $times] < [dict get $sinks $instance] } {
+    lappend ::problems "[expr { [dict get $sinks $instance] - [llength $times] }] register clock pins of $instance see no clock"
+  }
   dict set reference $instance [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
 
