@@ -45,9 +45,23 @@ if { $missing > $unannotated_max } {
   lappend ::problems "[expr { $unannotated - $unloaded }] drivers$loads unannotated and $partial partially annotated (at most $unannotated_max in all)"
 }
 
-with_output_to_variable report { check_setup -no_clock }
-if { [regexp {There (?:is|are) (\d+) unclocked} $report -> count] && $count > 0 } {
-  lappend ::problems "$count register clock pins have no clock"
+# Every line of the report is read, and the pins listed must match the
+# count in the warning above them.
+with_output_to_variable report { check_setup -no_clock -verbose }
+set unclocked 0
+set listed    0
+foreach row [split $report "\n"] {
+  if { [regexp {^Warning: There (?:is|are) (\d+) unclocked register/latch pins?\.$} $row -> unclocked] } {
+  } elseif { [regexp {^  \S+$} $row] && $unclocked > 0 } {
+    incr listed
+  } elseif { $row != "" } {
+    lappend ::problems "unparsed line of check_setup: $row"
+  }
+}
+if { $listed != $unclocked } {
+  lappend ::problems "check_setup counts $unclocked unclocked register pins and lists $listed"
+} elseif { $unclocked > 0 } {
+  lappend ::problems "$unclocked register clock pins have no clock"
 }
 
 # ==============================================================================
@@ -71,11 +85,51 @@ foreach {check side} {setup max hold min} {
 }
 
 # ==============================================================================
+# Endpoints without a check
+# ==============================================================================
+# check_setup lists no endpoint of a register whose clock is stopped by
+# case analysis, so every endpoint's setup slack is read instead. One with
+# none passes only if it is constant, a released clock-gate test enable, or
+# an input whose arcs case analysis or set_disable_timing has cut (the
+# unselected side of a test bypass).
+set released [dict create]
+foreach name $::released_pins {
+  dict set released $name 1
+}
+set timed 0
+set constant 0
+set enables 0
+set cut 0
+set unconstrained {}
+foreach pin [sta::endpoints] {
+  set name [leaf_name $pin]
+  if { [get_property $pin slack_max] != "INF" } {
+    incr timed
+  } elseif { [sta::pin_sim_logic_value $pin] in {0 1} } {
+    incr constant
+  } elseif { [dict exists $released $name] } {
+    incr enables
+  } elseif { [llength [get_fanout -from $pin -pin_levels 1 -flat -trace_arcs all]] > 1 } {
+    incr cut
+  } else {
+    lappend unconstrained $name
+  }
+}
+puts [format "Note: %d endpoints, %d timed, %d constant, %d released test enables, %d with their arcs cut, %d unconstrained" \
+        [expr { $timed + $constant + $enables + $cut + [llength $unconstrained] }] $timed $constant $enables $cut [llength $unconstrained]]
+if { $timed == 0 } {
+  lappend ::problems "no endpoint is timed"
+}
+if { $unconstrained != {} } {
+  lappend ::problems "[llength $unconstrained] endpoints have no setup check ([lrange [lsort $unconstrained] 0 19])"
+}
+
+# ==============================================================================
 # Result
 # ==============================================================================
 set verdict [expr { $::problems == {} ? "PASS" : "FAIL" }]
-set line [format "RESULT %s %s/%s %s, %d drivers not annotated" $verdict $mode $corner \
-            [join $figures ", "] $missing]
+set line [format "RESULT %s %s/%s %s, %d endpoints unconstrained, %d drivers not annotated" $verdict $mode $corner \
+            [join $figures ", "] [llength $unconstrained] $missing]
 foreach problem $::problems {
   puts "problem: $problem"
 }
