@@ -2,7 +2,7 @@
 # signoff.mk
 # Sign-off of every level and the project's own checks
 # ==============================================================================
-.PHONY: signoff own-flat-timing own-boundary-skew own-slvt-share own-channel-widths \
+.PHONY: signoff own-flat-timing own-flat-timing-test own-boundary-skew own-slvt-share own-channel-widths \
         own-bank-utilization own-bank-latency own-bank-latency-netlist
 
 OWN         ?= build/own_checks
@@ -85,6 +85,11 @@ own-flat-timing:
 	$(call record,flat-timing-shift-slow,flat_timing/shift_slow) env $(call flat_env,shift,slow,SS) $(flat_sta) || status=1; \
 	$(call record,flat-timing-shift-fast,flat_timing/shift_fast) env $(call flat_env,shift,fast,FF) $(flat_sta) || status=1; \
 	exit $$status
+
+# A hand-written clock gate held open in shift mode, timed with the release
+# and failed without it. It takes a few seconds.
+own-flat-timing-test:
+	$(call record,flat-timing-test,flat_timing_test/run) scripts/flat_timing_test.sh $(OWN)/flat_timing_test
 
 # Skew is taken in func mode, where the clock gates follow their enables.
 own-boundary-skew:
