@@ -2,7 +2,7 @@
 # signoff.mk
 # Sign-off of every level and the project's own checks
 # ==============================================================================
-.PHONY: signoff own-flat-timing own-boundary-skew own-slvt-share own-channel-widths \
+.PHONY: signoff own-flat-timing own-flat-timing-test own-boundary-skew own-slvt-share own-channel-widths \
         own-bank-utilization own-bank-latency own-bank-latency-netlist
 
 OWN         ?= build/own_checks
@@ -72,7 +72,7 @@ flat_env = CFM_FLAT_DESIGN=cfm_top CFM_FLAT_MODE=$(1) CFM_FLAT_CORNER=$(2) \
            CFM_FLAT_SPEF="$(FLAT_TOP_SPEF_$(3))" CFM_FLAT_BLOCK_SPEF="$(FLAT_BANK_SPEF_$(3))" \
            CFM_FLAT_BLOCKS="$(foreach bank,0 1 2 3 4 5 6 7,u_bank_$(bank))" \
            CFM_FLAT_SDC=constraints/cfm_top_$(1).sdc CFM_FLAT_TREE=$(FLAT_TREE) \
-           CFM_FLAT_TYPICAL_ONLY=fakeram_256x64 CFM_FLAT_CLOCKS="clk aclk" \
+           CFM_FLAT_TYPICAL_ONLY=fakeram_256x64 CFM_FLAT_CLOCKS="clk aclk" CFM_FLAT_RELEASE=test_mode \
            CFM_FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED) CFM_SKEW_LIMIT=$(SKEW_LIMIT)
 flat_sta = sta -no_init -exit scripts/flat_timing.tcl
 skew_sta = sta -no_init -exit scripts/boundary_skew.tcl
@@ -85,6 +85,11 @@ own-flat-timing:
 	$(call record,flat-timing-shift-slow,flat_timing/shift_slow) env $(call flat_env,shift,slow,SS) $(flat_sta) || status=1; \
 	$(call record,flat-timing-shift-fast,flat_timing/shift_fast) env $(call flat_env,shift,fast,FF) $(flat_sta) || status=1; \
 	exit $$status
+
+# A hand-written clock gate held open in shift mode, timed with the release
+# and failed without it. It takes a few seconds.
+own-flat-timing-test:
+	$(call record,flat-timing-test,flat_timing_test/run) scripts/flat_timing_test.sh $(OWN)/flat_timing_test
 
 # Skew is taken in func mode, where the clock gates follow their enables.
 own-boundary-skew:
