@@ -310,6 +310,18 @@ def bank_request(request_word, counter_word, session_word, bank_error=0):
     return COUNTER.pack(**counter), SESSION.pack(**session), response
 
 
+# The acknowledge's data names the defects that software has been shown, in
+# DEFECT_FIRST's flag bits. ack is set only if no other defect is set.
+ACK_SEEN = {name: DEFECT_FIRST.fields[name][0] for name in DEFECTS}
+
+
+def acknowledge(session_word, data):
+    session = SESSION.unpack(session_word)
+    if any(session[name] and not data >> ACK_SEEN[name] & 1 for name in DEFECTS):
+        return session_word
+    return SESSION.put(session_word, "ack", 1)
+
+
 def bank_config(op, data, counter_word, session_word):
     if op == CFG_READ_COUNTER:
         return counter_word, session_word, counter_word
@@ -320,7 +332,7 @@ def bank_config(op, data, counter_word, session_word):
     if op == CFG_WRITE_SESSION:
         return counter_word, data & ((1 << 64) - 1), session_word
     if op == CFG_ACK_SESSION:
-        return counter_word, SESSION.put(session_word, "ack", 1), session_word
+        return counter_word, acknowledge(session_word, data), session_word
     raise ValueError(f"config op {op} does not address an entry")
 
 

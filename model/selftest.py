@@ -285,7 +285,9 @@ def ccm_session_rules(expect):
     expect.equal(raised(response), {"mep_rx", "rdi"}, "flags after the update")
 
     model.axi_write(REG_IND_ADDR, IND_ADDR.pack(kind=KIND_SESSION, index=MEP_DOWN))
+    model.axi_write(REG_IND_DATA, DEFECT_FIRST.pack(rdi=1))
     model.axi_write(REG_IND_CMD, CMD_ACK)
+    expect.equal(session(model, MEP_DOWN)["ack"], 1, "RDI acknowledged")
     response = model.descriptor(0, desc(direction=0, seq=1, lm=ccm_lm(rmep=RMEP + 1, rdi=1)))
     state = session(model, MEP_DOWN)
     expect.equal((state["error_ccm"], state["ack"], state["rdi"]), (1, 0, 1), "wrong MEP ID")
@@ -370,7 +372,8 @@ def ack_repeats_events(expect):
         expect(sweep_to(model, MEP_DOWN) is not None, f"event at visit {visit}")
     expect.equal(model.irq, 1, "irq with the bank enabled")
 
-    response, _ = model.indirect(KIND_SESSION, MEP_DOWN, CMD_ACK)
+    _, first = model.axi_read(REG_DEFECT_FIRST + 4 * bank)
+    response, _ = model.indirect(KIND_SESSION, MEP_DOWN, CMD_ACK, [first])
     expect.equal(response, OKAY, "acknowledge accepted")
     state = session(model, MEP_DOWN)
     expect.equal((state["ack"], state["rdi"], state["timer"]), (1, 1, 3), "ack changes only ack")
@@ -381,6 +384,63 @@ def ack_repeats_events(expect):
     model.descriptor(0, desc(direction=0, lm=ccm_lm(rmep=1, rdi=1)))
     expect.equal(session(model, MEP_DOWN)["ack"], 0, "new defect clears ack")
     expect(sweep_to(model, MEP_DOWN) is not None, "events resume")
+
+
+@case
+def ack_names_seen_defects(expect):
+    model = fixture()
+    mep = 4 * BANK_ENTRIES + 0x19
+    bank = mep >> 9
+    model.write_ma_entry(0, 0, MA_ENTRY.pack(mep_valid=1, mep=mep, mep_level=2))
+    model.axi_write(REG_IRQ_ENABLE, 0xFF)
+
+    def first():
+        return model.axi_read(REG_DEFECT_FIRST + 4 * bank)[1]
+
+    def data1():
+        return model.indirect(KIND_SESSION, mep, CMD_READ)[1][1]
+
+    def software():
+        value = first()
+        response, data = model.indirect(KIND_SESSION, mep, CMD_ACK, [value & 0x7000])
+        expect.equal((response, data[0]), (OKAY, value & 0x7000), "acknowledge keeps the data words")
+        model.axi_write(REG_IRQ_PENDING, 1 << bank)
+
+    def bad_ccm():
+        model.descriptor(0, desc(handle=0, level=2, lm=ccm_lm(rmep=322)))
+
+    # error_ccm rises after the loc event and is left out of the acknowledge
+    set_session(model, mep, rmep=321, interval=1, loc=1)
+    expect.equal(sweep_to(model, mep), DEFECT.pack(entry=0x19, loc=1), "loc event")
+    expect.equal((model.irq, first()), (1, 0x8000_1819), "loc shown")
+    bad_ccm()
+    software()
+    expect.equal((model.irq_pending, model.irq, data1()), (0, 0, 0x3000), "error_ccm not acknowledged")
+    expect.equal(sweep_to(model, mep), DEFECT.pack(entry=0x19, loc=1, error_ccm=1), "event again")
+    expect.equal((model.irq, first()), (1, 0x8000_3819), "both shown")
+    software()
+    expect.equal(data1(), 0xB000, "both acknowledged")
+    for visit in range(2):
+        expect.equal(sweep_to(model, mep), None, f"no event at later visit {visit}")
+    expect.equal((model.irq_pending, model.irq, first()), (0, 0, 0x3819), "quiet after the acknowledge")
+
+    # A visit repeats the event behind the pending bit, whose DEFECT_FIRST keeps loc
+    set_session(model, mep, rmep=321, interval=1, loc=1)
+    sweep_to(model, mep)
+    bad_ccm()
+    sweep_to(model, mep)
+    expect.equal(first(), 0x8000_1819, "first event's flags kept")
+    software()
+    expect.equal(session(model, mep)["ack"], 0, "loc alone leaves ack")
+    expect.equal(sweep_to(model, mep), DEFECT.pack(entry=0x19, loc=1, error_ccm=1), "reported again")
+
+    # A name of every set defect, or more, sets ack; other data bits are ignored
+    for start, data, ack in ((dict(loc=1), 0x7000, 1), (dict(loc=1, rdi=1), 0x5000, 1),
+                             (dict(loc=1), 0xFFFF_8FFF, 0), (dict(error_ccm=1, rdi=1), 0x4000, 0),
+                             (dict(), 0, 1)):
+        set_session(model, mep, rmep=321, interval=1, **start)
+        model.indirect(KIND_SESSION, mep, CMD_ACK, [data, MASK32])
+        expect.equal(session(model, mep)["ack"], ack, f"acknowledge of {sorted(start)} with {data:#x}")
 
 
 @case
@@ -400,7 +460,7 @@ def two_defects_one_sweep(expect):
         _, value = model.axi_read(REG_DEFECT_FIRST + 4 * bank)
         fields = DEFECT_FIRST.unpack(value)
         if fields["pending"]:
-            model.indirect(KIND_SESSION, fields["mep"], CMD_ACK)
+            model.indirect(KIND_SESSION, fields["mep"], CMD_ACK, [value])
             model.axi_write(REG_IRQ_PENDING, 1 << bank)
         return fields
 
@@ -529,7 +589,7 @@ def indirect_entries(expect):
     model.ind_data = [9, 9, 9, 9]
     _, data = model.indirect(KIND_SESSION, MEP_DOWN, CMD_READ)
     expect.equal(data, [word & MASK32, word >> 32, 9, 9], "session read fills two words")
-    model.indirect(KIND_SESSION, MEP_DOWN, CMD_ACK)
+    model.indirect(KIND_SESSION, MEP_DOWN, CMD_ACK, [DEFECT_FIRST.pack(rdi=1)])
     expect.equal(model.sessions[MEP_DOWN], SESSION.put(word, "ack", 1), "acknowledge")
 
     model.indirect(KIND_THRESHOLD, (6 << 3) | 4, CMD_WRITE, [0xF123_4567])
