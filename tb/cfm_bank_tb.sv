@@ -254,8 +254,8 @@ module cfm_bank_tb
         sessions[entry] = access.data[63:0];
       end
       ACC_ACK_SESSION: begin
-        expected.data       = 128'(sessions[entry]);
-        sessions[entry].ack = 1'b1;
+        expected.data   = 128'(sessions[entry]);
+        sessions[entry] = acknowledge(sessions[entry], access.data[14:12]);
       end
       ACC_READ_LIMIT:    expected.data = 128'(thresholds[code]);
       ACC_WRITE_LIMIT: begin
@@ -621,7 +621,7 @@ module cfm_bank_tb
                                       {rand32(), rand32(), rand32(), rand32()});
     if (pick < 50) return make_access(ACC_READ_SESSION, entry, slot);
     if (pick < 70) return make_access(ACC_WRITE_SESSION, entry, slot, session_near_loss(below(4), 1'b0));
-    if (pick < 80) return make_access(ACC_ACK_SESSION, entry, slot);
+    if (pick < 80) return make_access(ACC_ACK_SESSION, entry, slot, {rand32(), rand32(), rand32(), rand32()});
     if (pick < 90) return make_access(ACC_READ_LIMIT, code, slot);
     return make_access(ACC_WRITE_LIMIT, code, slot, 128'(1 + below(4)));
   endfunction
@@ -994,7 +994,7 @@ module cfm_bank_tb
 
     // Acknowledge and read ahead of lane operations on one session
     access_at(332, make_access(ACC_WRITE_SESSION, 300, 340, session_near_loss(2, 1'b0)));
-    access_at(345, make_access(ACC_ACK_SESSION, 300, 350));
+    access_at(345, make_access(ACC_ACK_SESSION, 300, 350, 128'(32'h0000_4000)));
     lane_at(346, 2, make_request(300, 351));
     access_at(355, make_access(ACC_READ_SESSION, 300, 360));
     lane_at(356, 3, make_request(300, 361));
@@ -1012,6 +1012,51 @@ module cfm_bank_tb
     expect_counts(0, 0, 0, 0, 0);
     if (granted_sweep != 3)
       fail($sformatf("%s: %0d visits, expected 3", case_name, granted_sweep));
+    probe(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Acknowledges against the defects named in their data
+  // ---------------------------------------------------------------------------
+  // Entry 1 holds loc and error_ccm and is acknowledged with loc alone, so its
+  // visit at tick 448 still sends the event, and a second acknowledge naming
+  // both sets ack. Entry 2 holds loc and is acknowledged with all three, so its
+  // visit at 576 sends nothing. Entry 3 holds loc and is acknowledged with every
+  // data bit set but [14:12], so its visit at 704 sends the event.
+  task automatic acknowledge_masks();
+    session_t session;
+    longint   events_before;
+
+    restart("acknowledge against named defects");
+    events_before     = defects_checked;
+    session           = '0;
+    session.rmep      = 13'd321;
+    session.interval  = 3'd1;
+    session.loc       = 1'b1;
+    session.error_ccm = 1'b1;
+    access_at(270, make_access(ACC_WRITE_SESSION, 1, 280, 128'(session)));
+    access_at(290, make_access(ACC_ACK_SESSION, 1, 300, 128'(32'h0000_1000)));
+    access_at(305, make_access(ACC_READ_SESSION, 1, 310));
+    session.error_ccm = 1'b0;
+    access_at(325, make_access(ACC_WRITE_SESSION, 2, 330, 128'(session)));
+    access_at(335, make_access(ACC_ACK_SESSION, 2, 340, 128'(32'h0000_7000)));
+    access_at(345, make_access(ACC_WRITE_SESSION, 3, 350, 128'(session)));
+    access_at(355, make_access(ACC_ACK_SESSION, 3, 360, ~128'(32'h0000_7000)));
+    access_at(365, make_access(ACC_READ_SESSION, 3, 370));
+
+    // After entry 1's event, both named
+    access_at(460, make_access(ACC_ACK_SESSION, 1, 470, 128'(32'h0000_3000)));
+    access_at(475, make_access(ACC_READ_SESSION, 1, 480));
+    access_at(485, make_access(ACC_READ_SESSION, 2, 490));
+    until_tick(5 * TICKS + SWEEP_SLOT + RESPONSE_DELAY + 2);
+
+    expect_counts(0, 0, 0, 0, 0);
+    if (defects_checked - events_before != 2)
+      fail($sformatf("%s: %0d defect events, expected 2 (entries 1 and 3)", case_name,
+                     defects_checked - events_before));
+    if (!sessions[1].ack || !sessions[2].ack || sessions[3].ack)
+      fail($sformatf("%s: model holds ack %0d %0d %0d for entries 1 to 3, expected 1 1 0", case_name,
+                     sessions[1].ack, sessions[2].ack, sessions[3].ack));
     probe(1'b0);
   endtask
 
@@ -1036,6 +1081,7 @@ module cfm_bank_tb
     same_slot();
     passed_slots();
     back_to_back();
+    acknowledge_masks();
 
     $display("bank: %0d responses, %0d defect events, %0d bank_error flags and %0d idle cycles checked",
              responses_checked, defects_checked, flags_checked, idle_checked);

@@ -996,6 +996,8 @@ module cfm_tb;
     if (op == CMD_WRITE && !skip_setup)
       for (int w = 0; w < data_words(kind); w++)
         serve_write(REG_IND_DATA0 + 12'(4 * w), data[32 * w +: 32], RESP_OKAY, 4'hF);
+    if (op == CMD_ACK && kind == KIND_SESSION && !skip_setup)
+      serve_write(REG_IND_DATA0, data[31:0], RESP_OKAY, 4'hF);
 
     // aresetn clears IND_ADDR and IND_DATA, so a command set up before it is not sent
     if (reads_epoch != axi_epoch)
@@ -1010,7 +1012,7 @@ module cfm_tb;
       case ({kind == KIND_SESSION, 2'(op)})
         {1'b0, 2'(CMD_WRITE)}: model.open_indirect(IND_WRITE_COUNTER, data, '0);
         {1'b1, 2'(CMD_WRITE)}: model.open_indirect(IND_WRITE_SESSION, '0, data[63:0]);
-        {1'b1, 2'(CMD_ACK)}:   model.open_indirect(IND_ACK, '0, '0);
+        {1'b1, 2'(CMD_ACK)}:   model.open_indirect(IND_ACK, '0, '0, data[14:12]);
         {1'b0, 2'(CMD_READ)}:  model.open_indirect(IND_READ_COUNTER, '0, '0);
         default:               model.open_indirect(IND_READ_SESSION, '0, '0);
       endcase
@@ -1247,9 +1249,12 @@ module cfm_tb;
     indirect(kind, index, CMD_READ, '0, expecting, result);
   endtask
 
-  task automatic indirect_ack(int mep);
+  // seen is written to IND_DATA0 [14:12] over the other bits given
+  task automatic indirect_ack(int mep, logic [2:0] seen, logic [31:0] other = '0);
     logic [127:0] result;
-    indirect(KIND_SESSION, mep, CMD_ACK, '0, EXPECT_OKAY, result);
+    logic [31:0]  word;
+    word = (other & ~32'h0000_7000) | {17'd0, seen, 12'd0};
+    indirect(KIND_SESSION, mep, CMD_ACK, {96'd0, word}, EXPECT_OKAY, result);
   endtask
 
   task automatic ma_write(int lane, int handle, ma_entry_t entry);
@@ -1513,18 +1518,19 @@ module cfm_tb;
     void'(rand32());
 
     case (test_name)
-      "workload":  test_workload();
-      "hot_bank":  test_hot_bank();
-      "latency":   test_latency();
-      "hits":      test_hits();
-      "indirect":  test_indirect();
-      "resets":    test_resets();
-      "handover":  test_handover();
-      "review":    test_review();
-      "endpoints": test_endpoints();
-      "random":    test_random();
-      "bank":      test_bank();
-      default:     fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "hot_bank":    test_hot_bank();
+      "latency":     test_latency();
+      "hits":        test_hits();
+      "indirect":    test_indirect();
+      "acknowledge": test_acknowledge();
+      "resets":      test_resets();
+      "handover":    test_handover();
+      "review":      test_review();
+      "endpoints":   test_endpoints();
+      "random":      test_random();
+      "bank":        test_bank();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     drain("end of run");

@@ -240,6 +240,15 @@ package cfm_tb_pkg;
     return (!prior.loc && after.loc) || (!prior.error_ccm && after.error_ccm) || (!prior.rdi && after.rdi);
   endfunction
 
+  // An acknowledge names the defects that software has been shown, as
+  // DEFECT_FIRST's [14:12] (rdi, error_ccm, loc). It sets ack only if every
+  // defect set at its slot is among them, and otherwise leaves ack as it is.
+  function automatic session_t acknowledge(session_t session, logic [2:0] seen);
+    if (!((session.loc && !seen[0]) || (session.error_ccm && !seen[1]) || (session.rdi && !seen[2])))
+      session.ack = 1'b1;
+    return session;
+  endfunction
+
   function automatic response_t bank_update(outcome_t outcome, descriptor_t descriptor,
                                             inout counter_t counter, inout session_t session);
     response_t   response;
@@ -344,6 +353,7 @@ package cfm_tb_pkg;
     int          command_op;
     counter_t    command_counter;
     session_t    command_session;
+    logic [2:0]  command_seen;
     int          overflow;
 
     function new(int unsigned index, longint visit_window);
@@ -354,6 +364,7 @@ package cfm_tb_pkg;
       sweep_open   = 1'b0;
       command_open = 1'b0;
       command_op   = 0;
+      command_seen = '0;
       overflow     = 0;
       orderings.push_back(start);
     endfunction
@@ -380,7 +391,7 @@ package cfm_tb_pkg;
         case (command_op)
           IND_WRITE_COUNTER: ordering.counter     = command_counter;
           IND_WRITE_SESSION: ordering.session     = command_session;
-          IND_ACK:           ordering.session.ack = 1'b1;
+          IND_ACK:           ordering.session     = acknowledge(ordering.session, command_seen);
           default: begin
             ordering.snap_valid   = 1'b1;
             ordering.snap_counter = ordering.counter;
@@ -435,11 +446,12 @@ package cfm_tb_pkg;
       return 1'b1;
     endfunction
 
-    function automatic void open_indirect(int op, counter_t counter, session_t session);
+    function automatic void open_indirect(int op, counter_t counter, session_t session, logic [2:0] seen = '0);
       command_open    = 1'b1;
       command_op      = op;
       command_counter = counter;
       command_session = session;
+      command_seen    = seen;
     endfunction
 
     // mode 0 forces the command in, 1 keeps both outcomes, 2 takes it out

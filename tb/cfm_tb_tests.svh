@@ -75,6 +75,18 @@
     reg_write(REG_IRQ_PENDING, 32'(1 << bank));
   endtask
 
+  // Software's defect flow: DEFECT_FIRST is read, the endpoint it names is
+  // acknowledged with its flags, and the pending bit is cleared last.
+  task automatic service_defect(int bank, output logic [31:0] first);
+    reg_read(REG_DEFECT_FIRST + 12'(4 * bank), first);
+    if (!first[31]) begin
+      fail($sformatf("DEFECT_FIRST%0d reads %08h, with no defect pending to acknowledge", bank, first));
+      return;
+    end
+    indirect_ack(int'(first[11:0]), first[14:12]);
+    clear_pending(bank);
+  endtask
+
   function automatic logic [127:0] random_counter();
     return {rand32(), rand32(), rand32(), rand32()};
   endfunction
@@ -354,7 +366,7 @@
           session.spare = 16'(rand32());
           indirect_write(KIND_SESSION, mep, {64'd0, session});
         end
-        2: indirect_ack(mep);
+        2: indirect_ack(mep, 3'(below(8)), rand32());
         default: readback(mep);
       endcase
       wait_cycles(spacing);
@@ -614,7 +626,7 @@
     indirect_write(KIND_SESSION, mep, {64'd0, session_of(mep, 0)});
     check_data_words();
     fill_data_words(32'h3C3C_0003);
-    indirect_ack(mep);
+    indirect_ack(mep, 3'b000, 32'h3C3C_0003 ^ 32'h1111_1111);
     check_data_words();
     fill_data_words(32'h6969_0004);
     ma_write(2, 77, mep_entry(mep, 2, 1'b0));
@@ -697,7 +709,8 @@
       indirect_read(KIND_SESSION, mep);
     end
 
-    // Endpoints under lane traffic
+    // Endpoints under lane traffic. The acknowledges name every defect,
+    // because bank 3 must stay quiet until its second endpoint reports.
     foreach (routes[i]) begin
       if (i % 3 != 0)
         continue;
@@ -705,7 +718,7 @@
       indirect_read(KIND_COUNTER, mep);
       indirect_write(KIND_COUNTER, mep, random_counter());
       indirect_read(KIND_SESSION, mep);
-      indirect_ack(mep);
+      indirect_ack(mep, 3'b111);
     end
 
     // MA rewrite under lookups of the same handle on that lane
@@ -799,10 +812,11 @@
   // which sets bit 8 of the event's entry. Its timer is written one below the
   // threshold for the visit to raise loss of continuity.
   task automatic upper_pair_defect();
-    int       entry;
-    int       mep;
-    longint   visit;
-    session_t session;
+    int          entry;
+    int          mep;
+    longint      visit;
+    session_t    session;
+    logic [31:0] first;
 
     entry = entry_visited_after(cycle + 600);
     if (entry < BANK_ENTRIES / 2 + 16)
@@ -823,8 +837,7 @@
     wait_window(visit + 100);
     check_irq("after the pair 1 visit");
     defect_first(0, mep, 3'b001, "after the pair 1 visit");
-    indirect_ack(mep);
-    clear_pending(0);
+    service_defect(0, first);
     wait_cycles(16);
     check_irq("after the pair 1 defect was cleared");
   endtask
@@ -841,8 +854,9 @@
     longint      first_visit_window;
     session_t    session;
     descriptor_t descriptor;
+    logic [31:0] first;
 
-    watchdog_cycles = 110000;
+    watchdog_cycles = 300000;
     start_up(24);
     register_checks();
 
@@ -893,12 +907,9 @@
       fail("irq is 0 with a pending enabled defect");
     read_only_writes("with defects pending");
     defect_first(bank, first_mep, 3'b001, "after writes to read-only registers");
-    indirect_ack(first_mep);
-    indirect_ack(error_mep);
-    indirect_ack(rdi_mep);
-    clear_pending(bank);
-    clear_pending(5);
-    clear_pending(7);
+    service_defect(bank, first);
+    service_defect(5, first);
+    service_defect(7, first);
     wait_cycles(16);
     check_irq("after the first defects were cleared");
     if (irq)
@@ -930,8 +941,7 @@
     wait_window(first_visit_window + SWEEP_LENGTH + TICKS + 100);
     check_irq("after the second sweep");
     defect_first(bank, second_mep, 3'b001, "after the second sweep");
-    indirect_ack(second_mep);
-    clear_pending(bank);
+    service_defect(bank, first);
     wait_cycles(16);
     check_irq("after the second defect was cleared");
     for (int i = 0; i < BANKS; i++)
@@ -944,6 +954,199 @@
     readback(timer_mep);
     readback(error_mep);
     readback(rdi_mep);
+
+    // Acknowledges that name too few defects, from a new sweep
+    core_reset(RST_MIN_CLK);
+    wait_walk();
+    acknowledge_flow();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Acknowledges against the defects that software was shown
+  // ---------------------------------------------------------------------------
+  // Four sessions, one per bank from 4 to 7, visited 16 entries apart so that
+  // each step is done before the next visit. Every one starts with loc set.
+  //   0  MEP 819h: error_ccm rises after the loc event
+  //   1  MEP A29h: a matching CCM with RDI clears loc and raises rdi
+  //   2  MEP C39h: error_ccm rises and the next visit repeats the event while
+  //      the pending bit is still set, so DEFECT_FIRST still shows loc alone
+  //   3  MEP E49h: loc and error_ccm both set, named in full at the first try
+  localparam int ACK_CASES = 4;
+
+  function automatic int ack_mep(int which);
+    return mep_of(4 + which, 16 * which + 'h19);
+  endfunction
+
+  function automatic descriptor_t ack_ccm(int handle, logic [12:0] rmep, logic rdi);
+    descriptor_t descriptor;
+    descriptor           = '0;
+    descriptor.handle    = 10'(handle);
+    descriptor.eth_class = CLASS_CFM;
+    descriptor.level     = 3'd2;
+    descriptor.opcode    = OP_CCM;
+    descriptor.dir       = 1'b0;
+    descriptor.seq       = rand32();
+    descriptor.lm        = {15'd0, rdi, 3'd1, rmep};
+    return descriptor;
+  endfunction
+
+  // IRQ_PENDING[bank], irq with that bank alone enabled, DEFECT_FIRST and the
+  // session's DATA1 (ack, rdi, error_ccm, loc in [15:12])
+  task automatic ack_observe(int mep, logic pending, logic [2:0] flags, logic [31:0] data1, string where);
+    int           bank;
+    logic [31:0]  value;
+    logic [127:0] result;
+
+    bank = mep / BANK_ENTRIES;
+    reg_read(REG_IRQ_PENDING, value);
+    if (value[bank] != pending)
+      fail($sformatf("%s: IRQ_PENDING[%0d] is %0d, expected %0d", where, bank, value[bank], pending));
+    reg_write(REG_IRQ_ENABLE, 32'(1 << bank));
+    wait_cycles(16);
+    if (irq !== pending)
+      fail($sformatf("%s: irq is %0d with bank %0d alone enabled, expected %0d", where, irq, bank, pending));
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    reg_read(REG_DEFECT_FIRST + 12'(4 * bank), value);
+    if (value != {pending, 16'd0, flags, 12'(mep)})
+      fail($sformatf("%s: DEFECT_FIRST%0d is %08h, expected %08h", where, bank, value,
+                     {pending, 16'd0, flags, 12'(mep)}));
+    indirect(KIND_SESSION, mep, CMD_READ, '0, EXPECT_OKAY, result);
+    if (result[63:32] != data1)
+      fail($sformatf("%s: session read of MEP %03h gives DATA1 %08h, expected %08h", where, mep,
+                     result[63:32], data1));
+  endtask
+
+  // The last case writes DEFECT_FIRST whole to IND_DATA0 and ones to
+  // IND_DATA1, whose other bits the acknowledge must ignore and keep.
+  task automatic ack_service(int which, string where);
+    logic [31:0] first;
+    int          bank;
+
+    bank = ack_mep(which) / BANK_ENTRIES;
+    if (which != 3) begin
+      service_defect(bank, first);
+      return;
+    end
+    reg_read(REG_DEFECT_FIRST + 12'(4 * bank), first);
+    reg_write(REG_IND_DATA1, 32'hFFFF_FFFF);
+    indirect_ack(int'(first[11:0]), first[14:12], first);
+    reg_expect(REG_IND_DATA0, first);
+    reg_expect(REG_IND_DATA1, 32'hFFFF_FFFF);
+    clear_pending(bank);
+  endtask
+
+  // One case at its visit of one sweep, 40 cycles after the visit
+  task automatic ack_step(int which, int sweep);
+    int    mep;
+    string where;
+
+    mep   = ack_mep(which);
+    where = $sformatf("acknowledge case %0d, sweep %0d", which, sweep);
+    case (which)
+      0: case (sweep)
+        0: begin
+          push(0, ack_ccm(0, 13'd322, 1'b0));
+          drain(where);
+          ack_observe(mep, 1'b1, 3'b001, 32'h0000_3000, {where, ", after the CCM"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b001, 32'h0000_3000, {where, ", after loc was acknowledged"});
+        end
+        1: begin
+          ack_observe(mep, 1'b1, 3'b011, 32'h0000_3000, {where, ", at the visit"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", after both were acknowledged"});
+        end
+        default: ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", at the visit"});
+      endcase
+      1: case (sweep)
+        0: begin
+          push(0, ack_ccm(1, 13'd321, 1'b1));
+          drain(where);
+          ack_observe(mep, 1'b1, 3'b001, 32'h0000_4000, {where, ", after the CCM"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b001, 32'h0000_4000, {where, ", after loc was acknowledged"});
+        end
+        1: begin
+          ack_observe(mep, 1'b1, 3'b100, 32'h0000_4000, {where, ", at the visit"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b100, 32'h0000_C000, {where, ", after rdi was acknowledged"});
+        end
+        default: ack_observe(mep, 1'b0, 3'b100, 32'h0000_C000, {where, ", at the visit"});
+      endcase
+      2: case (sweep)
+        0: begin
+          push(0, ack_ccm(2, 13'd322, 1'b0));
+          drain(where);
+          ack_observe(mep, 1'b1, 3'b001, 32'h0000_3000, {where, ", after the CCM"});
+        end
+        1: begin
+          ack_observe(mep, 1'b1, 3'b001, 32'h0000_3000, {where, ", at the repeated visit"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b001, 32'h0000_3000, {where, ", after loc was acknowledged"});
+        end
+        2: begin
+          ack_observe(mep, 1'b1, 3'b011, 32'h0000_3000, {where, ", at the visit"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", after both were acknowledged"});
+        end
+        default: ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", at the visit"});
+      endcase
+      default: case (sweep)
+        0: begin
+          ack_observe(mep, 1'b1, 3'b011, 32'h0000_3000, {where, ", at the visit"});
+          ack_service(which, where);
+          ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", after both were acknowledged"});
+        end
+        default: ack_observe(mep, 1'b0, 3'b011, 32'h0000_B000, {where, ", at the visit"});
+      endcase
+    endcase
+  endtask
+
+  task automatic acknowledge_flow();
+    int          mep;
+    longint      when;
+    logic [31:0] pending;
+    session_t    session;
+
+    reg_write(REG_IRQ_PENDING, 32'h0000_00FF);
+    reg_write(REG_IRQ_ENABLE, 32'h0000_00FF);
+    for (int which = 0; which < ACK_CASES; which++) begin
+      mep               = ack_mep(which);
+      session           = '0;
+      session.rmep      = 13'd321;
+      session.interval  = 3'd1;
+      session.loc       = 1'b1;
+      session.error_ccm = which == 3;
+      indirect_write(KIND_SESSION, mep, {64'd0, session});
+      ma_write(0, which, mep_entry(mep, 2, 1'b0));
+    end
+    $display("acknowledge: MEP %03h, %03h, %03h and %03h visited from cycle %0d", ack_mep(0), ack_mep(1),
+             ack_mep(2), ack_mep(3), visit_of(ack_mep(0)));
+    if (cycle > visit_of(ack_mep(0)) - 64)
+      fail("acknowledge set-up ran past the first visit");
+    reg_expect(REG_IRQ_PENDING, 32'h0, 32'hFF);
+    expect_irq(1'b0, "acknowledge, before the visits");
+
+    // Three sweeps after the first event, every step 40 cycles after its visit
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      for (int which = 0; which < ACK_CASES; which++) begin
+        when = visit_of(ack_mep(which)) + longint'(sweep) * SWEEP_LENGTH + 40;
+        if (cycle > when)
+          fail($sformatf("acknowledge case %0d, sweep %0d started at cycle %0d, after %0d", which, sweep,
+                         cycle, when));
+        wait_window(when);
+        ack_step(which, sweep);
+      end
+    end
+    reg_read(REG_IRQ_PENDING, pending);
+    $display("acknowledge: IRQ_PENDING %02h after the last sweep", pending[7:0]);
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  task automatic test_acknowledge();
+    watchdog_cycles = 230000;
+    start_up(24);
+    acknowledge_flow();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1660,7 +1863,7 @@
           session.spare = 16'(rand32());
           indirect_write(KIND_SESSION, mep, {64'd0, session});
         end
-        5:    indirect_ack(mep);
+        5:    indirect_ack(mep, 3'(below(8)), rand32());
         6: begin
           lane   = below(LANES);
           handle = below(24);
