@@ -169,6 +169,8 @@ module cfm_bank_tb
   longint      defects_checked   = 0;
   longint      idle_checked      = 0;
   longint      flags_checked     = 0;
+  longint      acks_set          = 0;
+  longint      acks_refused      = 0;
 
   function automatic void model_clear();
     foreach (counters[e]) begin
@@ -256,6 +258,10 @@ module cfm_bank_tb
       ACC_ACK_SESSION: begin
         expected.data   = 128'(sessions[entry]);
         sessions[entry] = acknowledge(sessions[entry], access.data[14:12]);
+        if (sessions[entry].ack)
+          acks_set++;
+        else
+          acks_refused++;
       end
       ACC_READ_LIMIT:    expected.data = 128'(thresholds[code]);
       ACC_WRITE_LIMIT: begin
@@ -595,7 +601,8 @@ module cfm_bank_tb
     return access;
   endfunction
 
-  // A session one visit short of loss of continuity, or a random start near it
+  // A session one visit short of loss of continuity, or a random start near
+  // it with random defects
   function automatic logic [127:0] session_near_loss(int interval, logic certain);
     session_t session;
     session          = '0;
@@ -604,9 +611,11 @@ module cfm_bank_tb
     session.timer    = thresholds[interval] - 28'(1);
     session.spare    = 16'(rand32());
     if (!certain) begin
-      session.timer = session.timer - 28'(below(2));
-      session.rdi   = below(4) == 0;
-      session.ack   = below(4) == 0;
+      session.timer     = session.timer - 28'(below(2));
+      session.loc       = below(4) == 0;
+      session.error_ccm = below(4) == 0;
+      session.rdi       = below(4) == 0;
+      session.ack       = below(4) == 0;
     end
     return 128'(session);
   endfunction
@@ -1085,6 +1094,7 @@ module cfm_bank_tb
 
     $display("bank: %0d responses, %0d defect events, %0d bank_error flags and %0d idle cycles checked",
              responses_checked, defects_checked, flags_checked, idle_checked);
+    $display("bank: %0d acknowledges left ack set, %0d left it clear", acks_set, acks_refused);
     if (responses_checked == 0 || defects_checked == 0 || flags_checked == 0 || idle_checked == 0)
       fail("a kind of check was never made");
     done = 1'b1;

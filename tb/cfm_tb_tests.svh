@@ -1854,13 +1854,20 @@
     for (int i = 0; i < count; i++) begin
       pick = below(10);
       mep  = routes[below(routes.size())].mep;
+
+      // Session commands meet the enabled sessions half of the time, so that
+      // acknowledges find defects to name or leave out
+      if (pick >= 3 && pick <= 5 && below(2) == 0)
+        mep = routes[11 * below(8)].mep;
       case (pick)
         0, 1: indirect_read(KIND_COUNTER, mep);
         2:    indirect_write(KIND_COUNTER, mep, random_counter());
         3:    indirect_read(KIND_SESSION, mep);
         4: begin
-          session       = session_of(mep, below(4), below(2) == 1);
-          session.spare = 16'(rand32());
+          session           = session_of(mep, below(4), below(2) == 1);
+          session.loc       = below(4) == 0;
+          session.error_ccm = below(4) == 0;
+          session.spare     = 16'(rand32());
           indirect_write(KIND_SESSION, mep, {64'd0, session});
         end
         5:    indirect_ack(mep, 3'(below(8)), rand32());
