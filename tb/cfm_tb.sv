@@ -1522,6 +1522,7 @@ module cfm_tb;
       "handover":  test_handover();
       "review":    test_review();
       "endpoints": test_endpoints();
+      "strobes":   test_strobes();
       "random":    test_random();
       "bank":      test_bank();
       default:     fail($sformatf("unknown test %s", test_name));

@@ -1639,6 +1639,85 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=strobes
+  // ---------------------------------------------------------------------------
+  task automatic irq_state(string where, logic [7:0] pending, logic [7:0] enable, logic [31:0] first,
+                           int bank, logic irq_value);
+    logic [31:0] data;
+    reg_read(REG_IRQ_PENDING, data);
+    if (data[7:0] != pending)
+      fail($sformatf("%s: IRQ_PENDING is %02h, expected %02h", where, data[7:0], pending));
+    reg_read(REG_IRQ_ENABLE, data);
+    if (data[7:0] != enable)
+      fail($sformatf("%s: IRQ_ENABLE is %02h, expected %02h", where, data[7:0], enable));
+    reg_read(REG_DEFECT_FIRST + 12'(4 * bank), data);
+    if (data != first)
+      fail($sformatf("%s: DEFECT_FIRST%0d is %08h, expected %08h", where, bank, data, first));
+    expect_irq(irq_value, where);
+  endtask
+
+  // Writes to IRQ_ENABLE and IRQ_PENDING without the byte 0 strobe must change
+  // nothing, with a defect pending that such a write would clear or unmask.
+  task automatic test_strobes();
+    int          bank;
+    int          mep;
+    logic [7:0]  bank_bit;
+    logic [31:0] first;
+    logic [3:0]  strobes [3];
+    int          writes;
+    string       where;
+
+    watchdog_cycles = 40000;
+    start_up(24);
+    strobes = '{4'b0000, 4'b0010, 4'b1110};
+    writes  = 0;
+
+    // One unacknowledged defect
+    bank     = 5;
+    bank_bit = 8'(1 << bank);
+    mep      = mep_of(bank, entry_visited_after(cycle + 1200));
+    first    = {1'b1, 16'd0, 3'b011, 12'(mep)};
+    $display("strobes: MEP %03h of bank %0d visited near cycle %0d", mep, bank, visit_of(mep));
+    indirect_write(KIND_SESSION, mep, {64'd0, defect_session(mep, 3'b011)});
+    irq_state("before the visit", 8'h00, 8'h00, 32'h0, bank, 1'b0);
+    wait_window(visit_of(mep) + 100);
+    check_irq("after the visit");
+    irq_state("after the visit", bank_bit, 8'h00, first, bank, 1'b0);
+
+    // IRQ_ENABLE without byte 0
+    foreach (strobes[s]) begin
+      where = $sformatf("IRQ_ENABLE written FFFFFFFF with strobes %04b", strobes[s]);
+      reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF, RESP_OKAY, strobes[s]);
+      irq_state(where, bank_bit, 8'h00, first, bank, 1'b0);
+      writes++;
+    end
+    reg_write(REG_IRQ_ENABLE, 32'(bank_bit), RESP_OKAY, 4'b0001);
+    irq_state("IRQ_ENABLE written with byte 0 alone", bank_bit, bank_bit, first, bank, 1'b1);
+
+    // Both registers without byte 0
+    foreach (strobes[s]) begin
+      where = $sformatf("IRQ_PENDING written %08h with strobes %04b", 32'(bank_bit), strobes[s]);
+      reg_write(REG_IRQ_PENDING, 32'(bank_bit), RESP_OKAY, strobes[s]);
+      irq_state(where, bank_bit, bank_bit, first, bank, 1'b1);
+      where = $sformatf("IRQ_ENABLE written 00000000 with strobes %04b", strobes[s]);
+      reg_write(REG_IRQ_ENABLE, 32'h0, RESP_OKAY, strobes[s]);
+      irq_state(where, bank_bit, bank_bit, first, bank, 1'b1);
+      writes += 2;
+    end
+    reg_write(REG_IRQ_PENDING, 32'hFFFF_FFFF, RESP_OKAY, 4'b1110);
+    irq_state("IRQ_PENDING written FFFFFFFF with strobes 1110", bank_bit, bank_bit, first, bank, 1'b1);
+    writes++;
+    check_irq("after the writes without byte 0");
+
+    // Clear with byte 0 alone
+    reg_write(REG_IRQ_PENDING, 32'(bank_bit), RESP_OKAY, 4'b0001);
+    irq_state("IRQ_PENDING cleared with byte 0 alone", 8'h00, bank_bit, {1'b0, first[30:0]}, bank, 1'b0);
+    check_irq("after the clear");
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    $display("strobes: %0d writes without byte 0 checked", writes);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=random
   // ---------------------------------------------------------------------------
   task automatic random_indirect(int count);
