@@ -1526,8 +1526,9 @@ module cfm_tb;
       "acknowledge": test_acknowledge();
       "resets":      test_resets();
       "handover":    test_handover();
-      "review":      test_review();
+      "review":      begin test_strobes(); test_review(); end
       "endpoints":   test_endpoints();
+      "strobes":     test_strobes();
       "random":      test_random();
       "bank":        test_bank();
       default:       fail($sformatf("unknown test %s", test_name));
