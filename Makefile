@@ -123,8 +123,35 @@ $(BANK_RESULTS)/5_2_route.odb: $(BANK_KEYS)/route.key
 $(BANK_RESULTS)/5_route.odb: $(BANK_KEYS)/fill.key
 	$(BANK_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(BANK_RESULTS)/6_final.gds: $(BANK_RESULTS)/5_route.odb
+# The routed bank's last setup misses are repaired on its own extraction by
+# swapping cells to a faster threshold voltage (flow/eco_vt.tcl), which
+# moves no pin and changes no wire, so the database needs no new route. The
+# swap runs as the flow variant "eco", and its final database, parasitics
+# and GDS then stand as the bank's. Sign-off reads the same extraction as
+# the flow, so the swap keeps a setup margin (config.mk, ECO).
+BANK_ECO_RESULTS := $(BANK_WORK)/results/asap7/cfm_bank/eco
+BANK_ECO_FILES   := flow/eco_vt.tcl
+BANK_FINAL_FILES := 6_final.odb 6_final.spef 6_final.v 6_final.def 6_final.sdc 6_final.gds
+
+$(BANK_KEYS)/eco.key: $(BANK_RESULTS)/5_route.odb FORCE
+	$(call write_key,$@,$(BANK_KEYS)/fill.key $(BANK_ECO_FILES),ECO)
+
+$(BANK_RESULTS)/6_final.gds: $(BANK_KEYS)/eco.key
+	rm -f $@
 	$(BANK_ORFS) do-finish do-gds
+	rm -rf $(BANK_ECO_RESULTS)
+	mkdir -p $(BANK_ECO_RESULTS)
+	cp $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/5_eco_start.odb
+	cp $(BANK_RESULTS)/6_final.spef $(BANK_ECO_RESULTS)/5_eco_start.spef
+	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/5_route.sdc
+	cp $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
+	rm -f $@
+	$(BANK_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_vt.tcl) RUN_LOG_NAME_STEM=5_eco \
+	  CFM_ECO_SPEF=$(abspath $(BANK_ECO_RESULTS)/5_eco_start.spef) SETUP_SLACK_MARGIN='$$(CFM_ECO_SETUP_MARGIN)'
+	$(BANK_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	for name in $(BANK_FINAL_FILES); do \
+	  cp $(BANK_ECO_RESULTS)/$$name $(BANK_RESULTS)/$$name || exit 1; \
+	done
 
 # The final database and its parasitics come with the GDS.
 $(BANK_RESULTS)/6_final.odb $(BANK_RESULTS)/6_final.spef: $(BANK_RESULTS)/6_final.gds

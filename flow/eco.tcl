@@ -22,10 +22,22 @@ set spef $::env(CFM_ECO_SPEF)
 if { ![file exists $spef] } {
   utl::error FLW 970 "No extracted parasitics $spef."
 }
+# The incremental route starts ahead of the parasitics: started after the
+# extraction is read, it leaves the installed OpenROAD's estimator in a
+# state in which every repair stops (EST-0104, inconsistent parasitics).
+remove_fillers
+global_route -start_incremental
+
 estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+
+# Once the extraction is read, the installed OpenROAD stops the repairs
+# with EST-0104 (inconsistent parasitics state). Naming placement as the
+# estimator's source lets them run, and the nets they change are then
+# estimated on their placement.
+est::set_parasitics_src placement
 set_propagated_clock [all_clocks]
 
 proc report_slack { when } {
@@ -69,9 +81,6 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # Repair
 # ==============================================================================
-remove_fillers
-global_route -start_incremental
-
 if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
   set_dont_use $::env(DONT_USE_CELLS)
 }

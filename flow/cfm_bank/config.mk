@@ -149,3 +149,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 override export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L \
                              FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R \
                              FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+
+# ==============================================================================
+# ECO
+# ==============================================================================
+# The repair on the routed bank's extraction keeps this much setup slack
+# for the new routes of the nets it changes.
+export CFM_ECO_SETUP_MARGIN = 15
