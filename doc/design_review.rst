@@ -12,7 +12,9 @@ from a later reading of the plan, DR-18 and DR-19 from the reference
 model after design work had begun, DR-20 from the top's first global
 route, DR-21 to DR-26 from a review of the 1:4 outline (specification,
 sections 4.2 and 8), made on the requirements and that floorplan alone
-before the first top run on it, and DR-27 from top runs 28 to 30.
+before the first top run on it, DR-27 from top runs 28 to 30, and DR-28
+to DR-31 from checks of the RTL, the constraints and the flat timing
+sessions against the interface and the requirements after top run 31.
 
 1. Findings
 ===========
@@ -156,6 +158,20 @@ DR-27   medium     The southern lanes' request pins stand 150    Southern lanes'
                    register and missed by 90.9 ps (top run 28);
                    hold buffers on pin nets crossed the banks
                    (top run 30, 339 tiles over)
+DR-28   high       An acknowledge set ack whatever defects were  The acknowledge names the defects shown       ``test=indirect`` (acknowledge
+                   set at its slot: error_ccm or rdi rising      (IND_DATA0 [14:12], DEFECT_FIRST's layout)    flow at its end), ``test=bank``,
+                   after the event, or a repeat behind a set     and sets ack only if it covers every set      model self-test
+                   pending bit, was covered unreported           defect (interface, sections 6 and 7)
+DR-29   medium     A write to IRQ_PENDING cleared its bits       The clear takes the byte 0 strobe, as the     ``test=review`` (strobes checked
+                   whatever the byte 0 strobe held               interface states (section 7)                  at its start)
+DR-30   medium     The bounds from rst_n and aresetn ended at    Clear arcs traced in the top's constraints,   ``cfm_top:slack`` on the routed
+                   the clear pins, so nothing timed the path     so the lane ready and AXI ready and valid     top (integration notes, section 5)
+                   on to laneN_req_ready and the AXI ready       outputs get the period less their output
+                   outputs (1.15 ns from rst_n on the first top  budget
+                   placement)
+DR-31   medium     Flat timing in shift mode gave no check to a  The shift-mode sessions release test_mode at  ``make own-flat-timing-test``
+                   register behind a clock gate whose test       the gates' test enables, and fail on any      (CI)
+                   enable is held at 1, and still passed         endpoint without a timed check
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -195,9 +195,12 @@ partition budget report of section 9). It names the share that each side
 owns, the clock reference (the mean clock arrival at the bank's registers)
 and the worst margin left to each side, with the wire of a boundary net
 counted on the top's side and the uncertainty on the side that captures.
-OpenSTA passes no clock through a clock gate that ``test_mode`` holds open,
-so in shift mode the report covers only the registers behind no gate (661 of
-the 3,927 register clock pins of each bank on release run 3).
+OpenSTA passes no clock through a clock gate whose test enable is held at
+1, so the shift-mode sessions release ``test_mode`` at the clock gates'
+test enables and hold its other loads at 1. The report then covers every
+register clock pin of each bank (3,927 of 3,927 in a shift-mode session of
+bank run 21 alone, against 661 without the release), and a session in
+which any endpoint has no timed check fails.
 
 7. Scan
 =======
