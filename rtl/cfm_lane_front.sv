@@ -441,7 +441,6 @@ module cfm_lane_front
   logic                room_after_accept;
   logic                room_without_accept;
   logic                ready_next;
-  logic                ready_arst_n;
   logic                ready_q;
   logic                drained_q;
 
@@ -450,27 +449,14 @@ module cfm_lane_front
   assign room_without_accept = in_flight + FLIGHT_W'(1) <= FLIGHT_W'(ELASTIC_DEPTH);
   assign ready_next = rst_n && walk_done && !ma_hold && (accept ? room_after_accept : room_without_accept);
 
-  // Ready is cleared by the reset pin at once, through a synchronizer of its
-  // own, because the synchronous reset reaches this unit several edges later.
-  // verilator lint_off PINCONNECTEMPTY
-  cfm_reset_sync u_ready_reset (
-    .clk       (clk),
-    .arst_n    (arst_n),
-    .test_mode (test_mode),
-    .arst_q_n  (ready_arst_n),
-    .srst_n    ()
-  );
-  // verilator lint_on PINCONNECTEMPTY
-
-  always_ff @(posedge clk or negedge ready_arst_n) begin
-    if (!ready_arst_n) begin
-      ready_q <= 1'b0;
-    end else begin
-      ready_q <= ready_next;
-    end
+  always_ff @(posedge clk) begin
+    ready_q <= ready_next;
   end
 
-  assign req_ready = ready_q;
+  // The synchronous reset reaches this unit several edges after the pin
+  // falls, so the pin itself holds ready low until then. The register is
+  // 0 long before the pin is released (minimum reset length).
+  assign req_ready = ready_q & arst_n;
 
   // E0 and E1 are empty and no transfer can start at this edge.
   always_ff @(posedge clk) begin

@@ -63,8 +63,7 @@ module cfm_top
   // Reset tree
   // ---------------------------------------------------------------------------
   // verilator lint_off UNUSEDSIGNAL
-  // The lane fronts take the rst_n pin and keep their own first stage beside
-  // the ready registers.
+  // The lane fronts take the rst_n pin, which holds their ready outputs low.
   logic core_arst_n;
   // verilator lint_on UNUSEDSIGNAL
   logic core_srst_n;
