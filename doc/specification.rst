@@ -163,7 +163,7 @@ one-hot select for every group of 32 output bits.
 The lane front never stalls between E0 and E3, and captures the MA entry at
 E2 in every cycle that carries a descriptor. The classified request enters an
 elastic buffer of eight entries, which is bypassed when empty. ``ready`` is a
-register. It is 1 at an edge only if the buffer can take every descriptor in
+register gated by the ``rst_n`` pin. It is 1 at an edge only if the buffer can take every descriptor in
 E0 to E3 plus the one accepted at that edge, with no pop counted at that
 edge. ``ready`` is also 0 while the asynchronous reset is asserted, before
 the clear walk ends, and while the indirect engine holds the lane for an MA
@@ -398,11 +398,11 @@ reset synchronizers' test bypass, which is a path of neither mode.
 
 The resets have no clock. Each is bounded from its port by one period of its
 domain (889 ps for ``rst_n`` and 1,778 ps for ``aresetn``), with its hold and
-removal checks cut. The bound ends at the clear pins of the synchronizers and
-of the lane ``ready`` registers, because the timer traces no path through a
-clear arc. Where the bound ends at an output port (the AXI ready outputs in
-``shift`` mode), the timer adds the port's output budget, so those paths keep
-the period less that budget.
+removal checks cut. Clear arcs are traced, so the bound runs through the
+synchronizers to the outputs that must fall with the pin. Where it ends at
+an output port, the timer adds the port's output budget, so the lane
+``ready`` outputs keep 489 ps from ``rst_n`` (through their gate) and the AXI
+ready and valid outputs 800 ps from ``aresetn``.
 
 Every bank port is registered on both sides of the boundary. Each gets 60% of
 the period (533 ps) for the top's side, so the bank's own side of every port
@@ -443,10 +443,8 @@ grant and the address select to a session macro's address pins
 ================
 
 Every flop is a scan flop except the flops that an asynchronous reset
-clears: the two asynchronous stages of each reset synchronizer and the lane
-``ready`` registers. The top has 16 of them (the core and AXI
-synchronizers, one synchronizer for each lane's ``ready`` and the four
-``ready`` registers), and the bank none. The flow swaps plain flops for
+clears: the two asynchronous stages of each reset synchronizer. The top has
+four of them (the core and AXI synchronizers), and the bank none. The flow swaps plain flops for
 ``SDFH`` scan flops and stitches the chains by location. Each stage inverts,
 because ``SDFH`` has only ``QN``, and a chain of odd length ends on an
 inverter. Every ``scan_out`` is driven by a buffer of its own.

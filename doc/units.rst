@@ -37,7 +37,7 @@ Port                Dir    Width  Function
 ==================  =====  =====  ===============================================
 ``clk``             in     1
 ``rst_n``           in     1      Synchronous core reset
-``arst_n``          in     1      The ``rst_n`` pin, for the local ready reset
+``arst_n``          in     1      The ``rst_n`` pin, which holds ``req_ready`` low
 ``test_mode``       in     1
 ``req_valid``       in     1      Lane port
 ``req_ready``       out    1      Lane port, registered and forced low

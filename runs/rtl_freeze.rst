@@ -267,3 +267,47 @@ yet known. The placer must still keep the unit's ``aclk`` registers beside
 its new input registers, since only that side of the unit has a full
 ``aclk`` period to the slave. The unit gains 104 ``clk`` flops, which join
 the spine's ``clk`` scan chains.
+
+3.3 Acknowledge names the defects shown
+---------------------------------------
+
+An indirect acknowledge set the session's ``ack`` bit whatever defects were
+set at its slot, so ``error_ccm`` or ``rdi`` rising after the event, or a
+later visit's flags hidden behind a set pending bit, were covered without
+ever being reported (design review DR-28). The acknowledge's data word now
+names the defects shown, in DEFECT_FIRST's flag layout (IND_DATA0 [14:12]),
+and ``cfm_rmw`` sets ``ack`` only if every defect set at the slot is among
+them (``ack_covers``). The data word already reached the bank with every
+indirect command, so no port changed and only ``cfm_rmw`` and the package
+(``ACK_SEEN``) changed.
+
+The bench's acknowledge flow (at the end of ``test=indirect``) fails on the
+RTL before the change with 40 errors, ``test=bank`` with 5, and both pass
+after it; all 12 bench runs and the bank bench pass, with lines covered at
+100% (890 of 890) and branches at 98.4% (375 of 381).
+
+3.4 IRQ_PENDING clear takes the byte 0 strobe
+---------------------------------------------
+
+``cfm_axi_regs`` cleared pending bits whatever ``s_axi_wstrb`` held, where
+the interface asks for the byte 0 strobe (DR-29). ``pending_clear`` now
+takes ``w_strb_q[0]``, as the IRQ_ENABLE write already did. The strobe test
+at the start of ``test=review`` fails on the RTL before the change with 23
+errors and passes after it.
+
+3.5 Lane ready gated by the reset pin
+-------------------------------------
+
+With clear arcs traced in the constraints, the path from ``rst_n`` to each
+``laneN_req_ready`` ran through the lane front's ready synchronizer and the
+ready register's clear, and read 538 to 668 ps at SS on top run 32's global
+route against a bound of 489 ps (DR-30). The hold repair also could not
+mend the removal checks at those clears without lengthening the path. The
+lane front now drives ``req_ready = ready_q & arst_n``, with ``arst_n`` the
+pin itself. ``ready_q`` lost its asynchronous clear and its synchronizer
+(``u_ready_reset``), and is cleared by the synchronous reset through
+``ready_next`` within five edges, long before the pin can be released. The
+top loses eight unscanned flops, so the lane ready registers join the scan
+chains. In zero-delay simulation the output falls at the same instant as
+before, and ``test=resets``, ``test=review`` and ``test=latency`` pass on
+the changed RTL.
