@@ -160,7 +160,32 @@ DEFECT_FIRST and holds ``irq`` low.
 
 The reset pins have no clock. Each is bounded from its pin by one period of
 its domain (889 ps for ``rst_n`` and 1,778 ps for ``aresetn``), and its hold
-and removal checks are not timed.
+and removal checks are not timed. The bound runs through the clear arcs of
+the synchronizers and ends at the outputs that fall with the pin. A lane ready output therefore gets the period less its 400 ps
+output budget (489 ps), and the AXI ready and valid outputs get 800 ps.
+
+The lane ready outputs are held low by the ``rst_n`` pin through a gate in
+each lane front, so their path is the pin, the reset net down the spine,
+the gate and the way out through a channel to the lane pin. The delays from
+each pin at SS on top run 33's placement are listed below. That run stopped
+in its clock tree, so no global-route or routed figure of this path exists
+yet.
+
+==============================  ==========  ==========
+Output                          Delay (ps)  Bound (ps)
+==============================  ==========  ==========
+``lane0_req_ready``             511         489
+``lane1_req_ready``             487         489
+``lane2_req_ready``             514         489
+``lane3_req_ready``             483         489
+AXI ready and valid outputs     276 to 287  800
+==============================  ==========  ==========
+
+The AXI figures are top run 32's global route. Where a lane's delay is over
+its bound, its neighbour can still see ``ready`` at 1 at the first ``clk``
+edge after the edge at which ``rst_n`` falls, and a descriptor taken there
+is cleared by the reset without a response. From the second edge on,
+``ready`` is 0 at every lane.
 
 6. Port budgets
 ===============

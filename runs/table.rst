@@ -43,6 +43,10 @@ R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
                                                                                          margin at global route
 20   sign-off             --           +13.2      0.0       +11.3     --        0       run 20 again at ``b8c84db``,     top_route_11.rst
                                                                                          SIGNOFF PASS
+21   GDS, sign-off        --           -24.6      -114.9    --        0         0       acknowledge rule, SIGNOFF FAIL   top_route_12.rst
+                                                                                         on setup
+21   swap, sign-off       --           +23.9      0.0       +8.1      --        0       32 cells to SLVT on the routed   top_route_12.rst
+                                                                                         bank, SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -189,4 +193,15 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 31   global route         --           -11.9      -159.5    -8.6      0         --      after 12 extra iterations; 171   top_route_11.rst
                                                                                         slew pins (469 ps); SS and FF
                                                                                         alone
+32   clock tree           --           -314.8     --        -11.2     --        --      clear arcs traced; 9,865 hold    top_route_12.rst
+                                                                                        buffers
+32   global route         --           -179.1     -463.7    -9.3      0         --      rst_n to lane ready 538 to 668   top_route_12.rst
+                                                                                        ps; other setup -42.0 ps
+32   GDS                  --           -173.2     -543.7    -5.3      0         0       rst_n to lane ready 540 to 662   top_route_12.rst
+                                                                                        ps; other setup -32.1 ps; SS
+                                                                                        and FF alone; not signed off
+33   placement            --           --         --        --        --        --      lane ready gated by rst_n: 483   top_route_12.rst
+                                                                                        to 514 ps
+33   clock tree,          --           --         --        --        --        --      tree check: a leaf 500.3 um      top_route_12.rst
+     stopped                                                                            from its tree buffer
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
