@@ -112,20 +112,19 @@ set_output_delay {*}$axi_outside -min 0   [get_ports {scan_out[8]}]
 # ==============================================================================
 # Asynchronous resets
 # ==============================================================================
+# Clear arcs are traced, so that the reset bounds below run on from the
+# clear pins through the registers to the outputs that must fall with the
+# reset pin.
+set ::sta_preset_clear_arcs_enabled 1
+
 # rst_n and aresetn assert at any time. They reach the clear pins of the
 # synchronizers, and rst_n holds the lane ready outputs low through a gate.
 # In shift mode test_mode passes them around the synchronizers to the reset
 # logic and, for aresetn, to the AXI ready outputs. Having no clock, each is
 # bounded from its port to one period of its domain, and its hold and
-# removal checks are cut.
-#
-# Clear arcs are traced, so that the bound runs on from the clear pins
-# through the registers to the outputs that must fall with the reset pin:
-# the AXI ready and valid outputs from aresetn, and every laneN_req_ready
-# from rst_n. The timer adds an output's budget to the bound, so these get
-# the period less their output budget.
-set ::sta_preset_clear_arcs_enabled 1
-
+# removal checks are cut. The timer adds an output's budget to the bound, so
+# every laneN_req_ready gets the period less its budget from rst_n, and the
+# AXI ready and valid outputs theirs from aresetn.
 set_max_delay $clk_period  -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $aclk_period -ignore_clock_latency -from [get_ports aresetn]
 set_false_path -hold -from [get_ports {rst_n aresetn}]
