@@ -60,7 +60,7 @@ TOP_FLOORPLAN_FILES := flow/top_rc.tcl flow/top_geometry.tcl flow/top_die.tcl fl
                        $(TOP_BANK_LEF) $(TOP_BANK_SLOW) $(TOP_BANK_FAST)
 TOP_PLACE_FILES     := flow/top_pre_global_place.tcl flow/top_scan_hold.tcl flow/top_gap_blockage.tcl flow/top_global_place.tcl flow/top_guides.tcl \
                        flow/top_scan_stitch.tcl flow/top_place_repair.tcl
-TOP_CTS_FILES       := flow/post_cts.tcl flow/top_reach.tcl flow/top_cts.tcl flow/top_tree_check.tcl flow/top_post_cts.tcl flow/top_port_clocks.tcl
+TOP_CTS_FILES       := flow/post_cts.tcl flow/top_reach.tcl flow/top_cts.tcl flow/top_tree_rehang.tcl flow/top_tree_check.tcl flow/top_post_cts.tcl flow/top_port_clocks.tcl
 TOP_ROUTE_FILES     := flow/top_reach.tcl flow/top_grt.tcl flow/top_fastroute.tcl flow/top_grt_repair.tcl
 TOP_FINAL_FILES     := flow/top_final.tcl $(TOP_BANK_GDS)
 

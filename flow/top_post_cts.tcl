@@ -6,8 +6,10 @@ set block  [ord::get_db_block]
 set db     [ord::get_db]
 set vt_tag $::env(PRIMARY_VT_TAG)
 
-# The tree's shape is checked before anything is balanced or repaired: a
-# leaf far from its tree buffer stops the stage here.
+# A leaf hung far from the tree moves to the nearest branch end. The tree's
+# shape is then checked before anything is balanced or repaired: a leaf
+# still far from its tree buffer stops the stage here.
+source [file join [file dirname [info script]] top_tree_rehang.tcl]
 source [file join [file dirname [info script]] top_tree_check.tcl]
 
 # ==============================================================================
