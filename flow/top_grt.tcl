@@ -1,6 +1,6 @@
 # ==============================================================================
 # top_grt.tcl
-# Layer reserve, legalization reach and MA read buffers
+# Layer reserve, legalization reach, MA read buffers and lane ready buffers
 # ==============================================================================
 # The repair after global routing legalizes its buffers with the flow's own
 # detailed_placement, which must reach a row from over a bank.
@@ -36,6 +36,62 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# ==============================================================================
+# Lane ready outputs level with a bank
+# ==============================================================================
+# rst_n holds each laneN_req_ready low through a gate in its lane front,
+# and the path from the pin is bounded to the period less the output
+# budget (489 ps). The port buffers stand at the outer ends of the
+# channels, so lanes 0 and 2, whose ready pins are level with the middle of
+# banks 2 and 3, reached their pins through the channel and 140 um of wire
+# up the strip: 511 and 514 ps at placement on top run 33, of which 164 ps
+# were the two wires. Their port buffers move to the spine's edge level
+# with the pin, and the pin's net then crosses the bank on M7, the one
+# layer the top has there, about 80 um. Lane pin nets crossing banks in
+# numbers made the router overflow there (top runs 15 to 18); these are
+# the ready pins alone.
+set ready_moved 0
+foreach bterm [$block getBTerms] {
+  if { ![string match lane*_req_ready [$bterm getName]] } continue
+  set pin_box [$bterm getBBox]
+  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+
+  # The bank level with the pin on its side of the die, if any
+  set beside ""
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "cfm_bank" } continue
+    set box [$inst getBBox]
+    if { $pin_y < [$box yMin] || $pin_y > [$box yMax] } continue
+    if { $beside eq "" || abs($pin_x - ([$box xMin] + [$box xMax]) / 2) <            abs($pin_x - ([[$beside getBBox] xMin] + [[$beside getBBox] xMax]) / 2) } {
+      set beside $inst
+    }
+  }
+  if { $beside eq "" } continue
+
+  set net [$bterm getNet]
+  set buffers [$net getITerms]
+  if { [llength $buffers] != 1 } {
+    utl::error FLW 987 "[$bterm getName] has [llength $buffers] cell pins on its net, not its port buffer alone."
+  }
+  set buffer [[lindex $buffers 0] getInst]
+  set box [$beside getBBox]
+  set width [[$buffer getMaster] getWidth]
+  if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
+    set x [expr { [$box xMin] - $gap - $width }]
+  } else {
+    set x [expr { [$box xMax] + $gap }]
+  }
+  lassign [$buffer getLocation] old_x old_y
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "Lane ready: %s's port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) beside %s" \
+    [$bterm getName] [$buffer getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y] [$beside getName]]
+  incr ready_moved
+}
+puts "Lane ready: $ready_moved port buffers moved to the spine's edge"
+
 # The flow sets its padding only after global routing. With these buffers
 # legalized before it, the flow's placement check after the antenna repair
 # found 908 cells inside the padding (release run 2), so it is set here.
