@@ -41,15 +41,29 @@ foreach inst [$block getInsts] {
 # ==============================================================================
 # rst_n holds each laneN_req_ready low through a gate in its lane front,
 # and the path from the pin is bounded to the period less the output
-# budget (489 ps). The port buffers stand at the outer ends of the
-# channels, so lanes 0 and 2, whose ready pins are level with the middle of
-# banks 2 and 3, reached their pins through the channel and 140 um of wire
-# up the strip: 511 and 514 ps at placement on top run 33, of which 164 ps
-# were the two wires. Their port buffers move to the spine's edge level
-# with the pin, and the pin's net then crosses the bank on M7, the one
-# layer the top has there, about 80 um. Lane pin nets crossing banks in
-# numbers made the router overflow there (top runs 15 to 18); these are
-# the ready pins alone.
+# budget (489 ps). Every lane output's port buffer stands at the outer end
+# of the middle channel. Lanes 0 and 2, whose ready pins are level with
+# banks 2 and 3, 140 um north of that channel, then reached their pins over
+# 200 um of wire to the port buffer and 160 um more up the strip: 511 and
+# 514 ps at placement on top run 33, 164 ps of it in the two wires. A port
+# buffer level with the pin at the spine's edge does not help, since the
+# pin's net cannot cross the bank, where the top has only M7, which runs
+# north-south; it would go round through a channel unbuffered. The ready
+# port buffer of a lane whose pin is level with a bank therefore moves to
+# the outer end of the channel nearest the pin, where the port buffers'
+# rows are, and both wires are short.
+proc cfm_column_banks { block bank } {
+  set box [$bank getBBox]
+  set column {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne "cfm_bank" } continue
+    set other [$inst getBBox]
+    if { [$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax] } continue
+    lappend column $inst
+  }
+  return $column
+}
+
 set ready_moved 0
 foreach bterm [$block getBTerms] {
   if { ![string match lane*_req_ready [$bterm getName]] } continue
@@ -63,11 +77,37 @@ foreach bterm [$block getBTerms] {
     if { [[$inst getMaster] getName] ne "cfm_bank" } continue
     set box [$inst getBBox]
     if { $pin_y < [$box yMin] || $pin_y > [$box yMax] } continue
-    if { $beside eq "" || abs($pin_x - ([$box xMin] + [$box xMax]) / 2) <            abs($pin_x - ([[$beside getBBox] xMin] + [[$beside getBBox] xMax]) / 2) } {
+    if { $beside eq "" || abs($pin_x - ([$box xMin] + [$box xMax]) / 2) < \
+           abs($pin_x - ([[$beside getBBox] xMin] + [[$beside getBBox] xMax]) / 2) } {
       set beside $inst
     }
   }
   if { $beside eq "" } continue
+
+  # The channels north and south of that bank in its column
+  set box [$beside getBBox]
+  set north ""
+  set south ""
+  foreach inst [cfm_column_banks $block $beside] {
+    set other [$inst getBBox]
+    if { [$other yMin] >= [$box yMax] && ($north eq "" || [$other yMin] < $north) } {
+      set north [$other yMin]
+    }
+    if { [$other yMax] <= [$box yMin] && ($south eq "" || [$other yMax] > $south) } {
+      set south [$other yMax]
+    }
+  }
+  set choices {}
+  if { $north ne "" } {
+    lappend choices [list [expr { [$box yMax] - $pin_y }] [expr { ([$box yMax] + $north) / 2 }]]
+  }
+  if { $south ne "" } {
+    lappend choices [list [expr { $pin_y - [$box yMin] }] [expr { ($south + [$box yMin]) / 2 }]]
+  }
+  if { $choices eq {} } {
+    utl::error FLW 988 "[$bterm getName] is level with [$beside getName], which has no channel beside it."
+  }
+  set y [lindex [lsort -integer -index 0 $choices] 0 1]
 
   set net [$bterm getNet]
   set buffers [$net getITerms]
@@ -75,22 +115,66 @@ foreach bterm [$block getBTerms] {
     utl::error FLW 987 "[$bterm getName] has [llength $buffers] cell pins on its net, not its port buffer alone."
   }
   set buffer [[lindex $buffers 0] getInst]
-  set box [$beside getBBox]
   set width [[$buffer getMaster] getWidth]
+  set depth [ord::microns_to_dbu 6.0]
   if { $pin_x > ([$box xMin] + [$box xMax]) / 2 } {
-    set x [expr { [$box xMin] - $gap - $width }]
+    set x [expr { [$box xMax] - $depth }]
   } else {
-    set x [expr { [$box xMax] + $gap }]
+    set x [expr { [$box xMin] + $depth - $width }]
   }
   lassign [$buffer getLocation] old_x old_y
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "Lane ready: %s's port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) beside %s" \
+  puts [format "Lane ready: %s's port buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f), the channel end nearest its pin beside %s" \
     [$bterm getName] [$buffer getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
-    [ord::dbu_to_microns $x] [ord::dbu_to_microns $pin_y] [$beside getName]]
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$beside getName]]
   incr ready_moved
+
+  # The repeaters that the repairs put between the lane front's gate and
+  # the port buffer, each the only load of the net before it, spread evenly
+  # over the new way: north or south in the spine to the channel, then
+  # along it. Left where they were, the last one drove the wire from the
+  # old channel to the new one (148 ps on run 33's tree).
+  set chain {}
+  set input [[$buffer findITerm A] getNet]
+  while { 1 } {
+    set driver ""
+    set loads 0
+    foreach iterm [$input getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      } elseif { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $driver eq "" || $loads != 1 || ![string match BUF* [[$driver getMaster] getName]] } break
+    set chain [linsert $chain 0 $driver]
+    set input [[$driver findITerm A] getNet]
+  }
+  if { $chain ne {} } {
+    lassign [[lindex $chain 0] getLocation] start_x start_y
+    set rise [expr { $y - $start_y }]
+    set run  [expr { $x - $start_x }]
+    set way  [expr { abs($rise) + abs($run) }]
+    set count [llength $chain]
+    for { set k 1 } { $k < $count } { incr k } {
+      set along [expr { $way * $k / $count }]
+      if { $along <= abs($rise) } {
+        set px $start_x
+        set py [expr { $start_y + ($rise < 0 ? -$along : $along) }]
+      } else {
+        set px [expr { $start_x + ($run < 0 ? -1 : 1) * ($along - abs($rise)) }]
+        set py $y
+      }
+      set repeater [lindex $chain $k]
+      $repeater setLocation [expr { round($px) }] [expr { round($py) }]
+      $repeater setPlacementStatus PLACED
+    }
+    puts [format "Lane ready: %d repeaters from %s spread over %.1f um to the port buffer" \
+      $count [[lindex $chain 0] getName] [ord::dbu_to_microns $way]]
+  }
 }
-puts "Lane ready: $ready_moved port buffers moved to the spine's edge"
+puts "Lane ready: $ready_moved port buffers moved"
 
 # The flow sets its padding only after global routing. With these buffers
 # legalized before it, the flow's placement check after the antenna repair
