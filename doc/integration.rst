@@ -166,26 +166,27 @@ output budget (489 ps), and the AXI ready and valid outputs get 800 ps.
 
 The lane ready outputs are held low by the ``rst_n`` pin through a gate in
 each lane front, so their path is the pin, the reset net down the spine,
-the gate and the way out through a channel to the lane pin. The delays from
-each pin at SS on top run 33's placement are listed below. That run stopped
-in its clock tree, so no global-route or routed figure of this path exists
-yet.
+the gate and the way out through a channel to the lane pin. Lanes 0 and 2,
+whose pins stand level with bank 2 or 3, have their port buffer at the
+outer end of channel 0, the channel nearest the pin. The delays from each
+pin at SS on top run 35's global route, in a session of the slow corner
+alone, are listed below.
 
 ==============================  ==========  ==========
 Output                          Delay (ps)  Bound (ps)
 ==============================  ==========  ==========
-``lane0_req_ready``             511         489
-``lane1_req_ready``             487         489
-``lane2_req_ready``             514         489
-``lane3_req_ready``             483         489
-AXI ready and valid outputs     276 to 287  800
+``lane0_req_ready``             411.5       489
+``lane1_req_ready``             404.2       489
+``lane2_req_ready``             400.2       489
+``lane3_req_ready``             404.0       489
+AXI ready and valid outputs     250 to 257  800
 ==============================  ==========  ==========
 
-The AXI figures are top run 32's global route. Where a lane's delay is over
-its bound, its neighbour can still see ``ready`` at 1 at the first ``clk``
-edge after the edge at which ``rst_n`` falls, and a descriptor taken there
-is cleared by the reset without a response. From the second edge on,
-``ready`` is 0 at every lane.
+These are global-route figures: the routed top's delays have not been
+measured at this notes' revision. Were a lane's delay over its bound, its
+neighbour could still see ``ready`` at 1 at the first ``clk`` edge after
+the edge at which ``rst_n`` falls, and a descriptor taken there would be
+cleared by the reset without a response.
 
 6. Port budgets
 ===============

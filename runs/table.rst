@@ -47,6 +47,9 @@ R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
                                                                                          on setup
 21   swap, sign-off       --           +23.9      0.0       +8.1      --        0       32 cells to SLVT on the routed   top_route_12.rst
                                                                                          bank, SIGNOFF PASS
+22   GDS, swap, sign-off  --           +23.9      0.0       +8.1      0         0       run 21 rebuilt from an empty     top_route_13.rst
+                                                                                         build at ``4c94109``, SIGNOFF
+                                                                                         PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -204,4 +207,15 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
                                                                                         to 514 ps
 33   clock tree,          --           --         --        --        --        --      tree check: a leaf 500.3 um      top_route_12.rst
      stopped                                                                            from its tree buffer
+34   clock tree           --           -3.6       --        +20.0     --        --      leaf moved to the nearest        top_route_13.rst
+                                                                                        branch end, farthest 174.0 um;
+                                                                                        7,286 hold buffers
+34   detailed route,      --           -20.7      -342.5    +9.6      0         --      global route figures; 308        top_route_13.rst
+     lost                                                                               violations after pass 11,
+                                                                                        machine replaced
+35   clock tree           --           -3.6       --        +20.0     --        --      run 34 rebuilt at ``4c94109``,   top_route_13.rst
+                                                                                        same tree and figures
+35   global route         --           -20.7      -342.5    +9.6      0         --      rst_n to lane ready 400.2 to     top_route_13.rst
+                                                                                        411.5 ps; 258 slew pins at SS;
+                                                                                        SS and FF alone
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -1,0 +1,117 @@
+=====================
+Top route record 13
+=====================
+
+Top runs 34 and 35 carry two changes of the top's flow after top run 33:
+a tree stage that moves a leaf hung far from the tree to the nearest branch
+end, and lane ready port buffers at the channel end nearest their pins.
+The RTL and the constraints are those of top run 33. Both runs started
+from an empty build folder (``/var/cache``), with eight threads for the top
+and six for the bank, and read bank run 21's views (top run 34) or those of
+bank run 22, which rebuilt bank run 21 from the same files (top run 35).
+
+1. The tree check
+=================
+
+Top run 33's tree stage stopped at the flow's tree check: the tree builder
+hung one south-end cluster (three of the crossbar's clock gates, a register
+leaf and bank 7's clock pin) from a branch end 500 um north, through three
+wire buffers, since the branch ends at the south end were full (15 clusters
+each). ``flow/top_tree_rehang.tcl``, sourced before the check, moves each
+leaf farther than the check's limit to the nearest tree buffer that drives
+leaves and removes the wire buffers left without a load. On run 33's
+placement ``clkbuf_leaf_101_clk`` moved from ``clkbuf_3_4_1_clk`` (500.3 um)
+to ``clkbuf_3_0_1_clk`` (140.8 um), two wire buffers went, and the farthest
+leaf stood 176.1 um from its tree buffer.
+
+2. Lane ready outputs level with a bank
+=======================================
+
+``rst_n`` to each ``laneN_req_ready`` is bounded to 489 ps (the period
+less the output budget). On run 33's placement lanes 0 and 2 took 511 and
+514 ps, 164 ps of it in the wires from the lane front's gate to the port
+buffer at the outer end of channel 2 and from there 140 um along the strip
+to the pin, which stands level with bank 2 or 3, where no rows are.
+
+A first version of the global route stage's hook put the port buffer at
+the spine's edge level with the pin (327 and 328 ps in a session of the
+hook alone on run 33's placement). On top run 34 the pin's net then had to
+cross bank 2 or 3, where the top has only M7, which runs north-south; the
+global route took it round through a channel unbuffered, and the run was
+stopped at the global route.
+
+The hook now puts the ready port buffer of a lane whose pin is level with
+a bank at the outer end of the channel nearest the pin (channel 0 for lanes
+0 and 2), where the port buffers' rows are, and spreads the repeaters
+between the gate and the port buffer along the new way. It stops with
+``FLW-0987`` if a ready pin's net holds anything but its port buffer and
+with ``FLW-0988`` on a bank with no channel beside it. On top run 34's tree,
+with placement parasitics at SS, in a session of the hook alone:
+
+========  ================  ===========================  ==============
+Lane      Before the hook   Buffer moved, no spreading   Hook as landed
+========  ================  ===========================  ==============
+0         522.7 ps          499.8 ps                     404.7 ps
+1         452.1 ps          not moved                    not moved
+2         525.7 ps          501.1 ps                     403.6 ps
+3         461.0 ps          not moved                    not moved
+========  ================  ===========================  ==============
+
+3. Top runs 34 and 35
+=====================
+
+Top run 34 was built at ``e02edd5``, whose files for the build are those of
+``4c94109`` but for the order of two comment lines in the top's common
+constraints. It reached the detailed route, which stood at 308 violations
+after its eleventh pass when the machine was replaced; nothing of it beyond
+the global route was kept. Top run 35 rebuilt both levels at ``4c94109``
+from an empty build folder. Bank run 22 took 28 minutes to its views and
+repeated bank run 21 in every figure that sign-off reads (``SIGNOFF PASS``,
+setup +23.9 ps, hold +8.1 ps, 32 cells swapped). Top run 35 repeated top
+run 34 in every figure that both runs printed, down to the tree's moves and
+the global route's figures below.
+
+The tree stage took 83 minutes. The rehang moved ``clkbuf_leaf_101_clk``
+from ``clkbuf_3_4_1_clk`` (500.3 um) to ``clkbuf_3_0_1_clk`` (140.9 um) and
+removed two wire buffers; the tree check then read 102 leaves, the farthest
+174.0 um from its tree buffer. The setup repair after the tree ended at
+-3.6 ps (``lane2_req_ready``'s clocked path); the hold repair found 7,586
+endpoints under its 20 ps margin and met it with 7,286 hold buffers (top
+run 31: 1,858; top run 32: 9,865; the cause of the count is not known).
+
+The global route took 19 minutes and cleared its overflow after 9 extra
+iterations. The hook moved ``lane0_req_ready``'s port buffer from
+(199.9, 441.2) to (204.8, 657.4) and ``lane2_req_ready``'s from
+(18.8, 441.4) to (13.0, 657.4) um, each with two repeaters spread over
+about 145 um. The figures below are from sessions of one corner each on
+the global routes (SS for setup and the reset paths, FF for hold), with
+clear arcs traced:
+
+========================================  ===========================
+Figure                                    Global route, top run 35
+========================================  ===========================
+``rst_n`` to lane 0, 1, 2, 3 ready        411.5, 404.2, 400.2, 404.0 ps
+                                          (bound 489 ps)
+``aresetn`` to the AXI ready and valid    250.1 to 256.6 ps (bound
+outputs                                   800 ps)
+Other setup at SS                         -20.7 ps, 55 endpoints,
+                                          342.5 ps in all
+Hold at FF                                +9.6 ps, no endpoint under 0
+Slew pins, SS and FF                      258, 183
+Capacitance pins                          0
+========================================  ===========================
+
+The worst setup endpoints are an enable of a crossbar clock gate
+(``u_crossbar/_10538__4/ENA``, -20.7 ps), the scheduler's lane request
+registers (-17.4 ps), lane 3's slot register (-15.0 ps) and fan-out 0's
+request data (-13.9 ps). The slowest slews are the indirect engine's MA
+read inputs (``u_indirect/_2788_/A1``, 492.3 ps against 320 ps) and the
+scan enables of the crossbar's and the scheduler's registers (up to
+394.7 ps).
+
+4. Not run
+==========
+
+At this record's commit the detailed route of top run 35 had not ended:
+its routed figures, the top's sign-off, flat timing, boundary skew, the
+partition budget, the scan flush and the ECO stage had not been run on it.
