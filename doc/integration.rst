@@ -169,24 +169,23 @@ each lane front, so their path is the pin, the reset net down the spine,
 the gate and the way out through a channel to the lane pin. Lanes 0 and 2,
 whose pins stand level with bank 2 or 3, have their port buffer at the
 outer end of channel 0, the channel nearest the pin. The delays from each
-pin at SS on top run 35's global route, in a session of the slow corner
-alone, are listed below.
+pin at SS on top run 35's routed top, in a session of the slow corner alone
+on the flow's extraction, are listed below.
 
 ==============================  ==========  ==========
 Output                          Delay (ps)  Bound (ps)
 ==============================  ==========  ==========
-``lane0_req_ready``             411.5       489
-``lane1_req_ready``             404.2       489
-``lane2_req_ready``             400.2       489
-``lane3_req_ready``             404.0       489
-AXI ready and valid outputs     250 to 257  800
+``lane0_req_ready``             336.9       489
+``lane1_req_ready``             350.1       489
+``lane2_req_ready``             329.7       489
+``lane3_req_ready``             375.4       489
+AXI ready and valid outputs     238 to 242  800
 ==============================  ==========  ==========
 
-These are global-route figures: the routed top's delays have not been
-measured at this notes' revision. Were a lane's delay over its bound, its
-neighbour could still see ``ready`` at 1 at the first ``clk`` edge after
-the edge at which ``rst_n`` falls, and a descriptor taken there would be
-cleared by the reset without a response.
+Each output is therefore low within the period less its output budget after
+its reset pin falls. The same gate also reaches the lane front's accept logic and clock
+gate enables without a synchronizer (a sign-off crossing miss, listed among
+the known limits until the RTL is mended).
 
 6. Port budgets
 ===============
@@ -326,19 +325,20 @@ clock tree and its parasitics in the session. Each mode file sets
 10. Known limits
 ================
 
-The design is not signed off. What is open is listed below, on top run 28,
-the latest top routed on the 1:4 outline (top route record 10).
+The design is not signed off. What is open is listed below, on top run 35,
+the latest top routed, on the current RTL (top route record 13).
 
-* The routed top misses setup by 90.9 ps at SS over 148 endpoints, worst
-  at the lane input ports, whose registers see clk up to 48 ps before the
-  mean arrival that the port budgets count from (the clk port skew check
-  fails by 3.6 ps), and hold by 99.0 ps at FF at the crossbar's bank 7
-  response registers behind two misplaced clock leaves, a tree that the
-  flow now refuses; it has 219 pins over the slew limit at SS.
-* Its detailed route stopped at 3 spacing violations on M3 at the north
-  end, beside the rails' via pads.
-* Boundary skew is within 15 ps at banks 0 to 5 at both corners, and up to
-  +31.3 ps at banks 6 and 7, against the project's limit of 8 ps.
+* ``rst_n`` reaches 37 clock gate enables in the lane fronts through the
+  lane ready gate, without a synchronizer (a crossing miss at sign-off).
+* The routed top misses setup by 43.4 ps at SS over 66 endpoints (the
+  scheduler's lane request and ``hold_last`` registers, fan-out 0's
+  configuration data) and hold by 12.7 ps at SS and 5.4 ps at FF at the
+  defect unit's ``irq_pending[1]``; it has 276 pins over the slew limit at
+  SS, worst the indirect engine's MA read inputs.
+* Its detailed route stopped at 5 violations on M3, two of them shorts,
+  beside the rails' via pads at the north end and in the spine's middle.
+* Boundary skew is up to 12.7 ps at SS (banks 1, 4, 5 and 7) and 13.0 ps at
+  FF (banks 1 and 7), against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded, and its last sign-off
   left out the DRC deck, the bench groups and the equivalence checks.
 * The views were last built and read back on top run 28 and bank run 20

@@ -218,4 +218,10 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 35   global route         --           -20.7      -342.5    +9.6      0         --      rst_n to lane ready 400.2 to     top_route_13.rst
                                                                                         411.5 ps; 258 slew pins at SS;
                                                                                         SS and FF alone
+35   GDS                  --           -43.4      -1,025.9  -7.0      --        5       30 passes, 3 h 11 min; rst_n     top_route_13.rst
+                                                                                        to lane ready 329.7 to 375.4
+                                                                                        ps; SS and FF alone
+35   sign-off             --           -43.4      -1,002    -5.4      --        5       SIGNOFF FAIL, partial: lvs       top_route_13.rst
+                                                                                        (2 shorts), crossings (rst_n
+                                                                                        to clock gate enables)
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -109,9 +109,93 @@ read inputs (``u_indirect/_2788_/A1``, 492.3 ps against 320 ps) and the
 scan enables of the crossbar's and the scheduler's registers (up to
 394.7 ps).
 
-4. Not run
+4. Top run 35 routed
+====================
+
+The detailed route took 3 h 11 min and stopped at its limit of 30 passes
+with 5 violations, all on M3: two shorts (``u_defect_irq/_0524_`` to VDD at
+(114.93, 844.81) and ``net1055`` to ``u_axi_regs/_1053_`` at
+(110.45, 853.03)) and two spacing violations to the rails at the north end,
+beside the rails' via pads at the columns where top runs 26 and 28 left
+theirs, and one spacing violation on ``u_scheduler/_04318_`` at y 491.4 um.
+Fill, finish and the GDS merge took 12 minutes. The figures below are from
+sessions of one corner each on the flow's extraction (SS for setup and the
+reset paths, FF for hold):
+
+========================================  ==============  ==============
+Figure                                    Global route    Routed
+========================================  ==============  ==============
+``rst_n`` to lane 0 ready                 411.5 ps        336.9 ps
+``rst_n`` to lane 1 ready                 404.2 ps        350.1 ps
+``rst_n`` to lane 2 ready                 400.2 ps        329.7 ps
+``rst_n`` to lane 3 ready                 404.0 ps        375.4 ps
+``aresetn`` to AXI ready and valid        250.1 to        238.4 to
+                                          256.6 ps        241.9 ps
+Other setup at SS                         -20.7 ps, 55    -43.4 ps, 68
+Hold at FF                                +9.6 ps         -7.0 ps, 6
+Slew pins, SS and FF                      258, 183        276, 118
+========================================  ==============  ==============
+
+The bound of the reset paths is 489 ps for the lane ready outputs and
+800 ps for the AXI outputs, so every one is met on the routed top by 113.6 ps
+or more. The worst setup endpoints are the scheduler's lane request
+registers from lane 1's control copy (-43.4 ps), fan-out 0's configuration
+data (-40.4 ps) and the scheduler's ``hold_last`` registers (-26 to
+-32 ps); each is 20 to 30 ps worse than on the global route. The hold
+misses at FF are AXI write data inputs (``u_axi_regs/w_data_q[0]``,
+-7.0 ps) and the defect unit's ``irq_pending[1]`` (-5.4 ps).
+
+5. Sign-off and own checks
+==========================
+
+``signoff run signoff/cfm_top.toml -j 6`` ran on run 35 with drc, bench,
+coverage, mutants, gatesim, equiv and rtl left out to save time. Of the
+checks that had ended at this record's commit, these failed or stayed open:
+
+* lvs: the two router shorts above.
+* crossings: ``rst_n`` reaches the enables of 37 clock gates in the lane
+  fronts (``u_lane_front_0._3373_.ENA`` and more), which are no
+  flip-flops. The gate that holds ``laneN_req_ready`` low from the pin
+  also feeds each lane front's accept logic, so the pin reaches those
+  enables without a synchronizer. Top run 33's placement was never signed
+  off, so this fault of the gate shows here first.
+* slack: setup -43.4 ps at SS in both modes (66 of 25,507 endpoints,
+  1.002 ns in all); hold -12.7 ps at SS, -8.6 ps at TT and -5.4 ps at FF,
+  at ``u_defect_irq/irq_pending[1]`` from ``hold_valid_q[1]``.
+* electrical: 276, 126 and 118 slew pins at SS, TT and FF.
+
+lock, rebuilt, design, size, structure, placement, parasitics, corners,
+power and grid passed. The other checks (routing, clocks, sdc, constrained,
+exceptions, macros, ir, levels, goals, record) had not ended.
+
+The project's flat timing and boundary skew ran on the flow's netlist and
+extraction of the routed top (the flow writes the same extraction that
+sign-off reads) with the bank's from bank run 22's sign-off:
+
+====================  ==============================================
+Session               Result
+====================  ==============================================
+func, SS              setup -43.4 ps (1,001.6 ps in all), hold -12.7 ps
+func, FF              setup +194.5 ps, hold -5.4 ps
+shift, SS             setup -43.4 ps (1,001.6 ps in all), hold -12.7 ps
+shift, FF             setup +191.5 ps, hold -5.4 ps
+Boundary skew, SS     -12.7 to +11.5 ps; banks 1, 4, 5, 7 over 8 ps
+Boundary skew, FF     -7.8 to +13.0 ps; banks 1 and 7 over 8 ps
+====================  ==============================================
+
+In shift mode the sessions released ``test_mode`` at 2,967 clock-gate test
+enables and timed 90,607 of 93,604 endpoints; the rest are the released
+test enables themselves (2,967), 14 endpoints whose arcs are cut and 16
+without a check. Each session fails on those 16: the ``rsp_lane[1:0]``
+output buffers of the eight banks (``output608`` and ``output609``), whose
+outputs the top leaves unloaded, so they end no path. The hold misses at
+SS and FF are the defect unit's ``irq_pending`` registers behind its
+``hold_valid_q`` stage.
+
+6. Not run
 ==========
 
-At this record's commit the detailed route of top run 35 had not ended:
-its routed figures, the top's sign-off, flat timing, boundary skew, the
-partition budget, the scan flush and the ECO stage had not been run on it.
+The ECO stage (``make top-eco``), the partition budget, the scan flush of
+the routed top, ``make signoff`` from an empty build, and sign-off's drc,
+bench, coverage, mutants, gatesim, equiv and rtl checks on run 35 were not
+run.
