@@ -328,8 +328,8 @@ clock tree and its parasitics in the session. Each mode file sets
 The design is not signed off. What is open is listed below, on top run 35,
 the latest top routed, on the current RTL (top route record 13).
 
-* ``rst_n`` reaches 37 clock gate enables in the lane fronts through the
-  lane ready gate, without a synchronizer (a crossing miss at sign-off).
+* ``rst_n`` reaches 29 clock gate enables and the ``lookup_ce`` and
+  ``ready_q`` of each lane front through the lane ready gate, without a synchronizer (a crossing miss at sign-off).
 * The routed top misses setup by 43.4 ps at SS over 66 endpoints (the
   scheduler's lane request and ``hold_last`` registers, fan-out 0's
   configuration data) and hold by 12.7 ps at SS and 5.4 ps at FF at the

@@ -153,9 +153,10 @@ coverage, mutants, gatesim, equiv and rtl left out to save time. Of the
 checks that had ended at this record's commit, these failed or stayed open:
 
 * lvs: the two router shorts above.
-* crossings: ``rst_n`` reaches the enables of 37 clock gates in the lane
-  fronts (``u_lane_front_0._3373_.ENA`` and more), which are no
-  flip-flops. The gate that holds ``laneN_req_ready`` low from the pin
+* crossings: ``rst_n`` reaches 37 points in the lane fronts that are not
+  synchronizers: the enables of 29 clock gates (``u_lane_front_0._3373_``
+  and its clones, and their like in the other lanes), and each lane's
+  ``lookup_ce`` and ``ready_q``. The gate that holds ``laneN_req_ready`` low from the pin
   also feeds each lane front's accept logic, so the pin reaches those
   enables without a synchronizer. Top run 33's placement was never signed
   off, so this fault of the gate shows here first.
