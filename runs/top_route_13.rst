@@ -165,9 +165,13 @@ checks that had ended at this record's commit, these failed or stayed open:
   at ``u_defect_irq/irq_pending[1]`` from ``hold_valid_q[1]``.
 * electrical: 276, 126 and 118 slew pins at SS, TT and FF.
 
+* clocks: clk's port registers spread 46.1 ps at SS (at most 44.45 ps),
+  4 of 856 over, worst ``u_lane_front_2/e0_seq[6]`` at 531.7 ps against a
+  mean of 577.8 ps.
+
 lock, rebuilt, design, size, structure, placement, parasitics, corners,
-power and grid passed. The other checks (routing, clocks, sdc, constrained,
-exceptions, macros, ir, levels, goals, record) had not ended.
+power, grid, sdc, constrained, exceptions and macros passed. The other
+checks (routing, ir, levels, goals, record) had not ended.
 
 The project's flat timing and boundary skew ran on the flow's netlist and
 extraction of the routed top (the flow writes the same extraction that
