@@ -170,8 +170,9 @@ checks that had ended at this record's commit, these failed or stayed open:
   mean of 577.8 ps.
 
 lock, rebuilt, design, size, structure, placement, parasitics, corners,
-power, grid, sdc, constrained, exceptions and macros passed. The other
-checks (routing, ir, levels, goals, record) had not ended.
+power, grid, sdc, constrained, exceptions, macros and ir (static drop 0.96%
+on VDD and 0.79% on VSS) passed. The other checks (routing, levels, goals,
+record) had not ended at this record's commit.
 
 The project's flat timing and boundary skew ran on the flow's netlist and
 extraction of the routed top (the flow writes the same extraction that
