@@ -12,9 +12,10 @@ from a later reading of the plan, DR-18 and DR-19 from the reference
 model after design work had begun, DR-20 from the top's first global
 route, DR-21 to DR-26 from a review of the 1:4 outline (specification,
 sections 4.2 and 8), made on the requirements and that floorplan alone
-before the first top run on it, DR-27 from top runs 28 to 30, and DR-28
+before the first top run on it, DR-27 from top runs 28 to 30, DR-28
 to DR-31 from checks of the RTL, the constraints and the flat timing
-sessions against the interface and the requirements after top run 31.
+sessions against the interface and the requirements after top run 31, and
+DR-32 from the crossing check of top run 35 at sign-off.
 
 1. Findings
 ===========
@@ -172,6 +173,11 @@ DR-30   medium     The bounds from rst_n and aresetn ended at    Clear arcs trac
 DR-31   medium     Flat timing in shift mode gave no check to a  The shift-mode sessions release test_mode at  ``make own-flat-timing-test``
                    register behind a clock gate whose test       the gates' test enables, and fail on any      (CI)
                    enable is held at 1, and still passed         endpoint without a timed check
+DR-32   medium     The lane ready gate (ready register AND the   The gate drives the ready output alone; the   ``cfm_top:crossings`` on the
+                   rst_n pin) also fed the lane front's accept   accept logic and data enables read the        routed top (failed on top run 35)
+                   logic, so the pin reached 29 clock-gate       register (specification, sections 2.2 and
+                   enables, lookup_ce and ready_q with no        3.2)
+                   synchronizer (top run 35)
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

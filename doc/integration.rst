@@ -183,9 +183,9 @@ AXI ready and valid outputs     238 to 242  800
 ==============================  ==========  ==========
 
 Each output is therefore low within the period less its output budget after
-its reset pin falls. The same gate also reaches the lane front's accept logic and clock
-gate enables without a synchronizer (a sign-off crossing miss, listed among
-the known limits until the RTL is mended).
+its reset pin falls. The gate drives the output alone: the lane front's
+accept logic and data enables read the ready register, so the pin reaches
+no register there.
 
 6. Port budgets
 ===============
@@ -243,8 +243,8 @@ clock gate and makes both reset synchronizers follow their reset pins, so
 the tester controls every reset. In functional mode both are 0. Shift mode
 is timed at the functional periods of section 4, chains 0 to 7 on ``clk``
 and chain 8 on ``aclk``. The flops that an asynchronous reset
-clears (the reset synchronizers' asynchronous stages and the lane ``ready``
-registers, 16 in all) are on no chain.
+clears, the two asynchronous stages of each reset synchronizer
+(specification, section 6), are on no chain.
 
 8. Registers
 ============

@@ -55,12 +55,14 @@ aclk     1.778 ns   ``cfm_axi_regs`` and the AXI side of ``cfm_defect_irq``
 
 ``rst_n`` resets the ``clk`` domain and ``aresetn`` the ``aclk`` domain. Each
 passes through its own ``cfm_reset_sync``: two registers with asynchronous
-clear, then two plain registers. The asynchronous output falls with the reset
-pin and is used only to force ``laneN_req_ready`` and the AXI4-Lite ready
-outputs low. Every other register resets synchronously from the plain
-registers' output, so neither edge of the synchronous reset is ever
-asynchronous to the registers that sample it. In test mode both outputs
-follow the reset pin.
+clear, then two plain registers. Each ``laneN_req_ready`` is forced low by
+the ``rst_n`` pin itself, through a gate at the lane front's output that no
+register reads. The AXI4-Lite ready and valid outputs are forced low by the
+asynchronous output of the ``aclk`` domain's synchronizer, which falls with
+``aresetn``; the ``clk`` domain's asynchronous output drives nothing. Every
+other register resets synchronously from the plain registers' output, so
+neither edge of the synchronous reset is ever asynchronous to the registers
+that sample it. In test mode both outputs follow the reset pin.
 
 The synchronous core reset reaches the scheduler's tick counter and each
 bank's internal reset register through three register stages (one at the
@@ -162,8 +164,9 @@ one-hot select for every group of 32 output bits.
 
 The lane front never stalls between E0 and E3, and captures the MA entry at
 E2 in every cycle that carries a descriptor. The classified request enters an
-elastic buffer of eight entries, which is bypassed when empty. ``ready`` is a
-register gated by the ``rst_n`` pin. It is 1 at an edge only if the buffer can take every descriptor in
+elastic buffer of eight entries, which is bypassed when empty. The ``ready``
+output is a register ANDed with the ``rst_n`` pin, and the lane front's own
+accept logic reads the register. It is 1 at an edge only if the buffer can take every descriptor in
 E0 to E3 plus the one accepted at that edge, with no pop counted at that
 edge. ``ready`` is also 0 while the asynchronous reset is asserted, before
 the clear walk ends, and while the indirect engine holds the lane for an MA

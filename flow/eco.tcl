@@ -10,45 +10,6 @@ if { [info exists ::env(CFM_ECO_HOOK)] && $::env(CFM_ECO_HOOK) ne "" } {
 set block [ord::get_db_block]
 
 # ==============================================================================
-# Extracted parasitics
-# ==============================================================================
-# Repair reads the routed top's extracted wires at both corners. Sign-off
-# extracts the same wires for SS and FF; the corners differ in their cells.
-# Every net is first estimated on its placement, and the extraction is read
-# over that, so that the nets that the repair makes are estimated again. With
-# the extraction alone, ECO round 1 timed its new nets with no wire
-# (EST-0027), met setup by its own figures and read -237.9 ps at sign-off.
-set spef $::env(CFM_ECO_SPEF)
-if { ![file exists $spef] } {
-  utl::error FLW 970 "No extracted parasitics $spef."
-}
-# The incremental route starts ahead of the parasitics: started after the
-# extraction is read, it leaves the installed OpenROAD's estimator in a
-# state in which every repair stops (EST-0104, inconsistent parasitics).
-remove_fillers
-global_route -start_incremental
-
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-
-# Once the extraction is read, the installed OpenROAD stops the repairs
-# with EST-0104 (inconsistent parasitics state). Naming placement as the
-# estimator's source lets them run, and the nets they change are then
-# estimated on their placement.
-est::set_parasitics_src placement
-set_propagated_clock [all_clocks]
-
-proc report_slack { when } {
-  puts "ECO: slack $when"
-  report_worst_slack -max -digits 1
-  report_tns -digits 1
-  report_worst_slack -min -digits 1
-}
-report_slack before
-
-# ==============================================================================
 # Pins of every net before the edits
 # ==============================================================================
 # A net whose pins change or move loses its wires, so that the detailed
@@ -77,6 +38,85 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+
+# ==============================================================================
+# Extracted parasitics
+# ==============================================================================
+# Repair reads the routed top's extracted wires at both corners. Sign-off
+# extracts the same wires for SS and FF; the corners differ in their cells.
+# Every net is first estimated on its placement, and the extraction is read
+# over that, so that the nets that the repair makes are estimated again. With
+# the extraction alone, ECO round 1 timed its new nets with no wire
+# (EST-0027), met setup by its own figures and read -237.9 ps at sign-off.
+set spef $::env(CFM_ECO_SPEF)
+if { ![file exists $spef] } {
+  utl::error FLW 970 "No extracted parasitics $spef."
+}
+# The incremental route starts ahead of the parasitics: started after the
+# extraction is read, it leaves the installed OpenROAD's estimator in a
+# state in which every repair stops (EST-0104, inconsistent parasitics).
+remove_fillers
+global_route -start_incremental
+
+# ==============================================================================
+# Netlist patch and nets the router left in violation
+# ==============================================================================
+# A netlist patch (CFM_ECO_PATCH) runs here, after the pins were noted, so
+# that the nets whose pins it changes are routed again below. It runs once
+# the incremental route has started, which then routes its nets again, and
+# ahead of the parasitics: after the extraction is read, an edit made
+# through the database stopped the next repair with EST-0104 (inconsistent
+# parasitics state, first try of ECO round 2). Its nets then carry the
+# extraction of their old pins until the route's own extraction.
+if { [info exists ::env(CFM_ECO_PATCH)] && $::env(CFM_ECO_PATCH) ne "" } {
+  source $::env(CFM_ECO_PATCH)
+}
+
+# Every signal net that the last detailed route's report names loses its
+# wires and is routed again from its guide. The supply nets keep theirs.
+set drc_nets {}
+if { [info exists ::env(CFM_ECO_DRC_REPORT)] && $::env(CFM_ECO_DRC_REPORT) ne "" } {
+  set stream [open $::env(CFM_ECO_DRC_REPORT)]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+    lappend drc_nets $name
+  }
+  close $stream
+  set drc_nets [lsort -unique $drc_nets]
+}
+set rerouted 0
+foreach name $drc_nets {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 973 "The route's report names $name, which is no net of the top."
+  }
+  if { [$net isSpecial] } continue
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set keys $name {}
+  incr rerouted
+}
+puts "ECO: $rerouted nets of the route's violations to be routed again"
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+# Once the extraction is read, the installed OpenROAD stops the repairs
+# with EST-0104 (inconsistent parasitics state). Naming placement as the
+# estimator's source lets them run, and the nets they change are then
+# estimated on their placement.
+est::set_parasitics_src placement
+set_propagated_clock [all_clocks]
+
+proc report_slack { when } {
+  puts "ECO: slack $when"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+}
+report_slack before
 
 # ==============================================================================
 # Repair

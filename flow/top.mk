@@ -132,33 +132,67 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_KEYS)/final.key
 # ==============================================================================
 # ECO on the routed top
 # ==============================================================================
-# A round repairs on the extracted parasitics of the routed top, routes what
-# changed and finishes as the flow variant "eco". The flow's own extraction
-# (6_final.spef, from the kit's extraction rules) was the same file as
-# sign-off's parasitics at SS and at FF, but for its header, on release
-# run 2. Sign-off still reads the top before the ECO: the ECO's detailed
-# route has not yet been run to its end.
+# The routed top above is built from the frozen RTL in rtl/. The ECO round
+# works on its database: it patches the netlist where the ECO's RTL differs
+# (flow/eco_lane_ready.tcl), drops the wires of the nets that the last
+# detailed route left in violation, repairs on the extracted parasitics,
+# routes what changed and finishes as the flow variant "eco". The ECO's RTL
+# is a copy of rtl/ with the patches in eco/ applied. It is synthesized into
+# the variant, and the ECO's sign-off (signoff/cfm_top_eco.toml) proves the
+# final netlist equal to it. The flow's own extraction (6_final.spef, from
+# the kit's extraction rules) was the same file as sign-off's parasitics at
+# SS and at FF, but for its header, on release run 2.
+include flow/cfm_top/eco.mk
+
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco
-TOP_ECO_FILES   := flow/eco.tcl flow/eco_route.tcl flow/top_reach.tcl
+TOP_ECO_COPY    := $(TOP_WORK)/eco_rtl
+TOP_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+TOP_ECO_RTL     := $(patsubst rtl/%,$(TOP_ECO_COPY)/rtl/%,$(TOP_RTL))
+TOP_ECO_FILES   := flow/cfm_top/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_lane_ready.tcl flow/top_reach.tcl \
+                   $(TOP_ECO_PATCHES)
 
-.PHONY: top-eco
+# The finished top, which sign-off, the hand-off and the own checks read
+TOP_FINAL := $(TOP_ECO_RESULTS)
+
+.PHONY: top-eco top-eco-rtl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco-rtl: $(TOP_ECO_COPY)/design.json
 
-$(TOP_KEYS)/eco.key: $(TOP_RESULTS)/6_final.gds FORCE
-	$(call top_key,$@,$(TOP_KEYS)/final.key $(TOP_ECO_FILES),Routing and finishing)
+# The copy has the project's design file with its RTL paths moved, which
+# the ECO's sign-off reads.
+$(TOP_ECO_COPY)/design.json: design.json $(wildcard rtl/*) $(TOP_ECO_PATCHES)
+	rm -rf $(TOP_ECO_COPY)
+	mkdir -p $(TOP_ECO_COPY)/rtl
+	cp rtl/* $(TOP_ECO_COPY)/rtl/
+	for patch in $(TOP_ECO_PATCHES); do patch -s -d $(TOP_ECO_COPY) -p1 < $$patch || exit 1; done
+	$(PYTHON) -c 'import json, sys; \
+	  design = json.load(open("design.json")); \
+	  design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
+	  design["inc"] = [sys.argv[1] + "/" + name if name == "rtl" else name for name in design["inc"]]; \
+	  json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(TOP_ECO_COPY)
+
+$(TOP_KEYS)/eco.key: $(TOP_RESULTS)/6_final.gds $(TOP_ECO_COPY)/design.json FORCE
+	$(call top_key,$@,$(TOP_KEYS)/final.key $(TOP_ECO_FILES) $(TOP_ECO_RTL),Routing and finishing)
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ORFS) FLOW_VARIANT=eco VERILOG_FILES='$(TOP_ECO_RTL)' do-yosys-canonicalize do-yosys
 	cp $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/5_eco_start.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_eco \
-	  CFM_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
+	  CFM_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl) \
+	  CFM_ECO_PATCH=$(abspath flow/eco_lane_ready.tcl) \
+	  CFM_ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/asap7/cfm_top/base/5_route_drc.rpt) \
+	  SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(CFM_ECO_HOLD_MARGIN) \
+	  SLEW_MARGIN=$(CFM_ECO_SLEW_MARGIN) CAP_MARGIN=$(CFM_ECO_SLEW_MARGIN) TNS_END_PERCENT=100
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route \
 	  CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
 # Written on the way by the stages above
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.gds
+$(TOP_ECO_RESULTS)/6_final.def: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/4_1_cts_tree.odb: $(TOP_RESULTS)/4_cts.odb
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/6_final.gds
@@ -192,12 +226,12 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 	$(call top_run,flow/report_timing.tcl,3_place_timing_func,$<) CFM_CHECK_SDC=constraints/cfm_top_func.sdc CFM_CHECK_TREE=0
 	$(call top_run,flow/report_timing.tcl,3_place_timing_shift,$<) CFM_CHECK_SDC=constraints/cfm_top_shift.sdc CFM_CHECK_TREE=0
 
-top-image-routed: $(TOP_RESULTS)/6_final.odb
+top-image-routed: $(TOP_FINAL)/6_final.odb
 	$(call top_run,flow/top_routed_image.tcl,save_image_routed,$<) CFM_IMAGE=$(abspath runs/cfm_top_routed.png) CFM_IMAGE_WIDTH=300
 
 # README picture from the merged GDS, or from another run's results:
 # make top-picture TOP_PICTURE_RESULTS=<results folder> TOP_PICTURE=<png>
-TOP_PICTURE_RESULTS ?= $(TOP_RESULTS)
+TOP_PICTURE_RESULTS ?= $(TOP_FINAL)
 TOP_PICTURE         ?= runs/cfm_top_layout.png
 TOP_MACRO_LEFS      := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 
@@ -231,8 +265,8 @@ top-lanes: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/6_final.odb
 # the floorplan writes.
 $(TOP_WORK)/cfm_top_bumps.toml: $(TOP_RESULTS)/2_floorplan.odb
 
-top-signoff: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/cfm_top_bumps.toml
-	signoff run signoff/cfm_top.toml -j 6 --out build/signoff/cfm_top
+top-signoff: $(TOP_FINAL)/6_final.gds $(TOP_WORK)/cfm_top_bumps.toml
+	signoff run signoff/cfm_top_eco.toml -j 6 --out build/signoff/cfm_top_eco
 
 # Constraints of both modes on the synthesized netlist, as CI runs them
 top-early: $(TOP_RESULTS)/1_synth.odb

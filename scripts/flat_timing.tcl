@@ -89,9 +89,11 @@ foreach {check side} {setup max hold min} {
 # ==============================================================================
 # check_setup lists no endpoint of a register whose clock is stopped by
 # case analysis, so every endpoint's setup slack is read instead. One with
-# none passes only if it is constant, a released clock-gate test enable, or
-# an input whose arcs case analysis or set_disable_timing has cut (the
-# unselected side of a test bypass).
+# none passes only if it is constant, a released clock-gate test enable, an
+# input whose arcs case analysis or set_disable_timing has cut (the
+# unselected side of a test bypass), or a cell's output that drives no pin
+# at all (a block's output port that the top leaves open), where no path
+# ends. A port of the design is never taken for the last.
 set released [dict create]
 foreach name $::released_pins {
   dict set released $name 1
@@ -100,6 +102,7 @@ set timed 0
 set constant 0
 set enables 0
 set cut 0
+set unloaded {}
 set unconstrained {}
 foreach pin [sta::endpoints] {
   set name [leaf_name $pin]
@@ -111,12 +114,18 @@ foreach pin [sta::endpoints] {
     incr enables
   } elseif { [llength [get_fanout -from $pin -pin_levels 1 -flat -trace_arcs all]] > 1 } {
     incr cut
+  } elseif { ![$pin is_top_level_port] && [get_property $pin direction] eq "output" } {
+    lappend unloaded $name
   } else {
     lappend unconstrained $name
   }
 }
-puts [format "Note: %d endpoints, %d timed, %d constant, %d released test enables, %d with their arcs cut, %d unconstrained" \
-        [expr { $timed + $constant + $enables + $cut + [llength $unconstrained] }] $timed $constant $enables $cut [llength $unconstrained]]
+puts [format "Note: %d endpoints, %d timed, %d constant, %d released test enables, %d with their arcs cut, %d driving nothing, %d unconstrained" \
+        [expr { $timed + $constant + $enables + $cut + [llength $unloaded] + [llength $unconstrained] }] $timed $constant $enables $cut \
+        [llength $unloaded] [llength $unconstrained]]
+if { $unloaded != {} } {
+  puts "Note: outputs driving nothing: [lsort $unloaded]"
+}
 if { $timed == 0 } {
   lappend ::problems "no endpoint is timed"
 }

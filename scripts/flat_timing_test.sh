@@ -46,11 +46,13 @@ refuse() {
 }
 
 # Released at the gate, the register behind it is timed and the bypass
-# keeps the mode's constant.
+# keeps the mode's constant. The bank's spare output, which the top leaves
+# open, drives nothing and is noted, not failed.
 run released test_mode 0
 expect released '^Note: test_mode released at 1 clock-gate test enables, through 1 buffers, and held at 1 on its 2 other loads; 4 other constants unchanged$'
 expect released '^u_bank_0/u_flop/D \(DFFHQNx1_ASAP7_75t_R\) .*\(MET\)$'
-expect released '^Note: 7 endpoints, 5 timed, 0 constant, 1 released test enables, 1 with their arcs cut, 0 unconstrained$'
+expect released '^Note: 8 endpoints, 5 timed, 0 constant, 1 released test enables, 1 with their arcs cut, 1 driving nothing, 0 unconstrained$'
+expect released '^Note: outputs driving nothing: u_bank_0/u_spare/Y$'
 expect released '^RESULT PASS shift/slow '
 
 # Held at the port, the gate passes no edge, so the register and the

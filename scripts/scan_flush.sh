@@ -17,6 +17,8 @@ esac
 out=${SCAN_FLUSH_OUT:-build/scan_flush/$level}
 bank_base=build/cfm_bank/results/asap7/cfm_bank/base
 top_base=build/cfm_top/results/asap7/cfm_top/base
+# The finished top is its ECO round's.
+top_final=build/cfm_top/results/asap7/cfm_top/eco/6_final.v
 bank_final=${BANK_NETLIST:-$bank_base/6_final.v}
 bank_report=${BANK_REPORT:-build/cfm_bank/reports/asap7/cfm_bank/base/scan_chains.txt}
 top_report=${TOP_REPORT:-build/cfm_top/reports/asap7/cfm_top/base/scan_chains.txt}
@@ -42,9 +44,11 @@ done
 # bank's final netlist fills.
 if [ $level = bank ]; then
   base=$bank_base
+  final=$bank_base/6_final.v
   netlist=${BANK_NETLIST:-}
 else
   base=$top_base
+  final=$top_final
   netlist=${TOP_NETLIST:-}
 fi
 
@@ -58,7 +62,7 @@ if [ -z "$netlist" ] && [ $stage != 6_final ]; then
   openroad -no_init -exit $out/write_netlist.tcl > $out/write_netlist.log 2>&1 \
     || fail "openroad could not write $netlist (see $out/write_netlist.log)"
 fi
-netlist=${netlist:-$base/6_final.v}
+netlist=${netlist:-$final}
 
 [ -f "$netlist" ]    || fail "no netlist $netlist"
 [ -f "$bank_final" ] || fail "no bank netlist $bank_final"

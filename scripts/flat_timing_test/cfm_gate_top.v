@@ -16,6 +16,7 @@ module cfm_gate_top (clk, rst_n, test_mode, en, d, q, rst_q_n);
     .en        (en),
     .d         (d),
     .q         (q),
-    .rst_q_n   (rst_q_n)
+    .rst_q_n   (rst_q_n),
+    .spare     ()
   );
 endmodule
