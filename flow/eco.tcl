@@ -124,7 +124,9 @@ report_slack before
 if { [info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne "" } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-repair_design_helper
+# No slew repair here. On ECO round 2 its 179 buffers on long nets read
+# +6.5 ps of setup before the route, were routed round the finished wires,
+# and left -209.4 ps at SS after it.
 repair_timing_helper -setup
 repair_timing_helper -hold
 

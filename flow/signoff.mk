@@ -29,7 +29,7 @@ signoff:
 	   $(MAKE) --no-print-directory own-bank-utilization OWN_SUMMARY=$(OWN_SUMMARY); \
 	   $(call record,scan-flush-bank,scan_flush_bank) scripts/scan_flush.sh bank; \
 	   $(call record,fourstate,fourstate) scripts/fourstate.sh; } & \
-	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final top-eco; \
+	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final top-eco top-eco2; \
 	 wait
 	-{ $(call record,top-signoff,top_signoff) signoff run signoff/cfm_top_eco.toml -j 6 --out build/signoff/cfm_top_eco; } & \
 	 $(MAKE) --no-print-directory own-slvt-share OWN_SUMMARY=$(OWN_SUMMARY); \

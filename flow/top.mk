@@ -151,11 +151,18 @@ TOP_ECO_RTL     := $(patsubst rtl/%,$(TOP_ECO_COPY)/rtl/%,$(TOP_RTL))
 TOP_ECO_FILES   := flow/cfm_top/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_lane_ready.tcl flow/top_reach.tcl \
                    $(TOP_ECO_PATCHES)
 
-# The finished top, which sign-off, the hand-off and the own checks read
-TOP_FINAL := $(TOP_ECO_RESULTS)
+# The ECO's second round swaps the cells of the worst paths to a faster
+# threshold voltage on the extraction of the first round's route
+# (flow/top_eco_vt.tcl, as on the bank), which moves no pin and changes no wire.
+TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco2
+TOP_ECO2_FILES   := flow/top_eco_vt.tcl
 
-.PHONY: top-eco top-eco-rtl
+# The finished top, which sign-off, the hand-off and the own checks read
+TOP_FINAL := $(TOP_ECO2_RESULTS)
+
+.PHONY: top-eco top-eco2 top-eco-rtl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
 top-eco-rtl: $(TOP_ECO_COPY)/design.json
 
 # The copy has the project's design file with its RTL paths moved, which
@@ -183,14 +190,27 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 	  CFM_ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) CFM_ECO_HOOK=$(abspath flow/top_reach.tcl) \
 	  CFM_ECO_PATCH=$(abspath flow/eco_lane_ready.tcl) \
 	  CFM_ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/asap7/cfm_top/base/5_route_drc.rpt) \
-	  SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(CFM_ECO_HOLD_MARGIN) \
-	  SLEW_MARGIN=$(CFM_ECO_SLEW_MARGIN) CAP_MARGIN=$(CFM_ECO_SLEW_MARGIN) TNS_END_PERCENT=100
+	  SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(CFM_ECO_HOLD_MARGIN) TNS_END_PERCENT=100
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route \
 	  CFM_ECO_HOOK=$(abspath flow/top_reach.tcl)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
+$(TOP_KEYS)/eco2.key: $(TOP_ECO_RESULTS)/6_final.gds FORCE
+	$(call top_key,$@,$(TOP_KEYS)/eco.key $(TOP_ECO2_FILES),Routing and finishing)
+
+$(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_KEYS)/eco2.key
+	mkdir -p $(TOP_ECO2_RESULTS)
+	cp $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO2_RESULTS)/5_eco_start.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO2_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(abspath flow/top_eco_vt.tcl) RUN_LOG_NAME_STEM=5_eco \
+	  CFM_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN)
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+
 # Written on the way by the stages above
+$(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.gds
+$(TOP_ECO2_RESULTS)/6_final.def: $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.def: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_RESULTS)/4_1_cts_tree.odb: $(TOP_RESULTS)/4_cts.odb
