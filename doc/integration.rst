@@ -169,16 +169,16 @@ each lane front, so their path is the pin, the reset net down the spine,
 the gate and the way out through a channel to the lane pin. Lanes 0 and 2,
 whose pins stand level with bank 2 or 3, have their port buffer at the
 outer end of channel 0, the channel nearest the pin. The delays from each
-pin at SS on top run 35's routed top, in a session of the slow corner alone
-on the flow's extraction, are listed below.
+pin at SS on the finished top (top run 35 after ECO round 3), in a session
+of the slow corner alone on the flow's extraction, are listed below.
 
 ==============================  ==========  ==========
 Output                          Delay (ps)  Bound (ps)
 ==============================  ==========  ==========
-``lane0_req_ready``             336.9       489
-``lane1_req_ready``             350.1       489
-``lane2_req_ready``             329.7       489
-``lane3_req_ready``             375.4       489
+``lane0_req_ready``             323.4       489
+``lane1_req_ready``             369.5       489
+``lane2_req_ready``             316.4       489
+``lane3_req_ready``             370.0       489
 AXI ready and valid outputs     238 to 242  800
 ==============================  ==========  ==========
 
@@ -325,22 +325,18 @@ clock tree and its parasitics in the session. Each mode file sets
 10. Known limits
 ================
 
-The design is not signed off. What is open is listed below, on top run 35,
-the latest top routed, on the current RTL (top route record 13).
+The design is not signed off. What is open is listed below, on the
+finished top (top run 35 after ECO round 3, top route record 14).
 
-* ``rst_n`` reaches 29 clock gate enables and the ``lookup_ce`` and
-  ``ready_q`` of each lane front through the lane ready gate, without a synchronizer (a crossing miss at sign-off).
-* The routed top misses setup by 43.4 ps at SS over 66 endpoints (the
-  scheduler's lane request and ``hold_last`` registers, fan-out 0's
-  configuration data) and hold by 12.7 ps at SS and 5.4 ps at FF at the
-  defect unit's ``irq_pending[1]``; it has 276 pins over the slew limit at
-  SS, worst the indirect engine's MA read inputs.
-* Its detailed route stopped at 5 violations on M3, two of them shorts,
-  beside the rails' via pads at the north end and in the spine's middle.
-* Boundary skew is up to 12.7 ps at SS (banks 1, 4, 5 and 7) and 13.0 ps at
+* The top misses setup by 0.368 ps at SS at one endpoint,
+  ``u_lane_front_2/data_copy_q[1]``. Hold is met at every corner.
+* It has 275 pins over the slew limit at SS, worst the indirect engine's MA
+  read inputs, and 118 at FF, worst the crossbar clock gates' scan enables.
+* Its detailed route left one M3 spacing gap to a VDD via stack at the north
+  end. The DRC deck passes.
+* Boundary skew is up to 12.9 ps at SS (banks 1, 4, 5 and 7) and 12.8 ps at
   FF (banks 1 and 7), against the project's limit of 8 ps.
-* The top's sign-off figures are not yet recorded, and its last sign-off
-  left out the DRC deck, the bench groups and the equivalence checks.
+* The top's sign-off figures are not yet recorded.
 * The views were last built and read back on top run 28 and bank run 20
   (hand-off run 1), so the top's views carry run 28's timing misses.
 * The bank is under and the spine twice its size estimate, with

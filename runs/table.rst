@@ -224,4 +224,13 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 35   sign-off             --           -43.4      -1,002    -5.4      --        5       SIGNOFF FAIL, partial: lvs       top_route_13.rst
                                                                                         (2 shorts), crossings (rst_n
                                                                                         to clock gate enables)
+35   ECO round 2          --           -209.4     -6,167.6  -3.8      --        2       lane ready patch, slew repair    top_route_14.rst
+                                                                                        (179 buffers); SS and FF alone;
+                                                                                        swap after it: -81.7 ps
+35   ECO round 3          --           -0.4       -0.4      +5.1      --        1       patch, setup and hold repair,    top_route_14.rst
+                                                                                        25 cells to SLVT; flow's
+                                                                                        figures
+36   clock tree           --           --         --        -4.3      --        --      patched RTL as a new run; 1,142  top_route_14.rst
+                                                                                        hold buffers; stopped in global
+                                                                                        route
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
