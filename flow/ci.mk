@@ -11,7 +11,7 @@ CI_TOP_RES := $(CI_TOP)/results/asap7/cfm_top/base
 # ------------------------------------------------------------------------------
 # Every landing
 # ------------------------------------------------------------------------------
-ci: model ci-bench ci-eco-bench ci-flow ci-early-bank ci-early-top ci-top-plan ci-fourstate own-flat-timing-test
+ci: model ci-bench ci-eco-bench ci-flow ci-early-bank ci-early-top ci-top-plan ci-fourstate own-flat-timing-test own-metal-space-test
 
 ci-bench:
 	signoff run signoff/cfm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
