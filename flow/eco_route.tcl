@@ -19,6 +19,12 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
 if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
+# Vias onto M1 pins stay within the pins, as in the flow's own route.
+foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if { [info exists ::env($name)] && $::env($name) ne "" } {
+    lappend route_args $flag $::env($name)
+  }
+}
 
 # The router can stop on a pin without an access point, on a net that the
 # repair left alone (DRT-1231). Such nets lose their wires too, and the

@@ -157,12 +157,22 @@ TOP_ECO_FILES   := flow/cfm_top/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_
 TOP_ECO2_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco2
 TOP_ECO2_FILES   := flow/top_eco_vt.tcl
 
-# The finished top, which sign-off, the hand-off and the own checks read
-TOP_FINAL := $(TOP_ECO2_RESULTS)
+# The third round routes again each signal that the first round's route
+# left closer to the supply than its layer's spacing, with a keep-out over
+# the gap (flow/top_eco_keepout.tcl), in at most CFM_ECO_KEEPOUT_ROUNDS
+# rounds of the detailed router. It starts from the second round's
+# database and the first round's route report.
+TOP_ECO3_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco3
+TOP_ECO3_FILES   := flow/top_eco_keepout.tcl flow/eco_keepout.tcl
+CFM_ECO_KEEPOUT_ROUNDS := 2
 
-.PHONY: top-eco top-eco2 top-eco-rtl
+# The finished top, which sign-off, the hand-off and the own checks read
+TOP_FINAL := $(TOP_ECO3_RESULTS)
+
+.PHONY: top-eco top-eco2 top-eco3 top-eco-rtl
 top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 top-eco2: $(TOP_ECO2_RESULTS)/6_final.gds
+top-eco3: $(TOP_ECO3_RESULTS)/6_final.gds
 top-eco-rtl: $(TOP_ECO_COPY)/design.json
 
 # The copy has the project's design file with its RTL paths moved, which
@@ -208,7 +218,31 @@ $(TOP_ECO2_RESULTS)/6_final.gds: $(TOP_KEYS)/eco2.key
 	  CFM_ECO_SPEF=$(abspath $(TOP_ECO_RESULTS)/6_final.spef) SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN)
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
 
+$(TOP_KEYS)/eco3.key: $(TOP_ECO2_RESULTS)/6_final.gds FORCE
+	$(call top_key,$@,$(TOP_KEYS)/eco2.key $(TOP_ECO3_FILES) $(TOP_WORK)/reports/asap7/cfm_top/eco/5_eco_drc.rpt,Routing and finishing)
+
+$(TOP_ECO3_RESULTS)/6_final.gds: $(TOP_KEYS)/eco3.key
+	mkdir -p $(TOP_ECO3_RESULTS) $(TOP_WORK)/reports/asap7/cfm_top/eco3
+	cp $(TOP_ECO2_RESULTS)/6_final.odb $(TOP_ECO3_RESULTS)/5_eco_start.odb
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO3_RESULTS)/5_route.sdc
+	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO3_RESULTS)/6_1_fill.sdc
+	cp $(TOP_WORK)/reports/asap7/cfm_top/eco/5_eco_drc.rpt $(TOP_WORK)/reports/asap7/cfm_top/eco3/5_eco_drc.rpt
+	$(TOP_ORFS) FLOW_VARIANT=eco3 run RUN_SCRIPT=$(abspath flow/top_eco_keepout.tcl) RUN_LOG_NAME_STEM=5_eco_keepout \
+	  CFM_ECO_KEEPOUT=$(abspath flow/eco_keepout.tcl) CFM_ECO_KEEPOUT_ROUNDS=$(CFM_ECO_KEEPOUT_ROUNDS)
+	$(TOP_ORFS) FLOW_VARIANT=eco3 do-6_final.sdc do-6_report do-gds
+
+# The keep-out round on the routed bank, with a route report written by the
+# test (scripts/eco_keepout_test.tcl): the report's reader, one keep-out on
+# a net's M3 segment, its route again clear of it, and no obstruction left.
+# It routes the bank again, about 20 minutes on four threads.
+.PHONY: eco-keepout-test
+eco-keepout-test: $(BANK_RESULTS)/5_route.odb
+	$(call bank_run,$(abspath scripts/eco_keepout_test.tcl),eco_keepout_test,$<) NUM_CORES=4 \
+	  CFM_ECO_KEEPOUT=$(abspath flow/eco_keepout.tcl) CFM_KEEPOUT_OUT=$(abspath build/eco_keepout_test)
+
 # Written on the way by the stages above
+$(TOP_ECO3_RESULTS)/6_final.odb: $(TOP_ECO3_RESULTS)/6_final.gds
+$(TOP_ECO3_RESULTS)/6_final.def: $(TOP_ECO3_RESULTS)/6_final.gds
 $(TOP_ECO2_RESULTS)/6_final.odb: $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO2_RESULTS)/6_final.def: $(TOP_ECO2_RESULTS)/6_final.gds
 $(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/6_final.gds

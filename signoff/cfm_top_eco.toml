@@ -6,14 +6,16 @@
 # RTL is a copy of rtl/ with the patches in eco/ applied, which make writes
 # with a design file of its own, and it is synthesized into the ECO's
 # results, so the final netlist is proved equal to the patched RTL. Its
-# second round (make top-eco2) swaps threshold voltages only.
+# second round (make top-eco2) swaps threshold voltages only, and its third
+# (make top-eco3) routes again the signals that the first left too near the
+# supply.
 include = ["signoff/cfm_top.limits.toml", "signoff/cfm_top_bumps.toml", "signoff/cfm_top_common.toml"]
 design  = "build/cfm_top/eco_rtl/design.json"
 
 [files]
 synth = "build/cfm_top/results/asap7/cfm_top/eco/1_2_yosys.v"
-odb   = "build/cfm_top/results/asap7/cfm_top/eco2/6_final.odb"
-gds   = "build/cfm_top/results/asap7/cfm_top/eco2/6_final.gds"
+odb   = "build/cfm_top/results/asap7/cfm_top/eco3/6_final.odb"
+gds   = "build/cfm_top/results/asap7/cfm_top/eco3/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # What the ECO keeps

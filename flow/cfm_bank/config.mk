@@ -139,6 +139,15 @@ export PRE_GLOBAL_ROUTE_TCL = flow/cfm_bank/grt.tcl
 # runs with the flow's settings and finds nothing.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Vias onto the cells' M1 pins keep their M1 within the pin. Left free, the
+# router's V1 pads stood out of the pins by 1 to 9 nm and left line ends
+# closer to their neighbours than the kit's tip spacing (M1.S.2, M1.S.4 and
+# M1.S.5 of its design rule manual), which the flow's deck does not judge:
+# 5,053 such gaps on bank run 23, none on the same global route routed
+# with this setting (metal spacing record 1).
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
+
 # ==============================================================================
 # Fill and finishing
 # ==============================================================================

@@ -188,6 +188,12 @@ export SKIP_REPORT_METRICS     = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# Vias onto the cells' M1 pins keep their M1 within the pin, as on the bank,
+# whose V1 pads otherwise stood out of the pins and broke the kit's M1 tip
+# spacing (metal spacing record 1).
+export VIA_IN_PIN_MIN_LAYER = M1
+export VIA_IN_PIN_MAX_LAYER = M1
+
 # Fill and finishing. Decap cells put in after routing can break spacing to
 # the wires, so the rows take plain fillers of each threshold voltage. The
 # platform appends decap cells to the list, hence the override.
