@@ -14,8 +14,9 @@ route, DR-21 to DR-26 from a review of the 1:4 outline (specification,
 sections 4.2 and 8), made on the requirements and that floorplan alone
 before the first top run on it, DR-27 from top runs 28 to 30, DR-28
 to DR-31 from checks of the RTL, the constraints and the flat timing
-sessions against the interface and the requirements after top run 31, and
-DR-32 from the crossing check of top run 35 at sign-off.
+sessions against the interface and the requirements after top run 31,
+DR-32 from the crossing check of top run 35 at sign-off, and DR-33 from a
+spacing measure of the finished top's GDS outside sign-off.
 
 1. Findings
 ===========
@@ -178,6 +179,14 @@ DR-32   medium     The lane ready gate (ready register AND the   The gate drives
                    logic, so the pin reached 29 clock-gate       register (specification, sections 2.2 and
                    enables, lookup_ce and ready_q with no        3.2)
                    synchronizer (top run 35)
+DR-33   high       Sign-off's DRC passed layouts that break the  Both levels route with vias kept within the   ``make own-metal-space-test``
+                   kit's M1 to M3 spacing by edge width: its     M1 pins; the top's ECO has a round that       (CI), ``own-metal-space-bank``
+                   deck drops every marker that touches an edge  routes a signal again off the supply where    and ``-top`` in ``make signoff``
+                   of another width class and reads sampled      the route left it too near; the whole GDS of  (metal spacing record 1)
+                   windows. The top's route left an M3 gap       each level is measured by the manual's rules
+                   under 18 nm at a VDD via stack; the bank's    (scripts/metal_space.drc)
+                   V1 pads stood out of the cells' pins (5,053
+                   M1 tip gaps on bank run 23)
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -332,8 +332,16 @@ finished top (top run 35 after ECO round 3, top route record 14).
   ``u_lane_front_2/data_copy_q[1]``. Hold is met at every corner.
 * It has 275 pins over the slew limit at SS, worst the indirect engine's MA
   read inputs, and 118 at FF, worst the crossbar clock gates' scan enables.
-* Its detailed route left one M3 spacing gap to a VDD via stack at the north
-  end. The DRC deck passes.
+* Its detailed route left one M3 gap of 3 nm to a VDD via stack at the
+  north end, under the kit's 18 nm. Sign-off's routing check fails on it,
+  from the router's report; its DRC passes it, since the flow's deck drops
+  that marker. The ECO's keep-out round, which routes the signal
+  again, has not run on the top.
+* Its GDS holds bank run 22's layout eight times. The router's V1 pads stand
+  out of the cells' M1 pins there and leave line ends closer than the kit's
+  M1 tip spacing (5,053 gaps a bank, measured on its rebuild, bank run 23).
+  Both levels now route with the pads within the pins; the top has not been
+  routed so (metal spacing record 1).
 * Boundary skew is up to 12.9 ps at SS (banks 1, 4, 5 and 7) and 12.8 ps at
   FF (banks 1 and 7), against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded.

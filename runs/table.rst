@@ -50,6 +50,10 @@ R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
 22   GDS, swap, sign-off  --           +23.9      0.0       +8.1      0         0       run 21 rebuilt from an empty     top_route_13.rst
                                                                                          build at ``4c94109``, SIGNOFF
                                                                                          PASS
+23   GDS, swap            --           --         --        +8.1      0         0       run 22 rebuilt at ``133227e``;   metal_space_1.rst
+                                                                                         5,053 M1 tip gaps (own check)
+24   GDS, swap, sign-off  --           +25.3      0.0       +9.9      0         0       vias within the M1 pins; no      metal_space_1.rst
+                                                                                         spacing gap, SIGNOFF PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -233,4 +237,9 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 36   clock tree           --           --         --        -4.3      --        --      patched RTL as a new run; 1,142  top_route_14.rst
                                                                                         hold buffers; stopped in global
                                                                                         route
+37   global route         --           --         --        --        0         --      run 35 rebuilt at ``133227e``:   metal_space_1.rst
+                                                                                        same rehang, 7,286 hold
+                                                                                        buffers; detailed route with
+                                                                                        vias within the M1 pins not
+                                                                                        finished
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

@@ -53,11 +53,12 @@ def main():
     if not os.path.isfile(args.gds):
         fail(f"no layout at {args.gds}")
     os.makedirs(args.out, exist_ok=True)
-    report = os.path.join(args.out, "metal_space.lyrdb")
+    # KLayout takes a relative report path from the layout's folder.
+    report = os.path.abspath(os.path.join(args.out, "metal_space.lyrdb"))
     if os.path.exists(report):
         os.remove(report)
 
-    command = ["klayout", "-b", "-r", DECK, "-rd", f"input={args.gds}", "-rd", f"top_cell={args.top}",
+    command = ["klayout", "-b", "-r", DECK, "-rd", f"input={os.path.abspath(args.gds)}", "-rd", f"top_cell={args.top}",
                "-rd", f"report={report}", "-rd", f"threads={args.threads}", "-rd", f"layers={args.layers}"]
     print("running:", " ".join(command), flush=True)
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
