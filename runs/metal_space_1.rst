@@ -183,8 +183,18 @@ top run 35 (the rehang moved ``clkbuf_leaf_101_clk`` 500.3 um to 140.9 um,
 and the tree stage put in 7,286 hold buffers). The route setting of
 section 4 reached its detailed route, which was still running at this
 record's commit; after the tree the build's bank was replaced by bank run
-24, whose layout its GDS merge takes. No figure of its route is recorded
-here.
+24, whose layout its GDS merge takes. Its detailed route counted 35,124
+violations after the first pass, 651 after the tenth and 88 after the
+seventeenth; the route's report after pass 15 (129 violations, 64 of them
+on M3) holds, among others, M3 spacing violations between nets of the AXI
+slave's register file and the supply's via stacks at the north end: 3 nm
+gaps to VDD at (115.017, 852.913) um, the place of the finished top's gap,
+at (115.017, 853.453) and at (104.217, 844.273) um, and one to VSS at
+(109.425, 845.623) um.
+The vias kept within the pins thus leave the north-end gaps as they were;
+they come from the supply's via stacks there, which the keep-out round
+works round but does not change. The route's end and its GDS are not
+recorded here.
 
 7. Not run
 ==========
