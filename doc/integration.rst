@@ -340,8 +340,12 @@ finished top (top run 35 after ECO round 3, top route record 14).
 * Its GDS holds bank run 22's layout eight times. The router's V1 pads stand
   out of the cells' M1 pins there and leave line ends closer than the kit's
   M1 tip spacing (5,053 gaps a bank, measured on its rebuild, bank run 23).
-  Both levels now route with the pads within the pins; the top has not been
-  routed so (metal spacing record 1).
+  Both levels now route with the pads within the pins (metal spacing
+  record 1).
+* On a top routed so (top run 37), the M3 pads of the spine's supply via
+  stacks (34 nm tall) stand 21 nm from a signal wire at 8,170 places,
+  against the kit's 25 nm for a tip beside a side, which the router's rules
+  do not hold.
 * Boundary skew is up to 12.9 ps at SS (banks 1, 4, 5 and 7) and 12.8 ps at
   FF (banks 1 and 7), against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded.

@@ -193,12 +193,46 @@ at (115.017, 853.453) and at (104.217, 844.273) um, and one to VSS at
 (109.425, 845.623) um.
 The vias kept within the pins thus leave the north-end gaps as they were;
 they come from the supply's via stacks there, which the keep-out round
-works round but does not change. The route's end and its GDS are not
-recorded here.
+works round but does not change.
+
+The route ended at its limit of 30 passes after 2 h 39 min (42.7 GB at its
+peak) with 4 violations, all on M3 at the north end between a signal and
+a supply via stack: shorts of ``clknet_2_0_0_aclk`` to VDD at (114.927,
+851.833), of ``u_axi_regs/_0583_`` and ``u_axi_regs/_0047_`` to VDD at
+x 109.527, and a spacing violation of ``u_defect_irq/_0907_`` to VSS at
+(109.425, 852.103) um. The passes counted 35,124, 13,414, 11,895, 3,017
+and then fell to 14 by pass 25 and 4 by pass 30.
+
+The whole-layout check on its GDS (merged with bank run 24's layout; 14 min
+48 s on four threads):
+
+==========  =====  =====  =======
+Rule        M1     M2     M3
+==========  =====  =====  =======
+S.min       0      0      1
+S.1         0      0      0
+S.2         0      0      8,170
+S.3         0      0      0
+S.4-5       0      0      0
+==========  =====  =====  =======
+
+M1 is clean, as on the bank. The ``S.min`` marker is the VSS gap above
+(15 nm at (109.433, 852.120) um). The 8,170 ``S.2`` markers lie on the
+columns of the supply's via stacks in the spine, every 5.4 um from x 76.9
+to 141.7 um and from y 52.9 to 874.3 um, and a few beside the banks. Each
+is a stack's M3 pad (VIA23 under VIA34, 90 x 34 nm, for example x 109.335
+to 109.425 and y 852.643 to 852.677) whose 34 nm side stands 21 nm from a
+signal's M3 wire on the next track (x 109.296 to 109.314), against 25 nm
+for a tip of 36 nm or less beside a side. The kit's technology LEF gives
+the router an end-of-line rule only for edges under 25 nm (``SPACING
+0.018 ENDOFLINE 0.025``), so the router holds such a pad side to 18 nm.
+The bank's grid has no such gap. Keeping those gaps open needs a change to
+the top's grid or to the rules that the router reads, and so a new top
+run; neither is made here.
 
 7. Not run
 ==========
 
-* The keep-out round on the top, and the whole-layout check on the
-  finished top.
+* The keep-out round on the finished top (ECO rounds 1 to 3 were not
+  built), and the whole-layout check on it.
 * Sign-off of the top with either change.

@@ -237,9 +237,8 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 36   clock tree           --           --         --        -4.3      --        --      patched RTL as a new run; 1,142  top_route_14.rst
                                                                                         hold buffers; stopped in global
                                                                                         route
-37   global route         --           --         --        --        0         --      run 35 rebuilt at ``133227e``:   metal_space_1.rst
-                                                                                        same rehang, 7,286 hold
-                                                                                        buffers; detailed route with
-                                                                                        vias within the M1 pins not
-                                                                                        finished
+37   GDS                  --           --         --        --        0         4       run 35 rebuilt at ``133227e``,   metal_space_1.rst
+                                                                                        vias within the M1 pins; 30
+                                                                                        passes, 2 h 39 min; 8,171 M3
+                                                                                        spacing gaps (own check)
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
