@@ -230,7 +230,26 @@ The bank's grid has no such gap. Keeping those gaps open needs a change to
 the top's grid or to the rules that the router reads, and so a new top
 run; neither is made here.
 
-7. Not run
+7. The keep-out round on top run 37
+===================================
+
+``flow/top_eco_keepout.tcl`` ran on top run 37's final database and route
+report, as a flow variant of its own (two rounds at most, eight threads).
+The first round made four keep-outs, one for each violation of the route,
+routed the four nets again, stopped once on a pin without an access point
+(DRT-1231, ``u_lane_front_0/g_entry[0].entry_q[19]$_DFF_P_/SE``, a net it
+had not touched) and routed again: 106 violations after the first pass,
+2 from the fifth pass to the thirtieth. Three of the four gaps were gone;
+at (109.425, 852.103) um another net of the AXI slave,
+``u_axi_regs/_0583_``, took the place beside the VSS stack and touched the
+keep-out itself. The second round put a keep-out on that gap again and
+routed ``u_axi_regs/_0583_`` again (20 violations after its first pass);
+it had not ended at this record's commit, so the round's outcome on the
+top and its GDS are not recorded. On this evidence the keep-out moves a
+single signal off a stack but does not clear a place that the AXI slave's
+nets need; the lasting fix lies in the grid at the north end.
+
+8. Not run
 ==========
 
 * The keep-out round on the finished top (ECO rounds 1 to 3 were not
