@@ -3,7 +3,8 @@
 # Detailed route of an ECO, and keep-outs where it leaves a signal too near
 # the supply
 # ==============================================================================
-# Sourced by flow/eco_route.tcl and by scripts/eco_keepout_test.tcl.
+# Sourced by flow/eco_route.tcl, flow/top_eco_keepout.tcl and
+# scripts/eco_keepout_test.tcl.
 
 
 # The router can stop on a pin without an access point, on a net that the
@@ -35,6 +36,79 @@ proc route_until_accessed { block route_args log_file } {
     puts "ECO: detailed route again, [llength $pins] nets without an access point"
   }
 }
+# ==============================================================================
+# Keep-outs beside the supply's via pads
+# ==============================================================================
+# The kit's design rule manual holds a tip (an edge of 36 nm or less) 25 nm
+# from a side (Mx.S.2), but its technology LEF gives the router an
+# end-of-line rule only for edges under 25 nm, so the router holds the
+# 28 and 34 nm edges of the top's supply via pads on M3 (the M2 to M5
+# stacks) to the layer's 18 nm. For each via box of a supply net on the
+# given layers with an edge of 36 nm or less, this makes a routing
+# obstruction that stands out of that edge by the given spacing less the
+# layer's own, so that a signal which keeps the layer's spacing from the
+# obstruction keeps the given spacing from the pad. The caller removes the
+# obstructions after the route, so that none stays in the design.
+proc stack_keepouts { block layer_names spacing } {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set tip [expr { round(0.036 * $dbu) }]
+  set made {}
+  foreach layer_name $layer_names {
+    set layer [$tech findLayer $layer_name]
+    if { $layer eq "NULL" } {
+      utl::error FLW 1001 "No layer $layer_name for the keep-outs beside the supply's via pads."
+    }
+    set bloat [expr { round($spacing * $dbu) - [$layer getSpacing] }]
+    if { $bloat <= 0 } {
+      utl::error FLW 1002 "A spacing of $spacing um is no more than $layer_name's own."
+    }
+    set boxes [dict create]
+    foreach net [$block getNets] {
+      if { ![$net isSpecial] || [$net getSigType] ni {POWER GROUND} } continue
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if { ![$sbox isVia] } continue
+          set via [$sbox getBlockVia]
+          if { $via eq "NULL" } {
+            set via [$sbox getTechVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach box [$via getBoxes] {
+            set box_layer [$box getTechLayer]
+            if { $box_layer eq "NULL" || [$box_layer getName] ne $layer_name } continue
+            set x1 [expr { $x + [$box xMin] }]
+            set y1 [expr { $y + [$box yMin] }]
+            set x2 [expr { $x + [$box xMax] }]
+            set y2 [expr { $y + [$box yMax] }]
+            set width [expr { $x2 - $x1 }]
+            set height [expr { $y2 - $y1 }]
+            set short 0
+            if { $height <= $tip } {
+              incr x1 -$bloat
+              incr x2 $bloat
+              set short 1
+            }
+            if { $width <= $tip } {
+              incr y1 -$bloat
+              incr y2 $bloat
+              set short 1
+            }
+            if { $short } {
+              dict set boxes "$x1 $y1 $x2 $y2" 1
+            }
+          }
+        }
+      }
+    }
+    foreach key [dict keys $boxes] {
+      lappend made [odb::dbObstruction_create $block $layer {*}$key]
+    }
+    puts "ECO: [dict size $boxes] keep-outs beside the supply's via pads on $layer_name, $bloat dbu beyond each short edge"
+  }
+  return $made
+}
+
 # ==============================================================================
 # Violations against the supply grid
 # ==============================================================================

@@ -26,34 +26,22 @@ foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MA
   }
 }
 
-# The router can stop on a pin without an access point, on a net that the
-# repair left alone (DRT-1231). Such nets lose their wires too, and the
-# route runs again.
+# The router can stop on a pin without an access point (DRT-1231); the
+# route then runs again (flow/eco_keepout.tcl). Where keep-outs beside the
+# supply's via pads are asked for (CFM_STACK_KEEPOUT_LAYERS, with the tip
+# spacing CFM_STACK_KEEPOUT_SPACING in um), they stand while the router
+# works and are removed before the database is written.
+source $::env(CFM_ECO_KEEPOUT)
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-for { set attempt 1 } { 1 } { incr attempt } {
-  if { ![catch { detailed_route {*}$route_args } message] } break
-  set stream [open $log_file]
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]] {
-    lappend pins $pin
-  }
-  close $stream
-  set pins [lsort -unique $pins]
-  if { $attempt == 3 || ![string match *DRT-1231* $message] || $pins == {} } {
-    utl::error FLW 971 "Detailed route of the ECO failed: $message"
-  }
-  foreach pin $pins {
-    set iterm [$block findITerm $pin]
-    if { $iterm == "NULL" } {
-      utl::error FLW 972 "No pin $pin in the database."
-    }
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "ECO: detailed route again, [llength $pins] nets without an access point"
+set keepouts {}
+if { [info exists ::env(CFM_STACK_KEEPOUT_LAYERS)] && $::env(CFM_STACK_KEEPOUT_LAYERS) ne "" } {
+  set keepouts [stack_keepouts $block $::env(CFM_STACK_KEEPOUT_LAYERS) $::env(CFM_STACK_KEEPOUT_SPACING)]
 }
+route_until_accessed $block $route_args $log_file
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+puts "ECO: [llength $keepouts] keep-outs beside the supply's via pads removed"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

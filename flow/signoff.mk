@@ -3,8 +3,7 @@
 # Sign-off of every level and the project's own checks
 # ==============================================================================
 .PHONY: signoff own-flat-timing own-flat-timing-test own-boundary-skew own-slvt-share own-channel-widths \
-        own-bank-utilization own-bank-latency own-bank-latency-netlist own-metal-space-bank own-metal-space-top \
-        own-metal-space-test
+        own-bank-utilization own-bank-latency own-bank-latency-netlist own-metal-space-test
 
 OWN         ?= build/own_checks
 OWN_SUMMARY ?= $(OWN)/summary.txt
@@ -29,14 +28,13 @@ signoff:
 	-{ $(call record,bank-signoff,bank_signoff) signoff run signoff/cfm_bank.toml -j 6 --out build/signoff/cfm_bank; \
 	   $(MAKE) --no-print-directory own-bank-utilization OWN_SUMMARY=$(OWN_SUMMARY); \
 	   $(call record,scan-flush-bank,scan_flush_bank) scripts/scan_flush.sh bank; \
-	   $(MAKE) --no-print-directory own-metal-space-bank OWN_SUMMARY=$(OWN_SUMMARY); \
+	   $(MAKE) --no-print-directory own-metal-space-test OWN_SUMMARY=$(OWN_SUMMARY); \
 	   $(call record,fourstate,fourstate) scripts/fourstate.sh; } & \
 	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final top-eco top-eco2 top-eco3; \
 	 wait
 	-{ $(call record,top-signoff,top_signoff) signoff run signoff/cfm_top_eco.toml -j 6 --out build/signoff/cfm_top_eco; } & \
 	 $(MAKE) --no-print-directory own-slvt-share OWN_SUMMARY=$(OWN_SUMMARY); \
 	 $(MAKE) --no-print-directory own-channel-widths OWN_SUMMARY=$(OWN_SUMMARY); \
-	 $(MAKE) --no-print-directory own-metal-space-top OWN_SUMMARY=$(OWN_SUMMARY); \
 	 $(call record,scan-flush-top,scan_flush_top) scripts/scan_flush.sh top; \
 	 wait
 	-$(MAKE) --no-print-directory own-flat-timing OWN_SUMMARY=$(OWN_SUMMARY)
@@ -152,21 +150,12 @@ own-bank-latency-netlist:
 # ==============================================================================
 # Metal spacing by edge length over the whole layout
 # ==============================================================================
-# Sign-off's deck judges a large die on sampled windows, and its M1 to M3
-# spacing rules drop each marker that touches an edge of another length
-# class. scripts/metal_space.drc holds every shape of the merged GDS to the
-# design rule manual's spacing by edge length (its header gives the rules).
-METAL_SPACE_THREADS ?= 4
-metal_space = $(or $(PYTHON_EXE),$(PYTHON)) scripts/metal_space.py
-
-own-metal-space-bank:
-	$(call record,metal-space-bank,metal_space/bank) $(metal_space) $(BANK_RESULTS)/6_final.gds cfm_bank \
-	  $(OWN)/metal_space/bank --threads $(METAL_SPACE_THREADS)
-
-own-metal-space-top:
-	$(call record,metal-space-top,metal_space/top) $(metal_space) $(TOP_FINAL)/6_final.gds cfm_top \
-	  $(OWN)/metal_space/top --threads $(METAL_SPACE_THREADS)
-
+# The kit's deck drops each M1 to M3 spacing marker that touches an edge
+# of another length class. scripts/metal_space.drc holds every shape of the
+# GDS to the design rule manual's spacing by edge length (its header gives
+# the rules); sign-off runs it on the whole layout of each level as its own
+# deck ([decks] own in signoff/cfm_bank.toml and cfm_top_common.toml).
+# scripts/metal_space.py runs it alone on one GDS and counts its markers.
 # Drawn layouts: one that meets every rule passes, one with a gap for each
 # rule fails with exactly those markers, and a missing layout fails.
 own-metal-space-test:

@@ -31,9 +31,19 @@ foreach {name flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MA
 }
 set log_file [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
 
+# The keep-outs beside the supply's via pads stand while the router works,
+# as in the first round's route.
+set keepouts {}
+if { [info exists ::env(CFM_STACK_KEEPOUT_LAYERS)] && $::env(CFM_STACK_KEEPOUT_LAYERS) ne "" } {
+  set keepouts [stack_keepouts $block $::env(CFM_STACK_KEEPOUT_LAYERS) $::env(CFM_STACK_KEEPOUT_SPACING)]
+}
 set before [llength [supply_violations $block $report]]
 puts "ECO: $before violations against the supply in the first round's route report"
 set left [supply_keepout $block $route_args $log_file $report $::env(CFM_ECO_KEEPOUT_ROUNDS)]
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
+puts "ECO: [llength $keepouts] keep-outs beside the supply's via pads removed"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

@@ -31,7 +31,9 @@
 #
 # Run:  klayout -b -r scripts/metal_space.drc -rd input=GDS -rd top_cell=TOP \
 #               -rd report=OUT.lyrdb [-rd threads=N] [-rd layers=M1,M2,M3]
-# scripts/metal_space.py runs it and counts the markers of each rule.
+# Sign-off runs it on the whole GDS of each level as its own deck ([decks]
+# own in the sign-off configurations); scripts/metal_space.py runs it alone
+# and counts the markers of each rule.
 # ==============================================================================
 
 raise "metal_space.drc: input is not set" unless $input

@@ -12,6 +12,12 @@ odb   = "build/cfm_bank/results/asap7/cfm_bank/base/6_final.odb"
 gds   = "build/cfm_bank/results/asap7/cfm_bank/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
+# Own deck: M1 to M3 spacing by edge length over the whole layout
+# ------------------------------------------------------------------------------
+[decks]
+own = ["scripts/metal_space.drc"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 [[macro]]

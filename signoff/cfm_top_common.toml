@@ -7,6 +7,11 @@ patience = 4
 # clk and aclk share edges, aclk being clk divided by two
 related_clocks = [["clk", "aclk"]]
 
+# M1 to M3 spacing by edge length over the whole layout, which the kit's
+# deck leaves unjudged at short edges (scripts/metal_space.drc)
+[decks]
+own = ["scripts/metal_space.drc"]
+
 # The bank's hand-off views; CI points this at the placed bank's early views.
 [vars]
 bank_views = "build/cfm_bank/views"

@@ -8,3 +8,9 @@
 # and FF over every failing endpoint.
 CFM_ECO_SETUP_MARGIN := 5
 CFM_ECO_HOLD_MARGIN  := 5
+
+# The routes of the ECO keep signals 25 nm (the kit's tip-to-side spacing,
+# Mx.S.2) from the short edges of the supply's via pads on M3, which the
+# router's rules hold only to 18 nm (flow/eco_keepout.tcl, stack_keepouts).
+CFM_STACK_KEEPOUT_LAYERS  := M3
+CFM_STACK_KEEPOUT_SPACING := 0.025
