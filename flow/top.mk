@@ -148,7 +148,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/cfm_top/eco
 TOP_ECO_COPY    := $(TOP_WORK)/eco_rtl
 TOP_ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 TOP_ECO_RTL     := $(patsubst rtl/%,$(TOP_ECO_COPY)/rtl/%,$(TOP_RTL))
-TOP_ECO_FILES   := flow/cfm_top/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_keepout.tcl flow/eco_lane_ready.tcl flow/top_reach.tcl \
+TOP_ECO_FILES   := flow/cfm_top/eco.mk flow/eco.tcl flow/eco_route.tcl flow/eco_keepout.tcl flow/stack_nets.py \
+                   flow/eco_lane_ready.tcl flow/top_reach.tcl \
                    $(TOP_ECO_PATCHES)
 
 # The ECO's second round swaps the cells of the worst paths to a faster
@@ -201,9 +202,12 @@ $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_KEYS)/eco.key
 	  CFM_ECO_PATCH=$(abspath flow/eco_lane_ready.tcl) \
 	  CFM_ECO_DRC_REPORT=$(abspath $(TOP_WORK)/reports/asap7/cfm_top/base/5_route_drc.rpt) \
 	  SETUP_SLACK_MARGIN=$(CFM_ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(CFM_ECO_HOLD_MARGIN) TNS_END_PERCENT=100
+	openroad -python -exit flow/stack_nets.py $(TOP_ECO_RESULTS)/5_eco_repaired.odb \
+	  $(CFM_STACK_KEEPOUT_LAYERS) $(CFM_STACK_KEEPOUT_SPACING) $(TOP_ECO_RESULTS)/5_eco_stack_nets.txt
 	$(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/eco_route.tcl) RUN_LOG_NAME_STEM=5_eco_route \
 	  CFM_ECO_HOOK=$(abspath flow/top_reach.tcl) CFM_ECO_KEEPOUT=$(abspath flow/eco_keepout.tcl) \
-	  CFM_STACK_KEEPOUT_LAYERS=$(CFM_STACK_KEEPOUT_LAYERS) CFM_STACK_KEEPOUT_SPACING=$(CFM_STACK_KEEPOUT_SPACING)
+	  CFM_STACK_KEEPOUT_LAYERS=$(CFM_STACK_KEEPOUT_LAYERS) CFM_STACK_KEEPOUT_SPACING=$(CFM_STACK_KEEPOUT_SPACING) \
+	  CFM_STACK_NETS=$(abspath $(TOP_ECO_RESULTS)/5_eco_stack_nets.txt)
 	cp $(TOP_ECO_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
 
