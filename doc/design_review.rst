@@ -180,13 +180,14 @@ DR-32   medium     The lane ready gate (ready register AND the   The gate drives
                    enables, lookup_ce and ready_q with no        3.2)
                    synchronizer (top run 35)
 DR-33   high       Sign-off's DRC passed layouts that break the  Both levels route with vias kept within the   ``make own-metal-space-test``
-                   kit's M1 to M3 spacing by edge width: its     M1 pins; the top's ECO has a round that       (CI), ``own-metal-space-bank``
-                   deck drops every marker that touches an edge  routes a signal again off the supply where    and ``-top`` in ``make signoff``
-                   of another width class and reads sampled      the route left it too near; the whole GDS of  (metal spacing record 1)
-                   windows. The top's route left an M3 gap       each level is measured by the manual's rules
-                   under 18 nm at a VDD via stack; the bank's    (scripts/metal_space.drc)
-                   V1 pads stood out of the cells' pins (5,053
-                   M1 tip gaps on bank run 23)
+                   kit's M1 to M3 spacing by edge width: its     M1 pins; sign-off runs the project's deck     (CI); sign-off's ``drc``
+                   deck drops every marker that touches an edge  (scripts/metal_space.drc) on the whole GDS    (own/metal_space) on each level
+                   of another width class and reads sampled      of each level; the top's ECO routes keep      (metal spacing records 1 and 2)
+                   windows. The top's route left an M3 gap       signals 25 nm from the supply via pads'
+                   under 18 nm at a VDD via stack and 8,170      short edges and route again a signal left
+                   pads 21 nm from a signal; the bank's V1 pads  too near the supply
+                   stood out of the cells' pins (5,053 M1 tip
+                   gaps on bank run 23)
 ======  =========  ============================================  ============================================  ==================================
 
 2. Cases that held

@@ -333,19 +333,18 @@ finished top (top run 35 after ECO round 3, top route record 14).
 * It has 275 pins over the slew limit at SS, worst the indirect engine's MA
   read inputs, and 118 at FF, worst the crossbar clock gates' scan enables.
 * Its detailed route left one M3 gap of 3 nm to a VDD via stack at the
-  north end, under the kit's 18 nm. Sign-off's routing check fails on it,
-  from the router's report; its DRC passes it, since the flow's deck drops
-  that marker. The ECO's keep-out round, which routes the signal
-  again, has not run on the top.
+  north end, under the kit's 18 nm. Sign-off's routing check fails on it.
 * Its GDS holds bank run 22's layout eight times. The router's V1 pads stand
   out of the cells' M1 pins there and leave line ends closer than the kit's
   M1 tip spacing (5,053 gaps a bank, measured on its rebuild, bank run 23).
   Both levels now route with the pads within the pins (metal spacing
   record 1).
-* On a top routed so (top run 37), the M3 pads of the spine's supply via
-  stacks (34 nm tall) stand 21 nm from a signal wire at 8,170 places,
-  against the kit's 25 nm for a tip beside a side, which the router's rules
-  do not hold.
+* The ECO's routes now keep signals 25 nm from the short edges of the
+  spine's supply via pads. On top run 37 its first route (ECO round 4)
+  left 24 spacing markers over the whole GDS, against 8,171 before, all at
+  the north end beside the AXI slave, six of them M3 gaps of 3 to 15 nm to
+  the supply stacks (metal spacing record 2). The finished top with them
+  is not yet complete.
 * Boundary skew is up to 12.9 ps at SS (banks 1, 4, 5 and 7) and 12.8 ps at
   FF (banks 1 and 7), against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded.

@@ -241,4 +241,9 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
                                                                                         vias within the M1 pins; 30
                                                                                         passes, 2 h 39 min; 8,171 M3
                                                                                         spacing gaps (own check)
+37   ECO round 4          --           +5.4       0.0       +0.9      --        34      first and second rounds; 1,161   metal_space_2.rst
+                                                                                        nets routed again beside 75,106
+                                                                                        keep-outs; 24 spacing gaps, all
+                                                                                        at the north end (own deck);
+                                                                                        flow's figures
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
