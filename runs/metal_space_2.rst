@@ -112,7 +112,10 @@ nets beside the spine's stacks there:
   (112.104, 845.632) um.
 
 The third round (keep-outs over the six supply gaps, two rounds at most)
-was running on the second round's database at this record's commit; its
+started on the second round's database. Its first route was killed by the
+kernel for want of memory at 60% of its first pass (39 GB), while the
+whole-layout check of section 4 ran beside it on four threads; it was
+started again alone and was running at this record's commit. Its
 outcome, the finished top's GDS and its sign-off are not recorded here.
 
 4. The whole-layout check on the ECO's GDS
