@@ -2,7 +2,7 @@
 # ci.mk
 # Continuous integration and sign-off targets
 # ==============================================================================
-.PHONY: ci ci-bench ci-eco-bench ci-early-bank ci-early-top ci-top-plan ci-fourstate
+.PHONY: ci ci-bench ci-early-bank ci-early-top ci-top-plan ci-fourstate
 
 CI_VIEWS   := build/cfm_bank_early
 CI_TOP     := build/cfm_top_ci
@@ -11,14 +11,10 @@ CI_TOP_RES := $(CI_TOP)/results/asap7/cfm_top/base
 # ------------------------------------------------------------------------------
 # Every landing
 # ------------------------------------------------------------------------------
-ci: model ci-bench ci-eco-bench ci-flow ci-early-bank ci-early-top ci-top-plan ci-fourstate own-flat-timing-test own-metal-space-test
+ci: model ci-bench ci-flow ci-early-bank ci-early-top ci-top-plan ci-fourstate own-flat-timing-test own-metal-space-test
 
 ci-bench:
 	signoff run signoff/cfm_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci-bench
-
-# The bench on the ECO's RTL, the frozen RTL with the patches in eco/
-ci-eco-bench: $(TOP_ECO_COPY)/design.json
-	signoff run signoff/cfm_top_eco.toml --only lock,design,bench -j 6 --out build/signoff/ci-eco-bench
 
 # The bank's early run reads the globally placed database that ci-flow made.
 ci-early-bank: ci-flow

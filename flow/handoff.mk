@@ -12,13 +12,12 @@ HANDOFF_THREADS ?= 2
 # ==============================================================================
 # Sources
 # ==============================================================================
-# Each level's routed database and layout from its flow (the top's after
-# its ECO round), and the parasitics that sign-off extracted from it at
-# each corner.
+# Each level's routed database and layout from its flow, and the parasitics
+# that sign-off extracted from it at each corner.
 HANDOFF_TOP_ODB         ?= $(TOP_FINAL)/6_final.odb
 HANDOFF_TOP_GDS         ?= $(TOP_FINAL)/6_final.gds
 HANDOFF_TOP_NETLIST     ?= $(TOP_FINAL)/6_final.v
-HANDOFF_TOP_PARASITICS  ?= build/signoff/cfm_top_eco/parasitics
+HANDOFF_TOP_PARASITICS  ?= build/signoff/cfm_top/parasitics
 
 HANDOFF_BANK_RESULTS    ?= $(BANK_RESULTS)
 HANDOFF_BANK_VIEWS      ?= $(BANK_VIEWS)

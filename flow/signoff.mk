@@ -20,7 +20,6 @@ record = scripts/record_check.sh $(OWN_SUMMARY) $(1) $(OWN)/$(2).log
 # build, and the checks of the top's own databases beside its sign-off. The
 # flat timing, the boundary skew and the latency read what the sign-off runs
 # wrote, so they come last. A step's line joins the summary when it ends.
-# The top is built, signed off and checked as its ECO round left it.
 signoff: OWN_SUMMARY = $(OWN)/signoff_summary.txt
 signoff:
 	@mkdir -p $(OWN) && rm -f $(OWN_SUMMARY)
@@ -30,9 +29,9 @@ signoff:
 	   $(call record,scan-flush-bank,scan_flush_bank) scripts/scan_flush.sh bank; \
 	   $(MAKE) --no-print-directory own-metal-space-test OWN_SUMMARY=$(OWN_SUMMARY); \
 	   $(call record,fourstate,fourstate) scripts/fourstate.sh; } & \
-	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final top-eco top-eco2 top-eco3; \
+	 $(call record,top-build,top_build) $(MAKE) --no-print-directory top-final; \
 	 wait
-	-{ $(call record,top-signoff,top_signoff) signoff run signoff/cfm_top_eco.toml -j 6 --out build/signoff/cfm_top_eco; } & \
+	-{ $(call record,top-signoff,top_signoff) signoff run signoff/cfm_top.toml -j 6 --out build/signoff/cfm_top; } & \
 	 $(MAKE) --no-print-directory own-slvt-share OWN_SUMMARY=$(OWN_SUMMARY); \
 	 $(MAKE) --no-print-directory own-channel-widths OWN_SUMMARY=$(OWN_SUMMARY); \
 	 $(call record,scan-flush-top,scan_flush_top) scripts/scan_flush.sh top; \
@@ -48,9 +47,9 @@ signoff:
 # ==============================================================================
 # Both levels come from their own sign-off runs: the netlist that signoff
 # wrote and its extraction at each corner (SS at slow, FF at fast).
-FLAT_TOP_NETLIST  ?= build/signoff/cfm_top_eco/layout/final.v
-FLAT_TOP_SPEF_SS  ?= build/signoff/cfm_top_eco/parasitics/SS.spef
-FLAT_TOP_SPEF_FF  ?= build/signoff/cfm_top_eco/parasitics/FF.spef
+FLAT_TOP_NETLIST  ?= build/signoff/cfm_top/layout/final.v
+FLAT_TOP_SPEF_SS  ?= build/signoff/cfm_top/parasitics/SS.spef
+FLAT_TOP_SPEF_FF  ?= build/signoff/cfm_top/parasitics/FF.spef
 FLAT_BANK_NETLIST ?= build/signoff/cfm_bank/layout/final.v
 FLAT_BANK_SPEF_SS ?= build/signoff/cfm_bank/parasitics/SS.spef
 FLAT_BANK_SPEF_FF ?= build/signoff/cfm_bank/parasitics/FF.spef
@@ -107,7 +106,7 @@ SLVT_TOP_ODB  ?= $(TOP_FINAL)/6_final.odb
 SLVT_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
 CHANNEL_ODB   ?= $(TOP_FINAL)/6_final.odb
 UTIL_ODB      ?= $(BANK_RESULTS)/3_place.odb
-LATENCY_LOG   ?= build/signoff/cfm_top_eco/bench/run.test=latency.log
+LATENCY_LOG   ?= build/signoff/cfm_top/bench/run.test=latency.log
 
 own_openroad = openroad -no_init -threads 1 -exit
 

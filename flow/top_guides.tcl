@@ -180,6 +180,79 @@ set north_y0 [expr { $north_y1 - $north_area / (0.25 * ($inner_x1 - $inner_x0)) 
 
 guide north [list [list $inner_x0 $north_y0 $inner_x1 $north_y1]] $north_cells
 
+# Global placement leaves nearly all of these cells south of the box (2,813
+# of 2,897 on top run 38), and the guide moves each onto the box's nearest
+# edge, so they stood on its southern edge: with the guide so, the 5.4 um
+# band above that edge held 1.0 to 2.7 times its area in cells between
+# x 87.9 and 136.5 um on top run 38's global placement, and the
+# routes there left the units' nets beside the supply's via stacks on every
+# run from top run 26 to 37 (y 844 to 854 um on run 37). The guided cells
+# now spread over the whole box, each keeping its order among them: they
+# take the box's depth evenly by area from north to south, in bands about
+# ten rows deep, and each band's width evenly by area from west to east.
+proc spread_box { name x0 y0 x1 y1 } {
+  set entries {}
+  set total 0.0
+  dict for {inst owner} $::guide_claimed {
+    if { $owner ne $name } continue
+    set bbox [$inst getBBox]
+    set width  [ord::dbu_to_microns [$bbox getDX]]
+    set height [ord::dbu_to_microns [$bbox getDY]]
+    set cx [expr { [ord::dbu_to_microns [$bbox xMin]] + $width / 2 }]
+    set cy [expr { [ord::dbu_to_microns [$bbox yMin]] + $height / 2 }]
+    lappend entries [list $cy $cx [expr { $width * $height }] $inst $width $height]
+    set total [expr { $total + $width * $height }]
+  }
+  if { $total <= 0 } {
+    utl::error FLW 1004 "Guide $name has no cells to spread."
+  }
+  set bands [expr { max(1, int(round(($y1 - $y0) / (10 * $::fp::row_height)))) }]
+  set band_depth [expr { ($y1 - $y0) / $bands }]
+
+  # Bands from north to south, each taking an equal share of the area
+  set members [dict create]
+  set above 0.0
+  foreach entry [lsort -real -decreasing -index 0 $entries] {
+    set area [lindex $entry 2]
+    set band [expr { min($bands - 1, int(($above + $area / 2) / $total * $bands)) }]
+    dict lappend members $band $entry
+    set above [expr { $above + $area }]
+  }
+
+  set travel 0.0
+  dict for {band list} $members {
+    set band_area 0.0
+    foreach entry $list {
+      set band_area [expr { $band_area + [lindex $entry 2] }]
+    }
+    set band_y1 [expr { $y1 - $band * $band_depth }]
+    set band_y0 [expr { $band_y1 - $band_depth }]
+    # North to south within the band by the cells' order
+    set above 0.0
+    foreach entry [lsort -real -decreasing -index 0 $list] {
+      lassign $entry cy cx area inst width height
+      set y [expr { $band_y1 - ($above + $area / 2) / $band_area * $band_depth }]
+      set y [expr { min(max($y, $band_y0 + $height / 2), $band_y1 - $height / 2) }]
+      dict set new_y $inst $y
+      set above [expr { $above + $area }]
+    }
+    # West to east across the box by the cells' order
+    set west 0.0
+    foreach entry [lsort -real -increasing -index 1 $list] {
+      lassign $entry cy cx area inst width height
+      set x [expr { $x0 + ($west + $area / 2) / $band_area * ($x1 - $x0) }]
+      set x [expr { min(max($x, $x0 + $width / 2), $x1 - $width / 2) }]
+      set west [expr { $west + $area }]
+      set y [dict get $new_y $inst]
+      set travel [expr { $travel + abs($x - $cx) + abs($y - $cy) }]
+      $inst setLocation [dbu [expr { $x - $width / 2 }]] [dbu [expr { $y - $height / 2 }]]
+    }
+  }
+  puts [format "Guide %-14s %5d cells spread over (%.1f %.1f) to (%.1f %.1f) um in %d bands, %.1f um on average" \
+          $name [llength $entries] $x0 $y0 $x1 $y1 $bands [expr { $travel / [llength $entries] }]]
+}
+spread_box north $inner_x0 $north_y0 $inner_x1 $north_y1
+
 # ==============================================================================
 # Rows: fan-out and return registers level with the banks' pins
 # ==============================================================================

@@ -312,17 +312,18 @@ chains. In zero-delay simulation the output falls at the same instant as
 before, and ``test=resets``, ``test=review`` and ``test=latency`` pass on
 the changed RTL.
 
-3.6 Lane ready gate drives the output alone (ECO)
--------------------------------------------------
+3.6 Lane ready gate drives the output alone
+-------------------------------------------
 
 Top run 35's crossing check at sign-off found that ``rst_n`` reached the
 enables of 29 clock gates and each lane's ``lookup_ce`` and ``ready_q``
 without a synchronizer (DR-32). The lane front read its gated output
 ``req_ready`` in ``accept`` and in the enable of the E0 data registers, so
-the pin of section 3.5 entered the accept logic. The change is made as an
-ECO on the routed top, so ``rtl/`` keeps the logic that built run 35 and
-the change stands as a patch (``eco/cfm_lane_front.patch``), which make
-applies to a copy of the RTL. With it the lane front reads ``ready_q`` in
+the pin of section 3.5 entered the accept logic. The change was first made
+as an ECO on the routed top, with ``rtl/`` kept as it built run 35 and the
+change as a patch (``eco/cfm_lane_front.patch``). The top built since top
+run 38 is synthesized with the change, which is now in ``rtl/`` (the
+patch's text, applied once). With it the lane front reads ``ready_q`` in
 both places and only ``req_ready`` is gated by the pin. The port and its
 timing are unchanged. Between the pin's fall and the synchronous reset, four
 edges later, the register may still take a request whose sender saw ready
@@ -332,6 +333,6 @@ response leaves for it, and the sender offers it again after reset.
 In zero-delay simulation the ports behave as before, so no bench run can
 tell the two apart. The check that failed before the change is sign-off's
 crossing check on the routed top. All 16 bench runs and coverage pass on
-the patched RTL. The routed top takes the change by a netlist patch in its
-ECO round (``flow/eco_lane_ready.tcl``), which moves four gate inputs and
-eight loads off the pin (top route record 14).
+the patched RTL. The finished tops of top runs 35 and 37 took the change
+by a netlist patch in their ECO round (``flow/eco_lane_ready.tcl``), which
+moved four gate inputs and eight loads off the pin (top route record 14).

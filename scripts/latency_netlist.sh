@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${LATENCY_NETLIST_OUT:-build/latency_netlist}
-top_netlist=${TOP_NETLIST:-build/cfm_top/results/asap7/cfm_top/eco3/6_final.v}
+top_netlist=${TOP_NETLIST:-build/cfm_top/results/asap7/cfm_top/base/6_final.v}
 bank_netlist=${BANK_NETLIST:-build/cfm_bank/results/asap7/cfm_bank/base/6_final.v}
 seconds=${LATENCY_NETLIST_SECONDS:-1800}
 jobs=${LATENCY_NETLIST_JOBS:-2}

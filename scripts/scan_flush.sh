@@ -17,8 +17,8 @@ esac
 out=${SCAN_FLUSH_OUT:-build/scan_flush/$level}
 bank_base=build/cfm_bank/results/asap7/cfm_bank/base
 top_base=build/cfm_top/results/asap7/cfm_top/base
-# The finished top is the one after the second round of its ECO.
-top_final=build/cfm_top/results/asap7/cfm_top/eco3/6_final.v
+# The finished top is the routed top after its threshold-voltage swap.
+top_final=$top_base/6_final.v
 bank_final=${BANK_NETLIST:-$bank_base/6_final.v}
 bank_report=${BANK_REPORT:-build/cfm_bank/reports/asap7/cfm_bank/base/scan_chains.txt}
 top_report=${TOP_REPORT:-build/cfm_top/reports/asap7/cfm_top/base/scan_chains.txt}

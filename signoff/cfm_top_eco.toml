@@ -2,6 +2,10 @@
 # cfm_top_eco.toml
 # Sign-off configuration of the top level after its ECO round
 # ------------------------------------------------------------------------------
+# Kept outside the build with the ECO's targets (flow/top_eco.mk), which run
+# as committed at f5cdc5e; the top's own flow now builds the RTL with the
+# lane ready mend and is judged by signoff/cfm_top.toml.
+#
 # The ECO round (make top-eco) works on the routed top of the frozen RTL. Its
 # RTL is a copy of rtl/ with the patches in eco/ applied, which make writes
 # with a design file of its own, and it is synthesized into the ECO's

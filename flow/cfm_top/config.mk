@@ -188,6 +188,17 @@ export SKIP_REPORT_METRICS     = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export DETAILED_ROUTE_END_ITERATION = 30
 
+# The detailed route keeps signals 25 nm (the kit's tip-to-side spacing,
+# Mx.S.2) from the short edges of the supply's via pads on M3, which the
+# router's rules hold only to 18 nm: keep-outs stand beside those edges
+# while it routes and are removed after it (top_pre_route.tcl and
+# top_post_route.tcl). Without them top run 37 left 8,170 such gaps of
+# 21 nm across the spine (metal spacing record 1).
+export PRE_DETAIL_ROUTE_TCL      = flow/top_pre_route.tcl
+export POST_DETAIL_ROUTE_TCL     = flow/top_post_route.tcl
+export CFM_STACK_KEEPOUT_LAYERS  = M3
+export CFM_STACK_KEEPOUT_SPACING = 0.025
+
 # Vias onto the cells' M1 pins keep their M1 within the pin, as on the bank,
 # whose V1 pads otherwise stood out of the pins and broke the kit's M1 tip
 # spacing (metal spacing record 1).
@@ -204,3 +215,9 @@ export PRE_FINAL_REPORT_TCL = flow/top_final.tcl
 
 # The GDS merge takes the bank's layout from its own run.
 export ADDITIONAL_GDS = $(CFM_BANK_GDS)
+
+# The routed top's last setup misses are repaired on its own extraction by
+# swapping cells of the worst paths to SLVT (flow/top_eco_vt.tcl), which
+# moves no pin and changes no wire. Sign-off reads the same extraction, so
+# the swap keeps a margin of 5 ps.
+export CFM_SWAP_SETUP_MARGIN = 5
