@@ -16,7 +16,7 @@ before the first top run on it, DR-27 from top runs 28 to 30, DR-28
 to DR-31 from checks of the RTL, the constraints and the flat timing
 sessions against the interface and the requirements after top run 31,
 DR-32 from the crossing check of top run 35 at sign-off, and DR-33 from a
-spacing measure of the finished top's GDS outside sign-off.
+spacing measure of the then finished top's GDS outside sign-off.
 
 1. Findings
 ===========
@@ -182,11 +182,11 @@ DR-32   medium     The lane ready gate (ready register AND the   The gate drives
 DR-33   high       Sign-off's DRC passed layouts that break the  Both levels route with vias kept within the   ``make own-metal-space-test``
                    kit's M1 to M3 spacing by edge width: its     M1 pins; sign-off runs the project's deck     (CI); sign-off's ``drc``
                    deck drops every marker that touches an edge  (scripts/metal_space.drc) on the whole GDS    (own/metal_space) on each level
-                   of another width class and reads sampled      of each level; the top's ECO routes keep      (metal spacing records 1 and 2)
-                   windows. The top's route left an M3 gap       signals 25 nm from the supply via pads'
-                   under 18 nm at a VDD via stack and 8,170      short edges and route again a signal left
-                   pads 21 nm from a signal; the bank's V1 pads  too near the supply
-                   stood out of the cells' pins (5,053 M1 tip
+                   of another width class and reads sampled      of each level; the top's detailed route       (metal spacing records 1 and 2,
+                   windows. The top's route left an M3 gap       keeps signals 25 nm from the supply via       top route record 15)
+                   under 18 nm at a VDD via stack and 8,170      pads' short edges, and the north guide
+                   pads 21 nm from a signal; the bank's V1 pads  spreads its cells over its box instead of
+                   stood out of the cells' pins (5,053 M1 tip    its southern edge
                    gaps on bank run 23)
 ======  =========  ============================================  ============================================  ==================================
 

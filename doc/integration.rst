@@ -169,7 +169,7 @@ each lane front, so their path is the pin, the reset net down the spine,
 the gate and the way out through a channel to the lane pin. Lanes 0 and 2,
 whose pins stand level with bank 2 or 3, have their port buffer at the
 outer end of channel 0, the channel nearest the pin. The delays from each
-pin at SS on the finished top (top run 35 after ECO round 3), in a session
+pin at SS on the last finished top (top run 35 after ECO round 3), in a session
 of the slow corner alone on the flow's extraction, are listed below.
 
 ==============================  ==========  ==========
@@ -325,26 +325,24 @@ clock tree and its parasitics in the session. Each mode file sets
 10. Known limits
 ================
 
-The design is not signed off. What is open is listed below, on the
-finished top (top run 35 after ECO round 3, top route record 14).
+The design is not signed off. No finished top of the current flow exists
+yet: top run 38, whose own synthesis carries the lane ready mend and whose
+route keeps the supply pads' spacing, is not yet routed (top route record
+15). What is open is listed below, on the last finished top (top run 35
+after ECO round 3, built at ``133227e``, top route record 14).
 
 * The top misses setup by 0.368 ps at SS at one endpoint,
   ``u_lane_front_2/data_copy_q[1]``. Hold is met at every corner.
 * It has 275 pins over the slew limit at SS, worst the indirect engine's MA
   read inputs, and 118 at FF, worst the crossbar clock gates' scan enables.
-* Its detailed route left one M3 gap of 3 nm to a VDD via stack at the
-  north end, under the kit's 18 nm. Sign-off's routing check fails on it.
+* Its GDS breaks the kit's M3.S.1: two M3 edges stand 3 nm apart at
+  (115.018, 852.930) um, between an AXI slave net and a VDD via stack at
+  the north end. Sign-off's routing check fails on it.
 * Its GDS holds bank run 22's layout eight times. The router's V1 pads stand
   out of the cells' M1 pins there and leave line ends closer than the kit's
   M1 tip spacing (5,053 gaps a bank, measured on its rebuild, bank run 23).
-  Both levels now route with the pads within the pins (metal spacing
-  record 1).
-* The ECO's routes now keep signals 25 nm from the short edges of the
-  spine's supply via pads. On top run 37 its first route (ECO round 4)
-  left 24 spacing markers over the whole GDS, against 8,171 before, all at
-  the north end beside the AXI slave, six of them M3 gaps of 3 to 15 nm to
-  the supply stacks (metal spacing record 2). The finished top with them
-  is not yet complete.
+  Both levels now route with the pads within the pins, and the signed-off
+  bank (bank runs 24 and 25) has no such gap (metal spacing record 1).
 * Boundary skew is up to 12.9 ps at SS (banks 1, 4, 5 and 7) and 12.8 ps at
   FF (banks 1 and 7), against the project's limit of 8 ps.
 * The top's sign-off figures are not yet recorded.

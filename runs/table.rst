@@ -54,6 +54,9 @@ R3   GDS, sign-off        17,411       +18.9      0.0       +6.3      0         
                                                                                          5,053 M1 tip gaps (own check)
 24   GDS, swap, sign-off  --           +25.3      0.0       +9.9      0         0       vias within the M1 pins; no      metal_space_1.rst
                                                                                          spacing gap, SIGNOFF PASS
+25   GDS, swap, sign-off  --           +25.3      0.0       +9.9      0         0       run 24 rebuilt from an empty     top_route_15.rst
+                                                                                         build; no spacing gap, SIGNOFF
+                                                                                         PASS
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
 
 Cells count standard cells without taps, and the macros at synthesis. The
@@ -246,4 +249,7 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
                                                                                         keep-outs; 24 spacing gaps, all
                                                                                         at the north end (own deck);
                                                                                         flow's figures
+38   placement            --           -164.9     -21,740   --        --        --      lane ready mend in RTL, north    top_route_15.rst
+                                                                                        guide spread over its box;
+                                                                                        worst at the rst_n bound
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================
