@@ -252,4 +252,9 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
 38   placement            --           -164.9     -21,740   --        --        --      lane ready mend in RTL, north    top_route_15.rst
                                                                                         guide spread over its box;
                                                                                         worst at the rst_n bound
+38   clock tree           --           -69.0      --        +20.0     --        --      no leaf moved; 10,200 hold       top_route_15.rst
+                                                                                        buffers and 1,473 at scan
+                                                                                        inputs
+38   global route         --           -33.7      -796.3    +8.5      0         --      rst_n to lane ready 329.2 to     top_route_15.rst
+                                                                                        452.2 ps; SS and FF alone
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

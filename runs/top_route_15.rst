@@ -137,10 +137,45 @@ drives 224 fF of wire in the estimate. The hook after global routing
 moves the lane ready port buffers and buffers their wires, and on top run
 35 this bound was met at global route (400.2 to 411.5 ps against 489 ps).
 
+The tree stage took 1 h 45 min. No leaf was moved: the tree check read
+103 leaves, the farthest 120.6 um from its tree buffer. The setup repair
+after the tree (margin 50 ps) started from -266.1 ps over 659 endpoints.
+It ended at -69.0 ps at ``lane0_req_ready``, the ``rst_n`` bound, which the
+global route's hook then met. The hold repair found 7,680 endpoints under
+its 20 ps margin and met it with 10,200 hold buffers. The scan inputs had
+taken 1,473 more in front of 274 flops. Top run 35 took 7,286 and top run
+36 took 1,142. The cause of the count is still not known.
+
+The global route took 25 minutes and ended with no overflow. M3 was the
+most used layer, at 37.6%. The hook moved the port buffers of
+``lane0_req_ready`` and ``lane2_req_ready`` to the channel ends nearest
+their pins, with three and two repeaters. A session of each corner alone
+on the global routes (SS for setup and the reset bounds, FF for hold) read
+the following:
+
+========================================  ===========================
+Figure                                    Global route, top run 38
+========================================  ===========================
+``rst_n`` to lane 0, 1, 2, 3 ready        329.2, 452.2, 367.0, 416.7 ps
+                                          (bound 489 ps)
+``aresetn`` to the AXI ready and valid    275.6 to 304.5 ps (bound
+outputs                                   800 ps)
+``aclk`` paths at SS                      +24.0 ps (``s_axi_rdata[5]``)
+``clk`` paths at SS                       -33.7 ps, TNS -796.3 ps
+Hold at FF                                +8.5 ps
+========================================  ===========================
+
+The worst ``clk`` endpoints are the scheduler's ``lo_data[110]``
+(-33.7 ps), the indirect engine's MA write data (``ma_wdata[0]``,
+-32.1 ps) and the scheduler's ``lane_request[78]`` (-22.8 ps). Top run 35's
+global route read -20.7 ps (TNS -342.5 ps). The detailed route started
+from this global route with the supply pads' 75,106 keep-outs, the same
+count as the ECO's routes on top run 37.
+
 4. Not run
 ==========
 
-* The tree, global route, detailed route, swap and sign-off of top run 38
-  (the tree stage was running at this record's commit).
+* The detailed route, swap and sign-off of top run 38 (the detailed route
+  was running at this record's commit).
 * The whole-layout spacing check and sign-off of any top of the current
   flow.
