@@ -170,7 +170,9 @@ The worst ``clk`` endpoints are the scheduler's ``lo_data[110]``
 -32.1 ps) and the scheduler's ``lane_request[78]`` (-22.8 ps). Top run 35's
 global route read -20.7 ps (TNS -342.5 ps). The detailed route started
 from this global route with the supply pads' 75,106 keep-outs, the same
-count as the ECO's routes on top run 37.
+count as the ECO's routes on top run 37. Its first pass took 50 minutes
+and left 35,386 violations (top run 37: 35,124), at 39.4 GB. Its second
+pass stood at 27,217 violations at 30% when this record was committed.
 
 4. Not run
 ==========
