@@ -257,4 +257,7 @@ E1   ECO route,           --           -237.9     -26,410   -2.8      --        
                                                                                         inputs
 38   global route         --           -33.7      -796.3    +8.5      0         --      rst_n to lane ready 329.2 to     top_route_15.rst
                                                                                         452.2 ps; SS and FF alone
+38   detailed route,      --           --         --        --        --        open    35,386 violations after pass     top_route_15.rst
+     killed                                                                             1, 15,944 at 80% of pass 2;
+                                                                                        killed for want of memory
 ===  ===================  ===========  =========  ========  ========  ========  ======  ===============================  ======================

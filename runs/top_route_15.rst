@@ -170,14 +170,22 @@ The worst ``clk`` endpoints are the scheduler's ``lo_data[110]``
 -32.1 ps) and the scheduler's ``lane_request[78]`` (-22.8 ps). Top run 35's
 global route read -20.7 ps (TNS -342.5 ps). The detailed route started
 from this global route with the supply pads' 75,106 keep-outs, the same
-count as the ECO's routes on top run 37. Its first pass took 50 minutes
-and left 35,386 violations (top run 37: 35,124), at 39.4 GB. Its second
-pass stood at 27,217 violations at 30% when this record was committed.
+count as the ECO's routes on top run 37. Its first pass took 44 minutes
+and left 35,386 violations (top run 37: 35,124), 5,815 of them M3 metal
+spacing. Its second pass reached 15,944 violations at 80% after 45
+minutes.
+
+The route was then killed for want of memory, 1 h 35 min in, at 42.3 GB.
+A dry run of ``make signoff`` (``make -n``) had been started beside it to
+read the target's commands. Make runs a recipe line that names ``$(MAKE)``
+even under ``-n``, so the bank's sign-off, the scan flush and the
+four-state run started. The global route's database stands; the detailed
+route starts again from it (``make top-final``).
 
 4. Not run
 ==========
 
-* The detailed route, swap and sign-off of top run 38 (the detailed route
-  was running at this record's commit).
+* The detailed route of top run 38 to its end (killed in its second pass),
+  and its swap, whole-layout spacing check and sign-off.
 * The whole-layout spacing check and sign-off of any top of the current
   flow.
